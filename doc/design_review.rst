@@ -1,0 +1,138 @@
+eg_finder design review
+=======================
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it. Cases R1 to R12 came from that review. Cases
+E1 to E5 came from a second reading of the plan and were settled in the
+specification before the RTL was written. Each row gives the failing case, its
+severity, the fix and the test or run that covers it.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Towers 0, 30, 50, 60, 70 at card phi 2 to 6 in two rows give 2x2 windows
+       of 60, 160, 220, 260, 140 at phi 2 to 6. Tile 0 keeps phi 3 (160) because
+       phi 4 (220) lies in tile 1, and tile 1 keeps phi 5: one cluster, two
+       candidates.
+     - high
+     - Every passing edge seed is exchanged with both full-width sums, and
+       ownership drops an edge seed that a facing seed within one eta beats.
+     - bench run border (each inner border, both directions, equal windows)
+   * - R2
+     - Rotated SRAM rows and the tile row take 1,780 um of a 1.8 mm die, and
+       the top logic fills only 20 to 30% of the area left.
+     - high
+     - The die follows from the region stack, and the floorplan is compacted
+       toward 44%.
+     - top utilization script on every placed trial, run table
+   * - R3
+     - Link logic in a south strip needs 199 link nets through a 43 um west
+       channel of 141 tracks.
+     - high
+     - A link column along the whole west edge holds the link logic and the
+       west SRAM writes.
+     - global route of the placed top, congestion map
+   * - R4
+     - The neighbour's row 15 seed arrives one cycle after row 14, so
+       ownership of row 14 sat one cycle later than counted.
+     - medium
+     - The latency table was recounted with the exchange, ownership and list
+       stages (13 cycles, see E1).
+     - FIGURE latency_cycles of the workload run, goal at most 14
+   * - R5
+     - A threshold switched at the end of the read of row 15 reaches the tile
+       while anchors 13 to 15 of the same event are still tested.
+     - medium
+     - Fields travel with their event (see E5).
+     - bench run config (every field in every cycle position)
+   * - R6
+     - 2x2 ET 900 and true 3x5 1,500 with fraction 64 is not isolated at full
+       width but is flagged isolated with the 3x5 saturated to 1,023.
+     - medium
+     - Full-width sums up to the packing of the candidate word.
+     - bench run saturation, model tests
+   * - R7
+     - The SRAM met4 supply bars turn horizontal under R90 and R270, parallel
+       to met5, so no via joins them to the grid.
+     - medium
+     - A grid of four 1.6 um met5 straps over the bars of each SRAM.
+     - supply check at placement in CI, IR-drop run
+   * - R8
+     - The read port's pins lie on three faces of the rotated SRAM, and a
+       40 um read channel also carried 128 read nets.
+     - medium
+     - A gap between the SRAM rows and read channels of about 50 um.
+     - detailed-route trial of one SRAM row
+   * - R9
+     - Under the frozen rule nothing reads the facing 3x5 sums, so synthesis
+       removes about 60 flip-flops per tile that the ECO needs.
+     - medium
+     - The ownership registers keep the facing 3x5 sums and flags (keep
+       attribute, reason written at the registers).
+     - synthesis of the ECO rule as a trial patch, counting sequential cells
+   * - R10
+     - A reset synchronizer behind the tile's own clock gate sees no edge
+       after reset, so the first event after every core reset loses its start.
+     - medium
+     - Every reset is synchronized in the top on the ungated clock.
+     - bench run resets (core reset in mid-traffic, event at cycle 40)
+   * - R11
+     - A link 5 cycles ahead has rows 0 to 4 of the next event past the mask
+       point when the mask changes, so part of a hot tower survives.
+     - medium
+     - The data mask is applied at aligned row 0 in buffer_write.
+     - bench run masks (skewed links)
+   * - R12
+     - Four parallel lists of 6 x 32 bits need about 580 horizontal tracks at
+       one cut of the north strip.
+     - medium
+     - Each tile streams its list on 32 bits, and the top buffers the streams.
+     - list tests at LIST_DEPTH 4, 6 and 8
+   * - E1
+     - Threshold 50, towers (5,4) = 100, (4,4) = 10, (6,2) = 20. Under the 3x5
+       rule the losing seeds (5,3) and (5,4), which are exchanged because they
+       pass the threshold, remove (4,4) and (4,3), and no candidate is left.
+     - high
+     - The exchange carries the local-maximum flag and the 3x5 rule compares
+       only against facing local maxima. The exchange now leaves from the
+       local-maximum stage, and ownership and insertion share one stage, so the
+       latency stays at 13 cycles.
+     - model test of the 3x5 rule, ECO trial patch
+   * - E2
+     - A link that never sends an orbit marker blocks alignment, and a mask
+       applied only at an aligned row 0 never takes effect.
+     - high
+     - The aligner takes the link mask as soon as the set arrives in the core.
+     - bench run masks (dead link masked, events then flow)
+   * - E3
+     - Tower 200 at (5,-1) and 60 at (5,0): the seed at (4,0) loses to (4,-1)
+       but is emitted, because tile 0 has no west neighbour.
+     - medium
+     - Tiles 0 and 3 form the facing seeds of anchor columns -1 and 16 from the
+       halo columns and use them in ownership.
+     - bench run border (card edges)
+   * - E4
+     - With six candidates, list words 4 to 6 of event N are still in the list
+       when the first insertion of event N+1 comes at cycle 13.
+     - high
+     - The finished list is copied to an output register and the working list
+       is cleared in the same cycle.
+     - workload run with full lists in back-to-back events
+   * - E5
+     - With a read delay of 4, events written under the old mask are read under
+       a new threshold. A 20-bit mask written as two registers can let an event
+       start between the two writes.
+     - medium
+     - Writes go to staged registers, and COMMIT sends the whole set. The data
+       mask and the tile fields are both bound to the event at its row 0 write.
+     - bench run config (mask and threshold committed together)

@@ -1,0 +1,443 @@
+eg_finder specification
+=======================
+
+eg_finder is the electron/photon cluster finder of one calorimeter trigger card.
+It receives 20 link columns of tower words, holds 16 events in an event buffer of
+eight SRAMs, reads one eta row per cycle into four identical tiles that find
+clusters, and streams the 12 highest candidates of each event on a 32-bit output.
+The design is built in two levels: the eg_tile partition, hardened once and placed
+four times (u_tile0 to u_tile3), and the eg_finder top, which holds the link
+logic, the buffer, the merge and the control port.
+
+The ports and registers are specified in the interface document (eg_finder
+interface). This document gives the algorithm, the pipeline, the clocks and
+resets, the floorplan and the budgets.
+
+Card geometry
+-------------
+
+A card covers 16 eta rows by 16 phi columns. Link column c (0 to 19) carries card
+phi c-2, so link columns 0, 1, 18 and 19 are halo columns that repeat the edge
+columns of the neighbouring cards. Row r of an event arrives on every link in the
+same cycle (after alignment), rows 0 to 15 in 16 consecutive cycles, followed by
+at least two cycles without a row.
+
+Tile t (0 to 3) owns card phi 4t to 4t+3 and receives link columns 4t to 4t+7,
+which are card phi 4t-2 to 4t+5. Its row input is therefore 8 towers of 12 bits.
+
+Each tower word has 12 bits:
+
+========  ==========================================
+bits      meaning
+========  ==========================================
+[9:0]     transverse energy (ET), 1 count per LSB
+[10]      H/E veto
+[11]      fine-grain bit
+========  ==========================================
+
+Cluster algorithm
+-----------------
+
+Windows
+~~~~~~~
+
+The seed window at anchor (e, p) is the 2x2 block of rows e and e+1 and
+columns p and p+1. Its 3x5 window covers rows e-1 to e+1 and columns p-2 to p+2.
+Towers outside the card in eta (row -1 and row 16) are zero. Anchors exist for
+e = 0 to 15 and p = 0 to 15, so anchor row 15 and anchor column 15 reach one row
+or column beyond the card. There is no anchor row -1 and no anchor row 16.
+
+The 2x2 sum (12 bits) and the 3x5 sum (14 bits) are kept at full width through
+the seed test, isolation, exchange and ownership. They saturate to 10 bits only
+when the candidate word is packed.
+
+Seed test and local maximum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A seed passes when its 2x2 sum is not zero and is at least the seed threshold.
+
+Seed A beats seed B under the local-maximum order when A's 2x2 sum is larger,
+or the sums are equal and A has the lower eta, or the sums and eta are equal and A
+has the lower phi. A passing seed is a tile local maximum when no neighbour beats
+it. The neighbours are the anchors (e+de, p+dp) with de and dp in -1, 0, 1 (not
+both zero), restricted to anchor rows 0 to 15 and to the four anchor columns of
+the seed's own tile. Neighbours across a tile border are handled by ownership.
+
+Two seeds adjacent in one row cannot both be local maxima, so a tile has at most
+two local maxima per anchor row.
+
+Border exchange and ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every passing seed in an edge column of a tile (4t on the west, 4t+3 on the east)
+is sent to the neighbour tile on that side with its 2x2 sum, its 3x5 sum and its
+local-maximum flag. The receiving tile compares each of its own edge local maxima
+with the facing seeds of the neighbour within one eta row (anchor rows e-1, e and
+e+1 of the facing column) and drops its own seed when a facing seed wins under
+the ownership rule.
+
+Frozen ownership rule: the facing seed wins when its 2x2 sum is larger, or the
+sums are equal and it has the lower phi. All passing facing seeds take part,
+whatever their local-maximum flag. On the west edge the facing seed always has
+the lower phi, so an equal sum drops the own seed; on the east edge only a larger
+sum does. Together with the local maximum inside the tile this is the complete
+eight-neighbour test, with ties across a border settled by phi.
+
+ECO ownership rule (applied later as an ECO on the tile): the facing seed wins
+when it is a tile local maximum and its 3x5 sum is larger, or the 3x5 sums are
+equal and it has the lower eta, or the 3x5 sums and eta are equal and it has the
+lower phi. Only facing local maxima take part, because a facing seed that lost
+inside its own tile is not a cluster, and letting it win would drop both copies
+of one cluster (see the design review, case E1). The exchange carries the
+local-maximum flag in the frozen design for this reason, and ownership keeps the
+facing 3x5 sums and flags in registers that synthesis must not remove.
+
+Card edges
+~~~~~~~~~~
+
+West of tile 0 and east of tile 3 there is no neighbour tile, but the halo
+columns are received. Tile 0 forms the facing seeds of anchor column -1 (card phi
+-1 and 0) itself, and tile 3 those of anchor column 16 (card phi 16 and 17), from
+its own row input, in place of the exchange input on that side. The tile knows
+its position from cfg_tile_id. These facing seeds take part in ownership exactly
+like exchanged seeds: they count when they pass the threshold, and their 3x5
+sums are formed over the received columns only (card phi -2 to 1 on the west,
+14 to 17 on the east), the missing fifth column counting as zero. Their
+local-maximum flag is set, because their full neighbourhood is not received.
+Under the frozen rule only their 2x2 sums matter, so the result at the card edge
+is exact; under the ECO rule the card edge is an approximation that the
+downstream system must allow for.
+
+Isolation
+~~~~~~~~~
+
+A candidate is isolated when (3x5 sum - 2x2 sum) x 256 is at most the isolation
+fraction (8 bits) times the 2x2 sum, at full width.
+
+Candidate word
+~~~~~~~~~~~~~~
+
+=========  =================================================
+bits       field
+=========  =================================================
+[31:22]    2x2 sum, saturated to 1023
+[21:12]    3x5 sum, saturated to 1023
+[11:8]     eta of the anchor (0 to 15)
+[7:4]      card phi of the anchor (0 to 15)
+[3]        isolated
+[2]        H/E veto, the OR of the four towers of the 2x2 window
+[1]        fine-grain bit of the anchor tower (e, p)
+[0]        saturated, set when either sum exceeds 1023
+=========  =================================================
+
+Candidates are ordered by the key {word[31:12], ~word[11:4]}: the higher key is
+the higher candidate. Positions are unique within a card, so this is a total
+order, and the reference model and the RTL agree on every tie.
+
+Lists and merge
+~~~~~~~~~~~~~~~
+
+Each tile keeps the LIST_DEPTH highest of its surviving candidates of an event,
+in order. LIST_DEPTH is a package parameter, 6 in this design, and the RTL
+accepts 4 to 8. At the end of the event the list is copied to an output register
+and streamed to the top, highest first. The top keeps a LIST_DEPTH-deep buffer
+for each tile stream and emits, one word per cycle, the highest of the four
+stream heads, for at most 12 words. When fewer than 12 candidates exist, the
+stream is shorter. Note that a tile with more than LIST_DEPTH candidates loses its
+lowest ones even when they would rank among the 12 of the card.
+
+Clocks
+------
+
+=========  =========  ===================================================
+clock      period     use
+=========  =========  ===================================================
+clk        12.5 ns    core: links, buffer, tiles, merge
+ctrl_clk   50 ns      control port and register file, asynchronous to clk
+=========  =========  ===================================================
+
+In scan shift mode both clocks run at 40 ns (25 MHz). clk enters on the north
+edge. The only crossings between the clocks are the configuration transfer and
+the status snapshot, both four-phase handshakes with two-stage synchronizers on
+request and acknowledge, and the reset synchronizers.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is a clock_gate wrapper around the kit's sdlclkp cell, whose
+scan enable is scan_en, so every gate is on during scan shift.
+
+=============================  ===================================================
+gated group                    enable
+=============================  ===================================================
+tile (at its clock port)       row_early, or the tile still holds an event
+buffer write                   an aligned row is being written
+SRAM read clock, read register a read is issued or in the read register
+distribution and merge         a row or a list word is in flight
+core configuration registers   a configuration transfer or status snapshot
+=============================  ===================================================
+
+The link input registers, the alignment FIFOs and the alignment control stay
+ungated. With all links idle no slot is written, no read is issued and every gate
+is off. All four tiles see the same rows, so their gates open and close together
+and the exchange never crosses a stopped clock.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released synchronously
+through a two-stage reset synchronizer on the ungated clock of their domain. The
+tiles receive the synchronized core reset from the top, because a synchronizer
+behind the tile's own clock gate would see no clock edge after reset. In scan
+mode (scan_mode high) the synchronizers are bypassed and the raw reset pin is
+used.
+
+================  ======================  ==========================================
+reset             minimum length          clears
+================  ======================  ==========================================
+rst_n             4 clk cycles            links, alignment, buffer state, tiles,
+                                          merge, core side of both handshakes
+ctrl_rst_n        4 ctrl_clk cycles       control port, register file, control side
+                                          of both handshakes
+================  ======================  ==========================================
+
+The clock of the domain must run during the minimum length. Both resets may be
+asserted together or alone, in any order.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Every event in the links, the buffer, the tiles and the merge is discarded, and
+cand_valid is low from the first clk edge of the reset on. The SRAM contents are
+kept but no slot is marked written. The control domain sees the core in reset
+within three ctrl_clk edges and reads every core status register as zero until
+the core is back. Control accesses complete as usual. When the core comes out of
+reset the control domain sends the committed configuration set again, and the
+core ignores the links until that set has arrived. The link port accepts events
+from clk cycle 40 after rst_n rises (the first edge at which rst_n is sampled high
+is cycle 0), provided ctrl_clk runs and ctrl_rst_n is high. Alignment then starts
+afresh, so the first event after a core reset must carry an orbit marker.
+
+Control reset alone
+~~~~~~~~~~~~~~~~~~~
+
+The control port does not acknowledge while ctrl_rst_n is low or being released.
+Every register returns to its reset value, and after the release the control
+domain sends this default set to the core as if it had been committed. Until the
+set arrives the core keeps running with its old set. A request held during the
+reset is taken at the third ctrl_clk edge after ctrl_rst_n is sampled high.
+
+Configuration
+-------------
+
+The host writes the staged registers of the register file and then writes
+COMMIT. The control domain copies the staged registers into the committed set and
+sends the whole set to the core in one transfer. The set is applied in the core
+as follows, so that every event is processed under exactly one set.
+
+=========================  ====================================================
+field                      applied
+=========================  ====================================================
+link mask, for alignment   as soon as the set arrives in the core
+link mask, for data        at the next aligned row 0 written to the buffer
+seed threshold, fraction   stored with that same event in its buffer slot, and
+                           sent to the tiles with its row 0 when it is read
+read delay                 at each decision to start a read
+=========================  ====================================================
+
+A COMMIT written while a transfer is still in progress is held and carried out
+when that transfer ends, with the staged registers as they are then. The event
+whose row 0 is written to the buffer more than 4 ctrl_clk periods plus 6 clk
+cycles after ctrl_ack rises for COMMIT sees the new set, every event written
+before ctrl_ack rises sees the old set, and an event written in between sees one
+of the two. Masking a link takes effect in the aligner without an event boundary,
+so a dead link can be masked even when it has stopped alignment. Unmasking a link
+restarts alignment, because the unmasked link has no known phase.
+
+Pipeline
+--------
+
+Front end
+~~~~~~~~~
+
+Take the clk edge at which the latest unmasked link presents row r at its pins
+as edge n. The row then passes these registers:
+
+=======  ====================================================================
+edge     register
+=======  ====================================================================
+n        link input register (link_input)
+n+1      link FIFO (link_align)
+n+2      aligned row register (link_align)
+n+3      write register of buffer_write: address, masked data, status bits
+n+4      SRAM port 0 samples the write
+=======  ====================================================================
+
+An event is complete when its row 15 is written. The reader starts an event in
+a cycle in which it is idle and more than D complete events are unread, D being
+the read delay (0 to 15). It then reads rows 0 to 15 in 16 consecutive cycles and
+is idle for at least two cycles. With D = 0 and row 15 of event E at the pins at
+edge m, port 1 of the SRAMs samples the read of row 0 at edge m+6 and of row 15
+at edge m+21. Each further event of delay adds 18 cycles at the sustained rate.
+
+Latency
+~~~~~~~
+
+The fixed latency runs from the SRAM read of an event's row 15 (cycle 0) to the
+first cand_data word of that event. The requirement is at most 14 cycles.
+
+=====  =====================================================================
+cycle  stage
+=====  =====================================================================
+0      SRAM port 1 read of row 15, data after the falling edge
+1      read register beside the SRAM pins
+2      distribution register below the tiles (row_data, row_valid)
+3      tile input register, row 15
+4      sums of anchor row 14
+5      sums of anchor row 15; local maximum of row 13
+6      local maximum and isolation of row 14, edge seeds of row 14 on xchg_*_out
+7      neighbour's row 14 edge seeds in the exchange input register
+8      neighbour's row 15 edge seeds in the exchange input register
+9      ownership and insertion of anchor row 14
+10     ownership and insertion of anchor row 15, list complete
+11     list copied to the output register, first word on list_data
+12     top stream buffers hold the first words of the four tiles
+13     highest stream head in the cand_data register
+=====  =====================================================================
+
+This gives 13 cycles and one cycle of margin. The local-maximum flag travels with
+the edge seeds, so the exchange leaves from the local-maximum stage (cycle 6)
+rather than from the sums stage, and ownership and list insertion share one
+cycle to give that cycle back. A change that adds a register on this path must
+show the new count here and in the design review table.
+
+Tile timing
+~~~~~~~~~~~
+
+Let row 0 of an event be in the tile input register in cycle t0 (row_valid and
+row_first were high at the tile pins in cycle t0-1, row_early in cycle t0-2).
+
+===============  ===============================================================
+cycle            event
+===============  ===============================================================
+t0+e+4           xchg_west_out and xchg_east_out carry anchor row e (0 to 15)
+t0+e+5           the neighbour's anchor row e is in the exchange input register
+t0+e+7           anchor row e is owned and inserted
+t0+23            list_start, and the first list word if the list is not empty
+t0+23+i          list word i, highest first, with list_valid
+===============  ===============================================================
+
+The next event's row 0 can be in the input register at t0+18 at the earliest.
+The list of an event is copied to the output register at t0+23 and the working
+list is cleared in the same cycle, so the next event's first insertion (t0+25 at
+the earliest) never meets the previous list. Exchange outputs carry no seed
+(bit 27 low) in every other cycle.
+
+Merge timing
+~~~~~~~~~~~~
+
+The four tiles start their streams in the same cycle. The top writes each
+list word into its stream buffer one cycle later and pops the highest head each
+cycle into cand_data, with cand_first on the first word and cand_valid on every
+word. The stream ends after 12 words or when every buffer is empty and every
+tile stream has ended.
+
+Throughput
+~~~~~~~~~~
+
+One event every 18 cycles is sustained without backpressure: the links deliver
+16 rows and two idle cycles, the buffer writes and reads one row per cycle, the
+tile needs the two idle cycles for its two zero rows, and the merge stream takes
+at most 12 of the 18 cycles.
+
+Link alignment
+--------------
+
+Each link has an 8-word FIFO, so unmasked links may be skewed by up to 7 cycles.
+While searching, each unmasked link drops FIFO words until an orbit-marked word is
+at its head. When every unmasked link has an orbit-marked word at its head, the
+aligner is aligned and pops one row from all unmasked links in each cycle in
+which all of them have a word. Rows are counted 0 to 15, and after row 15 the
+aligner pops nothing for two cycles. An alignment error is counted, and the
+aligner returns to searching with every FIFO flushed, when
+
+* an unmasked link's FIFO overflows,
+* an orbit-marked word is popped at a row other than 0, or
+* at row 0 the unmasked links disagree on the orbit marker.
+
+Masked links are ignored and their FIFOs are kept empty. With every link masked
+the aligner stays searching. The aligner does not run while the core waits for
+its configuration after a reset.
+
+Event buffer
+------------
+
+Each of the eight SRAMs (sky130_sram_1kbyte_1rw1r_32x256_8, port 0 written, port
+1 read) holds 30 bits of a 240-bit row: SRAM k holds row bits [30k+29:30k], and
+link c occupies row bits [12c+11:12c]. Bits 30 and 31 of every word are status
+bits: bit 30 is set in every written row, and bit 31 is the event tag, which
+toggles each time the slot is written again. The address is {slot[3:0],
+row[3:0]}. Slots are written in order, 0 to 15 and round again. A slot is unread
+from the cycle its row 15 is written until the reader starts it. With D at most
+15 and events at least 18 cycles apart, the reader reads row r of a slot at
+least two cycles before the writer reaches row r of the same slot, so a read and
+a write of one address never meet. The reader checks both status bits against
+its own record of the slot and sends a row that fails the check as zeros.
+
+Configuration per slot
+~~~~~~~~~~~~~~~~~~~~~~
+
+When row 0 of an event is written, the data mask for the event is taken from the
+current set, and the seed threshold and isolation fraction are stored in a
+register per slot. When the slot is read, these fields go to every tile with row
+0 on cfg_threshold and cfg_fraction, and each tile stage uses the copy that
+travels with its event.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a rectangle of aspect 1:2 (height twice the width) at 50% standard
+cell utilization, routed on met1 to met4, with its supply pins on met4. Row input
+and configuration pins are on the south edge, exchange pins on the west and east
+edges at mid-height, and list pins on the north edge. The y positions of
+xchg_east_out equal those of xchg_west_in, and those of xchg_east_in equal those
+of xchg_west_out, so facing pins of adjacent tiles line up across the channel.
+The outline follows from the cell area of the first synthesis and is recorded
+with the run that made it.
+
+Top
+~~~
+
+The top is a rectangle with links on the west edge, candidates on the east edge
+and control, clocks, resets and test on the north edge. A link column along the
+full west edge holds link_input, link_align and the write path of the SRAMs on
+its side. East of it, from south to north, are two rows of four SRAMs rotated by
+90 degrees with a gap between them, the distribution strip, the tile row
+(u_tile0 to u_tile3 with plain channels of at most 40 um) and the north strip
+with merge_sort and ctrl_port. The SRAM order in each row is R270, read channel,
+R90, write channel, R270, read channel, R90, so each pair of SRAMs shares one
+read channel and the read registers sit within about 100 um of the read pins.
+Each rotated SRAM gets its own grid of four 1.6 um met5 straps over its met4
+supply bars. Top utilization is measured over the area left by tiles, SRAMs and
+halos, with a target of 44%.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile grid has met1 rails and met4 straps. The top grid has met4 and met5
+straps, with met5 passing over the tiles and the SRAMs. The static IR drop of
+3% per rail is shared as 1% inside the tile and 2% at the top, with 5 mW booked
+for every SRAM.
+
+Scan
+----
+
+Full scan uses muxed scan flip-flops in 11 chains, each in one clock domain: two
+in each tile (scan_in[2t+1:2t] and scan_out[2t+1:2t] of the top reach tile t),
+two in the top core domain (index 8 and 9) and one in the control domain (index
+10). scan_en selects shift, and scan_mode bypasses the reset synchronizers. The
+RTL carries the scan ports with scan outputs tied low; the flow replaces the
+flip-flops and stitches the chains.
