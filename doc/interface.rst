@@ -67,7 +67,8 @@ A write updates the register at the edge at which ctrl_ack rises. An access to a
 address not in the table is acknowledged, reads zero and changes nothing.
 
 The port does not acknowledge while ctrl_rst_n is low. A request held through the
-reset is performed at the third ctrl_clk edge after ctrl_rst_n is sampled high.
+reset is performed at the third ctrl_clk edge, counting the edge that first
+samples ctrl_rst_n high as the first.
 Accesses do not depend on the core: while the core is in reset, writes complete,
 a COMMIT is held until the core is back, and core status registers read zero.
 

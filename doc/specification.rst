@@ -225,7 +225,8 @@ The control port does not acknowledge while ctrl_rst_n is low or being released.
 Every register returns to its reset value, and after the release the control
 domain sends this default set to the core as if it had been committed. Until the
 set arrives the core keeps running with its old set. A request held during the
-reset is taken at the third ctrl_clk edge after ctrl_rst_n is sampled high.
+reset is taken at the third ctrl_clk edge, counting the edge that first samples
+ctrl_rst_n high as the first.
 
 Configuration
 -------------
@@ -238,7 +239,8 @@ as follows, so that every event is processed under exactly one set.
 =========================  ====================================================
 field                      applied
 =========================  ====================================================
-link mask, for alignment   as soon as the set arrives in the core
+link mask, for alignment   while searching, as soon as the set arrives in the
+                           core; while aligned, between two events
 link mask, for data        at the next aligned row 0 written to the buffer
 seed threshold, fraction   stored with that same event in its buffer slot, and
                            sent to the tiles with its row 0 when it is read
@@ -246,13 +248,16 @@ read delay                 at each decision to start a read
 =========================  ====================================================
 
 A COMMIT written while a transfer is still in progress is held and carried out
-when that transfer ends, with the staged registers as they are then. The event
-whose row 0 is written to the buffer more than 4 ctrl_clk periods plus 6 clk
-cycles after ctrl_ack rises for COMMIT sees the new set, every event written
-before ctrl_ack rises sees the old set, and an event written in between sees one
-of the two. Masking a link takes effect in the aligner without an event boundary,
-so a dead link can be masked even when it has stopped alignment. Unmasking a link
-restarts alignment, because the unmasked link has no known phase.
+when that transfer ends, with the staged registers as they are then. Every event
+whose row 0 is written to the buffer before ctrl_ack rises for COMMIT sees the
+old set. Every event whose row 0 is written after CONTROL_STATUS bit 0 has been
+read low again sees the new set (with no transfer in progress this is at most 4
+ctrl_clk periods plus 6 clk cycles after ctrl_ack rises). An event written in
+between sees one of the two, never a mixture. While the aligner is searching, masking a link takes effect at once, so a dead
+link can be masked even when it has stopped alignment. While it is aligned, a
+newly masked link leaves between two events, so that no event loses part of a
+link. Unmasking a link restarts alignment at once, because the unmasked link has
+no known phase.
 
 Pipeline
 --------

@@ -1,0 +1,102 @@
+PROJECT_ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(PROJECT_ROOT)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 6
+PLATFORM = sky130hd
+
+stamp = tclsh $(PROJECT_ROOT)/flow/common/stamp.tcl
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+stamps = $(WORK_HOME)/stamps
+
+include flow/eg_tile/sources.mk
+
+# Stages of one hardened level. $(1) is the target prefix and $(2) the design, whose
+# flow/$(2)/config.mk is the ORFS configuration and whose RTL list is $(2)_rtl.
+define flow_level
+$(1)_config = $(PROJECT_ROOT)/flow/$(2)/config.mk
+$(1)_results = $(WORK_HOME)/results/$(PLATFORM)/$(2)/$(FLOW_VARIANT)
+$(1)_reports = $(WORK_HOME)/reports/$(PLATFORM)/$(2)/$(FLOW_VARIANT)
+$(1)_logs = $(WORK_HOME)/logs/$(PLATFORM)/$(2)/$(FLOW_VARIANT)
+$(1)_stamp = $(stamps)/$(2)-$(FLOW_VARIANT)
+$(1)_run = $(orfs) DESIGN_CONFIG=$$($(1)_config)
+$(1)_scripts = $$($(1)_config) $(PROJECT_ROOT)/flow/$(2) $(PROJECT_ROOT)/flow/common
+$(1)_modes = $$(basename $$(notdir $$(wildcard $(PROJECT_ROOT)/flow/$(2)/*.sdc)))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-check $(1)-timing $(1)-ci $(1)-clean
+
+$(1)-synth:
+	@$(stamp) $$($(1)_stamp)-synth $$($(1)_results)/1_synth.odb \
+	  $$($(2)_rtl) $$($(1)_config) $$(wildcard $(PROJECT_ROOT)/flow/$(2)/*.sdc $(PROJECT_ROOT)/flow/$(2)/*.mk) \
+	  $(PROJECT_ROOT)/flow/common/corners.mk \
+	  -- $$($(1)_run) do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E "Chip area|cells$$$$" $$($(1)_reports)/synth_stat.txt | tail -2
+
+$(1)-floorplan: $(1)-synth
+	@$(stamp) $$($(1)_stamp)-floorplan $$($(1)_results)/2_floorplan.odb \
+	  $$($(1)_stamp)-synth $$($(1)_scripts) -- $$($(1)_run) do-floorplan
+
+$(1)-place: $(1)-floorplan
+	@$(stamp) $$($(1)_stamp)-place $$($(1)_results)/3_place.odb \
+	  $$($(1)_stamp)-floorplan $$($(1)_scripts) -- $$($(1)_run) do-place
+
+$(1)-cts: $(1)-place
+	@$(stamp) $$($(1)_stamp)-cts $$($(1)_results)/4_cts.odb \
+	  $$($(1)_stamp)-place $$($(1)_scripts) -- $$($(1)_run) do-cts
+
+$(1)-route: $(1)-cts
+	@$(stamp) $$($(1)_stamp)-route $$($(1)_results)/5_route.odb \
+	  $$($(1)_stamp)-cts $$($(1)_scripts) -- $$($(1)_run) do-route
+
+$(1)-final: $(1)-route
+	@$(stamp) $$($(1)_stamp)-final $$($(1)_results)/6_final.odb \
+	  $$($(1)_stamp)-route $$($(1)_scripts) -- $$($(1)_run) do-finish
+
+# one corner a session, so that the fast view keeps its own clock-to-output
+$(1)-abstract: $(1)-final
+	@$(stamp) $$($(1)_stamp)-abstract-slow $$($(1)_results)/$(2)_slow.lib \
+	  $$($(1)_stamp)-final -- $$($(1)_run) CORNERS=slow do-generate_abstract
+	@$(stamp) $$($(1)_stamp)-abstract-fast $$($(1)_results)/$(2)_fast.lib \
+	  $$($(1)_stamp)-final -- $$($(1)_run) CORNERS=fast do-generate_abstract
+
+$(1)-check: $(1)-place
+	@rm -f $$($(1)_reports)/checks.passed
+	@for mode in $$($(1)_modes); do \
+	  $$($(1)_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/checks.tcl RUN_LOG_NAME_STEM=3_checks_$$$$mode \
+	    CHECK_DB=3_place.odb CHECK_SDC=$(PROJECT_ROOT)/flow/$(2)/$$$$mode.sdc >/dev/null; \
+	  grep -E "^(FAIL|checks:)" $$($(1)_logs)/3_checks_$$$$mode.log; \
+	done
+	@test "$$$$(cat $$($(1)_reports)/checks.passed 2>/dev/null | wc -l)" -eq "$$(words $$($(1)_modes))" || \
+	  { echo "$(2) checks failed"; exit 1; }
+	python3 scripts/check_floorplan.py --config $$($(1)_config) \
+	  --db $$($(1)_results)/3_place.odb --synth-report $$($(1)_reports)/synth_stat.txt
+
+$(1)-timing: $(1)-place
+	@$$($(1)_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	  TIMING_DB=3_place.odb TIMING_SDC=3_place.sdc >/dev/null
+	@grep -vE "^\[INFO|^(read_|source|load_design|estimate)" $$($(1)_logs)/3_timing.log
+
+$(1)-ci: $(1)-check
+
+$(1)-clean:
+	rm -rf $$($(1)_results) $$($(1)_reports) $$($(1)_logs) $(WORK_HOME)/objects/$(PLATFORM)/$(2)/$(FLOW_VARIANT) $$($(1)_stamp)-*
+endef
+
+$(eval $(call flow_level,tile,eg_tile))
+
+# run-time copies of kit views, read by the levels that hold SRAMs
+kit_views = $(WORK_HOME)/kit_views
+sram_kit = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+.PHONY: kit-views
+kit-views:
+	@$(stamp) $(stamps)/kit-views $(kit_views)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  flow/common/kit_views.tcl $(sram_kit)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  $(sram_kit)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+	  -- tclsh flow/common/kit_views.tcl $(kit_views)
+
+-include flow/eg_finder/eg_finder.mk
+
+.PHONY: floorplan-check-test
+floorplan-check-test:
+	python3 tests/check_floorplan_test.py

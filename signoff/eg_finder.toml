@@ -1,0 +1,25 @@
+include = "signoff/eg_finder.limits.toml"
+design = "designs/eg_finder.json"
+
+[files]
+synth = "build/flow/results/sky130hd/eg_finder/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/eg_finder/base/6_final.odb"
+gds = "build/flow/results/sky130hd/eg_finder/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/eg_finder/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/eg_finder/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in at the floorplan and the chains stitched after global placement"

@@ -1,0 +1,337 @@
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+import eg_model as model  # noqa: E402
+
+
+def fields(word):
+    return {
+        "sum22": word >> 22,
+        "sum35": word >> 12 & 0x3FF,
+        "eta": word >> 8 & 0xF,
+        "phi": word >> 4 & 0xF,
+        "isolated": word >> 3 & 1,
+        "veto": word >> 2 & 1,
+        "fine_grain": word >> 1 & 1,
+        "saturated": word & 1,
+    }
+
+
+def positions(words):
+    return [(fields(word)["eta"], fields(word)["phi"]) for word in words]
+
+
+def cluster(peak_phi, eta=6, values=(0, 30, 50, 60, 70), step=1):
+    """Two rows of the border case, laid from peak_phi - 4 * step onwards."""
+    rows = model.empty_event()
+    for index, value in enumerate(values):
+        phi = peak_phi + step * (index - 4)
+        for row in (eta, eta + 1):
+            model.place(rows, row, phi, value)
+    return rows
+
+
+def random_event(generator, density=0.15, ceiling=120):
+    return [[generator.randrange(1 << 12) & (0xC00 | ceiling) if generator.random() < density else 0
+             for _ in range(model.LINKS)] for _ in range(model.ROWS)]
+
+
+# border exchange
+
+@pytest.mark.parametrize("border", [4, 8, 12])
+def test_cluster_peaking_east_of_border(border):
+    # towers 0, 30, 50, 60, 70 at card phi border-2 to border+2
+    rows = cluster(border + 2)
+    stream = model.event_stream(rows, 16, 32)
+    assert positions(stream) == [(6, border + 1)]
+    assert fields(stream[0])["sum22"] == 260
+
+
+@pytest.mark.parametrize("border", [4, 8, 12])
+def test_cluster_peaking_west_of_border(border):
+    # mirror image: the peak sits one column west of the border
+    rows = model.empty_event()
+    for index, value in enumerate((0, 30, 50, 60, 70)):
+        for row in (6, 7):
+            model.place(rows, row, border + 2 - index, value)
+    stream = model.event_stream(rows, 16, 32)
+    assert positions(stream) == [(6, border - 2)]
+    assert fields(stream[0])["sum22"] == 260
+
+
+def test_first_case_without_exchange_gives_two_candidates():
+    rows = cluster(6)
+    card = model.Card(rows, 16, 32)
+    assert positions(card.survivors(0)) == []
+    assert model.xchg_fields(card.tiles[1].west_out()[6])[0:2] == (1, 0)
+    assert card.tiles[0].local_max(6, 3)
+    assert card.tiles[1].local_max(6, 5)
+
+
+@pytest.mark.parametrize("border", [4, 8, 12])
+def test_equal_windows_across_border_go_to_lower_phi(border):
+    rows = model.empty_event()
+    for row in (3, 4):
+        model.place(rows, row, border - 1, 40)
+        model.place(rows, row, border, 90)
+        model.place(rows, row, border + 1, 40)
+    stream = model.event_stream(rows, 16, 32)
+    assert positions(stream) == [(3, border - 1)]
+    assert fields(stream[0])["sum22"] == 260
+
+
+def test_facing_seed_that_lost_in_own_tile_still_drops_under_frozen_rule():
+    rows = model.empty_event()
+    for row in (5, 6):
+        model.place(rows, row, 3, 20)
+        model.place(rows, row, 4, 40)
+        model.place(rows, row, 5, 70)
+        model.place(rows, row, 6, 80)
+    card = model.Card(rows, 16, 32)
+    assert not card.tiles[1].local_max(5, 4)
+    assert positions(card.stream()) == [(5, 5)]
+
+
+# card edges
+
+def test_west_card_edge_suppresses_phi_0():
+    rows = model.empty_event()
+    model.place(rows, 9, -1, 100)
+    model.place(rows, 9, 0, 60)
+    model.place(rows, 9, 1, 40)
+    card = model.Card(rows, 16, 32)
+    assert card.tiles[0].local_max(8, 0)
+    assert card.stream() == []
+
+
+def test_west_card_edge_tie_drops_phi_0():
+    rows = model.empty_event()
+    model.place(rows, 9, -1, 30)
+    model.place(rows, 9, 0, 50)
+    model.place(rows, 9, 1, 30)
+    assert model.event_stream(rows, 16, 32) == []
+
+
+def test_east_card_edge_suppresses_phi_15():
+    rows = model.empty_event()
+    model.place(rows, 9, 14, 5)
+    model.place(rows, 9, 15, 60)
+    model.place(rows, 9, 16, 10)
+    model.place(rows, 9, 17, 100)
+    card = model.Card(rows, 16, 32)
+    assert card.tiles[3].local_max(8, 15)
+    assert card.stream() == []
+
+
+def test_east_card_edge_tie_keeps_phi_15():
+    rows = model.empty_event()
+    model.place(rows, 9, 15, 60)
+    model.place(rows, 9, 16, 40)
+    model.place(rows, 9, 17, 60)
+    assert positions(model.event_stream(rows, 16, 32)) == [(8, 15)]
+
+
+def test_halo_columns_alone_give_no_candidate():
+    rows = model.empty_event()
+    model.place(rows, 4, -2, 200)
+    model.place(rows, 11, 17, 200)
+    assert model.event_stream(rows, 16, 32) == []
+
+
+# saturation
+
+def test_isolation_uses_full_width_sums():
+    rows = model.empty_event()
+    for row in (7, 8):
+        model.place(rows, row, 9, 225)
+        model.place(rows, row, 10, 225)
+    for phi in range(7, 13):
+        model.place(rows, 6, phi, 100)
+    card = model.Card(rows, 16, 64)
+    word = card.stream()[0]
+    assert (fields(word)["eta"], fields(word)["phi"]) == (7, 9)
+    assert model.Event(rows).sum22(7, 9) == 900
+    assert model.Event(rows).sum35(7, 9) == 1400
+    assert fields(word) | {"isolated": 0} == fields(word)
+    assert fields(word)["sum35"] == 1023
+    assert fields(word)["saturated"] == 1
+
+
+def test_neighbours_differing_above_saturation_inside_tile():
+    rows = model.empty_event()
+    model.place(rows, 6, 4, 500)
+    model.place(rows, 6, 5, 530)
+    model.place(rows, 6, 6, 560)
+    stream = model.event_stream(rows, 16, 32)
+    assert positions(stream) == [(5, 5)]
+    assert fields(stream[0])["sum22"] == 1023
+    assert fields(stream[0])["saturated"] == 1
+
+
+def test_neighbours_differing_above_saturation_across_border():
+    rows = model.empty_event()
+    model.place(rows, 6, 3, 520)
+    model.place(rows, 6, 4, 510)
+    model.place(rows, 6, 5, 530)
+    stream = model.event_stream(rows, 16, 32)
+    assert positions(stream) == [(5, 4)]
+
+
+def test_threshold_compares_full_width():
+    rows = model.empty_event()
+    model.place(rows, 3, 8, 1023)
+    model.place(rows, 3, 9, 1023)
+    assert positions(model.event_stream(rows, 2046, 32)) == [(2, 8)]
+    assert model.event_stream(rows, 2047, 32) == []
+
+
+# list depth
+
+def ladder():
+    rows = model.empty_event()
+    value = 20
+    for row in range(1, 16, 2):
+        for phi in (5, 7):
+            model.place(rows, row, phi, value)
+            value += 10
+    return rows
+
+
+@pytest.mark.parametrize("depth", [4, 6, 8])
+def test_tile_list_keeps_list_depth_highest(depth):
+    rows = ladder()
+    model.place(rows, 3, 12, 21)
+    card = model.Card(rows, 16, 32, depth=depth)
+    assert len(card.survivors(1)) == 16
+    assert card.tile_list(1) == model.sort_words(card.survivors(1))[:depth]
+    stream = card.stream()
+    assert len(stream) == depth + 1
+    assert stream[-1] == card.tile_list(2)[0]
+
+
+# candidate word
+
+def test_word_fields():
+    rows = model.empty_event()
+    model.place(rows, 2, 10, 40, veto=0, fine_grain=1)
+    model.place(rows, 3, 11, 30, veto=1)
+    model.place(rows, 1, 12, 5)
+    word = model.event_stream(rows, 16, 255)[0]
+    assert fields(word) == {"sum22": 70, "sum35": 75, "eta": 2, "phi": 10, "isolated": 1,
+                            "veto": 1, "fine_grain": 1, "saturated": 0}
+
+
+def test_isolation_boundary():
+    rows = model.empty_event()
+    model.place(rows, 5, 5, 128)
+    model.place(rows, 4, 3, 1)
+    # ring of 1 against a 2x2 of 128: 256 <= fraction * 128 exactly at fraction 2
+    assert fields(model.event_stream(rows, 16, 2)[0])["isolated"] == 1
+    assert fields(model.event_stream(rows, 16, 1)[0])["isolated"] == 0
+
+
+def test_zero_sum_never_passes():
+    assert model.event_stream(model.empty_event(), 0, 0) == []
+
+
+def test_masked_link_is_zeroed():
+    rows = model.empty_event()
+    model.place(rows, 5, 5, 100)
+    assert model.event_stream(rows, 16, 32, mask=1 << 7) == []
+    assert len(model.event_stream(rows, 16, 32, mask=1 << 8)) == 1
+
+
+# ownership rule change
+
+def test_eco_rule_keeps_cluster_that_a_plain_3x5_rule_would_lose():
+    rows = model.empty_event()
+    for row in (5, 6):
+        model.place(rows, row, 2, 10)
+        model.place(rows, row, 3, 40)
+        model.place(rows, row, 4, 30)
+        model.place(rows, row, 5, 35)
+        model.place(rows, row, 6, 90)
+    for row in (4, 7):
+        model.place(rows, row, 5, 30)
+    card = model.Card(rows, 16, 32, rule="eco")
+    # facing (5,4) has the larger 3x5 sum but lost to (5,5) in its own tile
+    assert not card.tiles[1].local_max(5, 4)
+    assert model.Event(rows).sum35(5, 4) > model.Event(rows).sum35(5, 3)
+    assert (5, 3) in positions(card.stream())
+
+
+def test_eco_rule_prefers_larger_3x5():
+    rows = model.empty_event()
+    for row in (5, 6):
+        model.place(rows, row, 3, 50)
+        model.place(rows, row, 4, 45)
+        model.place(rows, row, 5, 40)
+    for row in (4, 7):
+        for phi in (5, 6):
+            model.place(rows, row, phi, 30)
+    frozen = positions(model.event_stream(rows, 16, 32, rule="frozen"))
+    eco = positions(model.event_stream(rows, 16, 32, rule="eco"))
+    assert (5, 3) in frozen and (5, 4) not in frozen
+    assert (5, 4) in eco and (5, 3) not in eco
+
+
+def test_unknown_rule_is_refused():
+    with pytest.raises(ValueError):
+        model.Card(model.empty_event(), 16, 32, rule="other")
+
+
+# properties
+
+@pytest.mark.parametrize("seed", range(40))
+@pytest.mark.parametrize("rule", model.RULES)
+def test_stream_properties(seed, rule):
+    generator = random.Random(seed)
+    rows = random_event(generator, density=generator.choice([0.05, 0.2, 0.6]),
+                        ceiling=generator.choice([0x3F, 0xFF, 0x3FF]))
+    depth = generator.choice([4, 6, 8])
+    card = model.Card(rows, generator.randrange(0, 200), generator.randrange(256), depth=depth, rule=rule)
+    stream = card.stream()
+    assert len(stream) <= model.OUTPUT_WORDS
+    assert len(set(stream)) == len(stream)
+    assert len({(word >> 4) & 0xFF for word in stream}) == len(stream)
+    keys = [model.order_key(word) for word in stream]
+    assert keys == sorted(keys, reverse=True)
+    pooled = model.sort_words([word for tile in range(4) for word in card.tile_list(tile)])
+    assert stream == pooled[:model.OUTPUT_WORDS]
+    for tile in range(4):
+        assert len(card.tile_list(tile)) <= depth
+        assert all(4 * tile <= fields(word)["phi"] < 4 * tile + 4 for word in card.tile_list(tile))
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_frozen_rule_is_a_full_neighbour_test(seed):
+    generator = random.Random(100 + seed)
+    rows = random_event(generator, density=0.3, ceiling=0x3FF)
+    threshold = generator.randrange(1, 100)
+    card = model.Card(rows, threshold, 32)
+    event = model.Event(rows)
+    expected = []
+    for eta in range(16):
+        for phi in range(16):
+            own = event.sum22(eta, phi)
+            if not model.passes(own, threshold):
+                continue
+            lost = False
+            for de in (-1, 0, 1):
+                for dp in (-1, 0, 1):
+                    if (de or dp) and 0 <= eta + de < 16:
+                        other = event.sum22(eta + de, phi + dp)
+                        same_tile = (phi + dp) // 4 == phi // 4 and 0 <= phi + dp < 16
+                        if same_tile:
+                            lost = lost or model.beats((other, eta + de, phi + dp), (own, eta, phi))
+                        elif model.passes(other, threshold):
+                            lost = lost or other > own or (other == own and dp < 0)
+            if not lost:
+                expected.append(model.pack(event, eta, phi, 32))
+    survivors = [word for tile in range(4) for word in card.survivors(tile)]
+    assert model.sort_words(survivors) == model.sort_words(expected)
