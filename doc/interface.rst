@@ -128,7 +128,9 @@ control reset with the core running            the core gets the default set aft
 Tile ports
 ----------
 
-All tile ports are on clk, the tile's port clock.
+All tile ports are on clk, the tile's port clock. The tile has no test-mode
+input, because it has no reset synchronizer to bypass, and no row_last input,
+because it counts rows from row_first.
 
 ================  =====  =====  =====  =========================================================
 port              dir    width  edge   meaning
@@ -136,13 +138,11 @@ port              dir    width  edge   meaning
 clk               in     1      north  core clock
 rst_n             in     1      south  synchronized core reset
 scan_en           in     1      south  scan shift enable
-scan_mode         in     1      south  test mode
 scan_in           in     2      south  scan chain inputs
 scan_out          out    2      north  scan chain outputs
 row_data          in     96     south  link columns 4t to 4t+7, column k on [12k+11:12k]
 row_valid         in     1      south  row_data holds a row
 row_first         in     1      south  row 0 of an event
-row_last          in     1      south  row 15 of an event
 row_early         in     1      south  row_valid will be high in the next cycle
 cfg_threshold     in     12     south  seed threshold, sampled with row_first
 cfg_fraction      in     8      south  isolation fraction, sampled with row_first

@@ -139,6 +139,31 @@ def saturation_events():
     return events
 
 
+def tie_events():
+    """Equal candidates on both sides of eta 8 and in one row, and own edge seeds that facing seeds come close to."""
+    events = []
+    for tile in (1, 2):
+        base = 4 * tile
+        rows = model.empty_event()
+        model.place(rows, 3, base + 1, 100)
+        model.place(rows, 10, base + 1, 100)
+        model.place(rows, 13, base - 2, 100)
+        model.place(rows, 13, base + 1, 100)
+        model.place(rows, 13, base + 4, 100)
+        events.append(rows)
+        rows = model.empty_event()
+        model.place(rows, 2, base + 4, 60)
+        model.place(rows, 3, base + 4, 40)
+        model.place(rows, 7, base + 3, 50)
+        model.place(rows, 7, base + 4, 50)
+        model.place(rows, 5, base + 5, 90)
+        model.place(rows, 12, base + 3, 50)
+        model.place(rows, 12, base + 4, 50)
+        model.place(rows, 13, base + 5, 40)
+        events.append(rows)
+    return events
+
+
 def ladder_event(tile, start=20, step=10):
     rows = model.empty_event()
     value = start
@@ -234,7 +259,7 @@ def idle_case():
 def clusters_case():
     rng = random.Random(2)
     case = TopCase("clusters", [(20, 64, 0)])
-    for rows in border_events() + card_edge_events() + saturation_events() + list_depth_events():
+    for rows in border_events() + card_edge_events() + saturation_events() + list_depth_events() + tie_events():
         case.add(rows)
     for _ in range(4):
         case.add(random_event(rng, clusters=16, hot=0.3))
@@ -307,7 +332,7 @@ def top_cases():
 def tile_events():
     rng = random.Random(11)
     events = []
-    for rows in border_events() + card_edge_events() + saturation_events() + list_depth_events():
+    for rows in border_events() + card_edge_events() + saturation_events() + list_depth_events() + tie_events():
         events.append(rows)
     for tile in range(4):
         events.append(ladder_event(tile, start=15 + 3 * tile, step=5 + tile))

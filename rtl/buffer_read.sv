@@ -13,7 +13,6 @@ module buffer_read
   output logic                            sram_valid,
   output logic                            read_valid,
   output logic                            read_first,
-  output logic                            read_last,
   output logic                            read_ok,
   output logic [ROW_BITS-1:0]             read_row,
   output logic [THRESHOLD_BITS-1:0]       read_threshold,
@@ -111,6 +110,5 @@ module buffer_read
 
   assign read_ok = &word_ok;
   assign read_first = read_row_number == 4'd0;
-  assign read_last = read_row_number == 4'd15;
 
 endmodule

@@ -65,7 +65,6 @@ module eg_finder
   logic                              sram_valid;
   logic                              read_valid;
   logic                              read_first;
-  logic                              read_last;
   logic                              read_ok;
   logic [ROW_BITS-1:0]               read_row;
   logic [THRESHOLD_BITS-1:0]         read_threshold;
@@ -74,7 +73,6 @@ module eg_finder
   logic [TILES-1:0][TILE_ROW_BITS-1:0] row_data;
   logic                              row_valid;
   logic                              row_first;
-  logic                              row_last;
   logic                              row_early;
   logic [THRESHOLD_BITS-1:0]         cfg_threshold;
   logic [FRACTION_BITS-1:0]          cfg_fraction;
@@ -239,7 +237,6 @@ module eg_finder
     .sram_valid     (sram_valid),
     .read_valid     (read_valid),
     .read_first     (read_first),
-    .read_last      (read_last),
     .read_ok        (read_ok),
     .read_row       (read_row),
     .read_threshold (read_threshold),
@@ -253,7 +250,6 @@ module eg_finder
     .sram_valid     (sram_valid),
     .read_valid     (read_valid),
     .read_first     (read_first),
-    .read_last      (read_last),
     .read_ok        (read_ok),
     .read_row       (read_row),
     .read_threshold (read_threshold),
@@ -261,7 +257,6 @@ module eg_finder
     .row_data       (row_data),
     .row_valid      (row_valid),
     .row_first      (row_first),
-    .row_last       (row_last),
     .row_early      (row_early),
     .cfg_threshold  (cfg_threshold),
     .cfg_fraction   (cfg_fraction),
@@ -281,13 +276,11 @@ module eg_finder
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[1:0]),
     .scan_out      (scan_out[1:0]),
     .row_data      (row_data[0]),
     .row_valid     (row_valid),
     .row_first     (row_first),
-    .row_last      (row_last),
     .row_early     (row_early),
     .cfg_threshold (cfg_threshold),
     .cfg_fraction  (cfg_fraction),
@@ -305,13 +298,11 @@ module eg_finder
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[3:2]),
     .scan_out      (scan_out[3:2]),
     .row_data      (row_data[1]),
     .row_valid     (row_valid),
     .row_first     (row_first),
-    .row_last      (row_last),
     .row_early     (row_early),
     .cfg_threshold (cfg_threshold),
     .cfg_fraction  (cfg_fraction),
@@ -329,13 +320,11 @@ module eg_finder
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[5:4]),
     .scan_out      (scan_out[5:4]),
     .row_data      (row_data[2]),
     .row_valid     (row_valid),
     .row_first     (row_first),
-    .row_last      (row_last),
     .row_early     (row_early),
     .cfg_threshold (cfg_threshold),
     .cfg_fraction  (cfg_fraction),
@@ -353,13 +342,11 @@ module eg_finder
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[7:6]),
     .scan_out      (scan_out[7:6]),
     .row_data      (row_data[3]),
     .row_valid     (row_valid),
     .row_first     (row_first),
-    .row_last      (row_last),
     .row_early     (row_early),
     .cfg_threshold (cfg_threshold),
     .cfg_fraction  (cfg_fraction),

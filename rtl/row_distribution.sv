@@ -6,7 +6,6 @@ module row_distribution
   input  logic                                  sram_valid,
   input  logic                                  read_valid,
   input  logic                                  read_first,
-  input  logic                                  read_last,
   input  logic                                  read_ok,
   input  logic [ROW_BITS-1:0]                   read_row,
   input  logic [THRESHOLD_BITS-1:0]             read_threshold,
@@ -14,7 +13,6 @@ module row_distribution
   output logic [TILES-1:0][TILE_ROW_BITS-1:0]   row_data,
   output logic                                  row_valid,
   output logic                                  row_first,
-  output logic                                  row_last,
   output logic                                  row_early,
   output logic [THRESHOLD_BITS-1:0]             cfg_threshold,
   output logic [FRACTION_BITS-1:0]              cfg_fraction,
@@ -33,14 +31,12 @@ module row_distribution
       row_early <= 1'b0;
       row_valid <= 1'b0;
       row_first <= 1'b0;
-      row_last <= 1'b0;
       cfg_threshold <= '0;
       cfg_fraction <= '0;
     end else begin
       row_early <= sram_valid;
       row_valid <= read_valid;
       row_first <= read_valid && read_first;
-      row_last <= read_valid && read_last;
       if (read_valid && read_first) begin
         cfg_threshold <= read_threshold;
         cfg_fraction <= read_fraction;

@@ -22,13 +22,11 @@ module eg_tile_tb;
   // design ports
   logic rst_n = 1'b0;
   logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
   logic [1:0] scan_in = '0;
   logic [1:0] scan_out;
   logic [95:0] row_data = '0;
   logic row_valid = 1'b0;
   logic row_first = 1'b0;
-  logic row_last = 1'b0;
   logic row_early = 1'b0;
   logic [11:0] cfg_threshold = '0;
   logic [7:0] cfg_fraction = '0;
@@ -45,13 +43,11 @@ module eg_tile_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
     .row_data      (row_data),
     .row_valid     (row_valid),
     .row_first     (row_first),
-    .row_last      (row_last),
     .row_early     (row_early),
     .cfg_threshold (cfg_threshold),
     .cfg_fraction  (cfg_fraction),
@@ -181,7 +177,6 @@ module eg_tile_tb;
     row_data <= data;
     row_valid <= valid;
     row_first <= first;
-    row_last <= last;
     row_early <= early;
     cfg_threshold <= threshold;
     cfg_fraction <= fraction;

@@ -14,9 +14,11 @@ read_list() {
 
 files=$(read_list '["files"]')
 bench=$(read_list '["bench"]["files"]')
+models="tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+cells="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
 runs=$(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
 
-for file in $files $bench; do
+for file in $files $bench $models $cells; do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     exit 1
@@ -27,7 +29,7 @@ for depth in 4 8; do
   folder=$build/d$depth
   mkdir -p "$folder"
   if ! verilator --binary --timing -Wno-fatal -j "$threads" --top-module eg_finder_tb -Mdir "$folder/obj" \
-      +define+EG_LIST_DEPTH=$depth $files $bench -o eg_finder_tb > "$folder/build.log" 2>&1; then
+      +define+EG_LIST_DEPTH=$depth -DFUNCTIONAL -DUNIT_DELAY= -Wno-lint -Wno-style $cells $models $files $bench -o eg_finder_tb > "$folder/build.log" 2>&1; then
     echo "depth $depth: build failed, see $folder/build.log"
     status=1
     continue
@@ -37,7 +39,7 @@ for depth in 4 8; do
     name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
     log=$folder/$name.log
     timeout 120 "$folder/obj/eg_finder_tb" $run +period_ns=12.5 > "$log" 2>&1
-    last=$(tail -n 1 "$log")
+    last=$(grep -v "^- " "$log" | grep -v "^$" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
       echo "depth $depth $run: pass"
     else

@@ -40,7 +40,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/clock_gate.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
-export PLACE_DENSITY_LB_ADDON = 0.10
+# Close to the placed utilization, so that the wide list multiplexers are spread
+# rather than packed: at a target of about 0.70 global routing overflowed there.
+export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

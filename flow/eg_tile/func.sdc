@@ -19,7 +19,7 @@ set outside [at_mean_arrival clk]
 # row and configuration inputs
 # The distribution register sits below the tile, so the top gets 7.0 ns for its
 # clock-to-output (0.7 ns) and up to 0.4 mm of buffered wire, a tile width and a channel.
-set south_inputs [get_ports {row_data* row_valid row_first row_last row_early cfg_threshold* cfg_fraction*}]
+set south_inputs [get_ports {row_data* row_valid row_first row_early cfg_threshold* cfg_fraction*}]
 set_input_delay {*}$outside -max 7.0 $south_inputs
 set_input_delay {*}$outside -min 0.2 $south_inputs
 
@@ -47,8 +47,8 @@ set_output_delay {*}$outside -max 7.0 [get_ports list_*]
 set_output_delay {*}$outside -min -0.2 [get_ports list_*]
 
 # test ports
-# scan_en and scan_mode stay free in this mode so that scan paths are timed and repaired for hold.
-set_input_delay {*}$outside -max 6.0 [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$outside -min 0.2 [get_ports {scan_en scan_mode scan_in*}]
+# scan_en stays free in this mode so that scan paths are timed and repaired for hold.
+set_input_delay {*}$outside -max 6.0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0.2 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 6.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min -0.2 [get_ports scan_out*]

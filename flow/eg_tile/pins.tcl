@@ -67,9 +67,9 @@ set row_bits [ports row_data*]
 set half [expr {[llength $row_bits] / 2}]
 set south [concat \
   [lrange $row_bits 0 [expr {$half - 1}]] \
-  [ports {row_valid row_first row_last row_early}] \
+  [ports {row_valid row_first row_early}] \
   [ports cfg_threshold*] [ports cfg_fraction*] [ports cfg_tile_id*] \
-  [ports {rst_n scan_en scan_mode}] [ports scan_in*] \
+  [ports {rst_n scan_en}] [ports scan_in*] \
   [lrange $row_bits $half end]]
 place_vertical [spread $south met2 0.02 0.98] met2 south
 

@@ -12,8 +12,6 @@ set_timing_derate -late 1.05 -net_delay
 
 # shift is selected by the tester for as long as the chains are loaded and unloaded
 set_case_analysis 1 [get_ports scan_en]
-# test mode is held high by the tester during every scan operation
-set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads at the tile boundary
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
