@@ -50,7 +50,7 @@ $(1)-route: $(1)-cts
 
 $(1)-final: $(1)-route
 	@$(stamp) $$($(1)_stamp)-final $$($(1)_results)/6_final.odb \
-	  $$($(1)_stamp)-route $$($(1)_scripts) -- $$($(1)_run) do-finish
+	  $$($(1)_stamp)-route $$($(1)_scripts) -- $$($(1)_run) do-finish do-gds
 
 # one corner a session, so that the fast view keeps its own clock-to-output
 $(1)-abstract: $(1)-final
@@ -100,3 +100,38 @@ kit-views:
 .PHONY: floorplan-check-test
 floorplan-check-test:
 	python3 tests/check_floorplan_test.py
+
+# checks run on every landing
+ci_out = $(PROJECT_ROOT)/build/ci
+tile_placed = $(WORK_HOME)/results/$(PLATFORM)/eg_tile/$(FLOW_VARIANT)/3_place.odb
+
+.PHONY: ci ci-model ci-cases ci-function ci-tile ci-early depths cases
+
+cases:
+	python3 model/gen_cases.py
+
+ci-model:
+	python3 -m pytest -q tests
+
+# the committed cases must be what the generator writes today
+ci-cases:
+	rm -rf $(ci_out)/cases
+	python3 model/gen_cases.py --out $(ci_out)/cases
+	@for file in $(ci_out)/cases/*.hex; do \
+	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "tests/cases/$$(basename $$file) differs from model/gen_cases.py"; exit 1; }; \
+	done
+	@echo "cases: $$(ls $(ci_out)/cases/*.hex | wc -l) generated files match"
+
+ci-function:
+	signoff run signoff/eg_tile.toml --only lock,design,bench,coverage,mutants --out $(ci_out)/eg_tile
+	signoff run signoff/eg_finder.toml --only lock,design,bench,coverage,mutants --out $(ci_out)/eg_finder
+
+ci-tile: tile-check floorplan-check-test
+
+ci-early: ci-tile
+	signoff run signoff/eg_tile.toml --early $(tile_placed) --out $(ci_out)/eg_tile.early
+
+depths:
+	bash tests/run_depths.sh
+
+ci: ci-model ci-cases ci-function ci-early

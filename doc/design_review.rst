@@ -4,7 +4,8 @@ eg_finder design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. Cases R1 to R12 came from that review. Cases
 E1 to E5 came from a second reading of the plan and were settled in the
-specification before the RTL was written. Each row gives the failing case, its
+specification before the RTL was written. Case E6 was found by the first
+bench runs on the RTL. Each row gives the failing case, its
 severity, the fix and the test or run that covers it.
 
 Findings
@@ -27,7 +28,7 @@ Findings
      - high
      - Every passing edge seed is exchanged with both full-width sums, and
        ownership drops an edge seed that a facing seed within one eta beats.
-     - bench run border (each inner border, both directions, equal windows)
+     - bench run clusters (each inner border, both directions, equal windows), tile runs tile0 to tile3
    * - R2
      - Rotated SRAM rows and the tile row take 1,780 um of a 1.8 mm die, and
        the top logic fills only 20 to 30% of the area left.
@@ -54,13 +55,13 @@ Findings
        while anchors 13 to 15 of the same event are still tested.
      - medium
      - Fields travel with their event (see E5).
-     - bench run config (every field in every cycle position)
+     - bench run config (18 commits swept over the event positions)
    * - R6
      - 2x2 ET 900 and true 3x5 1,500 with fraction 64 is not isolated at full
        width but is flagged isolated with the 3x5 saturated to 1,023.
      - medium
      - Full-width sums up to the packing of the candidate word.
-     - bench run saturation, model tests
+     - bench run clusters (saturation events), model tests
    * - R7
      - The SRAM met4 supply bars turn horizontal under R90 and R270, parallel
        to met5, so no via joins them to the grid.
@@ -72,32 +73,32 @@ Findings
        40 um read channel also carried 128 read nets.
      - medium
      - A gap between the SRAM rows and read channels of about 50 um.
-     - detailed-route trial of one SRAM row
+     - detailed-route trial of one SRAM row, not run yet
    * - R9
      - Under the frozen rule nothing reads the facing 3x5 sums, so synthesis
        removes about 60 flip-flops per tile that the ECO needs.
      - medium
      - The ownership registers keep the facing 3x5 sums and flags (keep
        attribute, reason written at the registers).
-     - synthesis of the ECO rule as a trial patch, counting sequential cells
+     - synthesis with and without the keep attributes (118 reset and 190 plain flip-flops kept); the ECO trial patch is not run yet
    * - R10
      - A reset synchronizer behind the tile's own clock gate sees no edge
        after reset, so the first event after every core reset loses its start.
      - medium
      - Every reset is synchronized in the top on the ungated clock.
-     - bench run resets (core reset in mid-traffic, event at cycle 40)
+     - bench runs core_reset and resets
    * - R11
      - A link 5 cycles ahead has rows 0 to 4 of the next event past the mask
        point when the mask changes, so part of a hot tower survives.
      - medium
      - The data mask is applied at aligned row 0 in buffer_write.
-     - bench run masks (skewed links)
+     - bench run links (mask changes with skewed links) and config
    * - R12
      - Four parallel lists of 6 x 32 bits need about 580 horizontal tracks at
        one cut of the north strip.
      - medium
      - Each tile streams its list on 32 bits, and the top buffers the streams.
-     - list tests at LIST_DEPTH 4, 6 and 8
+     - bench run clusters and tests/run_depths.sh at LIST_DEPTH 4 and 8
    * - E1
      - Threshold 50, towers (5,4) = 100, (4,4) = 10, (6,2) = 20. Under the 3x5
        rule the losing seeds (5,3) and (5,4), which are exchanged because they
@@ -107,27 +108,27 @@ Findings
        only against facing local maxima. The exchange now leaves from the
        local-maximum stage, and ownership and insertion share one stage, so the
        latency stays at 13 cycles.
-     - model test of the 3x5 rule, ECO trial patch
+     - model tests of the 3x5 rule (tests/test_model.py); the ECO trial patch is not run yet
    * - E2
      - A link that never sends an orbit marker blocks alignment, and a mask
        applied only at an aligned row 0 never takes effect.
      - high
      - The aligner takes the link mask as soon as the set arrives in the core.
-     - bench run masks (dead link masked, events then flow)
+     - bench run links (a dead link masked, events then flow)
    * - E3
      - Tower 200 at (5,-1) and 60 at (5,0): the seed at (4,0) loses to (4,-1)
        but is emitted, because tile 0 has no west neighbour.
      - medium
      - Tiles 0 and 3 form the facing seeds of anchor columns -1 and 16 from the
        halo columns and use them in ownership.
-     - bench run border (card edges)
+     - bench run clusters (card edges), tile runs tile0 and tile3
    * - E4
      - With six candidates, list words 4 to 6 of event N are still in the list
        when the first insertion of event N+1 comes at cycle 13.
      - high
      - The finished list is copied to an output register and the working list
        is cleared in the same cycle.
-     - workload run with full lists in back-to-back events
+     - bench runs workload and clusters (full lists in back-to-back events)
    * - E5
      - With a read delay of 4, events written under the old mask are read under
        a new threshold. A 20-bit mask written as two registers can let an event
@@ -135,4 +136,12 @@ Findings
      - medium
      - Writes go to staged registers, and COMMIT sends the whole set. The data
        mask and the tile fields are both bound to the event at its row 0 write.
-     - bench run config (mask and threshold committed together)
+     - bench run config (mask, threshold and fraction committed together)
+   * - E6
+     - A link masked in the aligner in the middle of an event loses its last
+       rows, so one event is processed with a mixture of two masks. Found
+       by the config run on the first RTL.
+     - medium
+     - While aligned, the aligner takes a newly masked link out only between
+       two events.
+     - bench run config

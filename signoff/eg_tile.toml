@@ -19,3 +19,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and the chains stitched after global placement"
+
+# partition budgets, derived in the tile's SDC from the top's paths
+[[timing.port]]
+name = "cfg_tile_id*"
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "row_*"
+modes = ["func"]
+input_ns = [0.2, 7.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.2, 7.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.2, 5.0]
+
+[[timing.port]]
+name = "xchg_*_in*"
+modes = ["func"]
+input_ns = [0.2, 6.5]
+
+[[timing.port]]
+name = "xchg_*_out*"
+modes = ["func"]
+output_ns = [-0.2, 6.5]
+
+[[timing.port]]
+name = "list_*"
+modes = ["func"]
+output_ns = [-0.2, 7.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+output_ns = [-0.2, 6.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 13.0]
+output_ns = [0.0, 13.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20

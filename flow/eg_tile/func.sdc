@@ -23,9 +23,9 @@ set south_inputs [get_ports {row_data* row_valid row_first row_early cfg_thresho
 set_input_delay {*}$outside -max 7.0 $south_inputs
 set_input_delay {*}$outside -min 0.2 $south_inputs
 
-# cfg_tile_id is tied at the top and never switches, so it gets a zero delay.
+# cfg_tile_id is tied at the top and never switches, so it gets a token delay of 0.1 ns.
 # This keeps its paths bounded without a false path and without the row budget.
-set_input_delay {*}$outside -max 0.0 [get_ports cfg_tile_id*]
+set_input_delay {*}$outside -max 0.1 [get_ports cfg_tile_id*]
 set_input_delay {*}$outside -min 0.0 [get_ports cfg_tile_id*]
 
 # synchronized core reset

@@ -1,7 +1,9 @@
 # met1 carries the rails and most pin access, so it is derated most.
 # These are set only for routing, because the placer would read them as congestion.
 set_global_routing_layer_adjustment met1 0.6
-set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
+# met4 already gives up its strap tracks to the grid, and at 0.15 it overflowed by 16 above
+# the list multiplexers and the isolation multipliers
+set_global_routing_layer_adjustment met4 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -34,6 +34,6 @@ set_input_delay {*}$outside -min 0.0 $data_inputs
 set_output_delay {*}$outside -max 13.0 [get_ports {xchg_*_out* list_*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {xchg_*_out* list_*}]
 
-# cfg_tile_id is tied at the top and never switches, so it gets a zero delay.
-set_input_delay {*}$outside -max 0.0 [get_ports cfg_tile_id*]
+# cfg_tile_id is tied at the top and never switches, so it gets a token delay of 0.1 ns.
+set_input_delay {*}$outside -max 0.1 [get_ports cfg_tile_id*]
 set_input_delay {*}$outside -min 0.0 [get_ports cfg_tile_id*]
