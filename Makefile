@@ -135,3 +135,8 @@ depths:
 	bash tests/run_depths.sh
 
 ci: ci-model ci-cases ci-function ci-early
+
+# the ownership-rule ECO as a trial patch on a copy of the RTL
+.PHONY: eco-trial
+eco-trial:
+	bash eco/trial_synth.sh

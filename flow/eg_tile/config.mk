@@ -46,6 +46,12 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# repair
+# Routed parasitics add to the placement estimate, and the first routed tile ended with
+# 16 pins over the 1.5 ns slew limit and 5 over the capacitance limit at the slow corner.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
