@@ -128,8 +128,9 @@ ci-function:
 
 ci-tile: tile-check floorplan-check-test
 
-ci-early: ci-tile
+ci-early: ci-tile top-synth
 	signoff run signoff/eg_tile.toml --early $(tile_placed) --out $(ci_out)/eg_tile.early
+	signoff run signoff/eg_finder.toml --early $(WORK_HOME)/results/$(PLATFORM)/eg_finder/$(FLOW_VARIANT)/1_2_yosys.v --out $(ci_out)/eg_finder.early
 
 depths:
 	bash tests/run_depths.sh

@@ -23,3 +23,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and the chains stitched after global placement"
+
+[[macro]]
+name = "eg_tile"
+lef = "build/flow/results/sky130hd/eg_tile/base/eg_tile.lef"
+gds = "build/flow/results/sky130hd/eg_tile/base/6_final.gds"
+
+# the tester's budget for the chain ports, also in function mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

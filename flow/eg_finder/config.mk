@@ -1,0 +1,73 @@
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_DIR := $(PROJECT_ROOT)/flow/eg_finder
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = eg_finder
+export DESIGN_NICKNAME = eg_finder
+
+include $(LEVEL_DIR)/sources.mk
+
+# hardened tile and SRAM views
+# The SRAM views are the run-time copies of flow/common/kit_views.tcl (make kit-views).
+# TILE_ABSTRACT_DIR holds eg_tile.lef, eg_tile_slow.lib and eg_tile_fast.lib.
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_VIEW_DIR ?= $(WORK_HOME)/kit_views
+TILE_ABSTRACT_DIR ?= $(WORK_HOME)/results/sky130hd/eg_tile/$(FLOW_VARIANT)
+export ADDITIONAL_LEFS = $(KIT_VIEW_DIR)/$(SRAM).lef $(TILE_ABSTRACT_DIR)/eg_tile.lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(TILE_ABSTRACT_DIR)/6_final.gds
+SLOW_MACRO_LIBS = $(KIT_VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib $(TILE_ABSTRACT_DIR)/eg_tile_slow.lib
+FAST_MACRO_LIBS = $(KIT_VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib $(TILE_ABSTRACT_DIR)/eg_tile_fast.lib
+
+include $(PROJECT_ROOT)/flow/common/corners.mk
+
+# synthesis
+# The tile is a black box with its ports only, so the netlist does not wait for the tile
+# abstract. Its Liberty is read from the floorplan on, by corner.
+override export LIB_FILES := $(filter-out $(TILE_ABSTRACT_DIR)/%,$(LIB_FILES))
+export VERILOG_FILES = $(eg_finder_rtl) $(LEVEL_DIR)/eg_tile_ports.sv
+export SYNTH_BLACKBOXES = eg_tile
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(LEVEL_DIR)/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+# die.tcl derives the die from the region stack in regions.tcl and sets DIE_AREA and CORE_AREA.
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/die.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_replace.tcl
+# the constraints are read again after scan replacement and after the clock tree
+export FLOW_SDC = $(SDC_FILE)
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/check_floorplan.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export MIN_CLK_ROUTING_LAYER = met3
+export FASTROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/unit_regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
+# The link column fence holds link_input and link_align at about 66% of its area, and
+# every fence takes the same target, so it must lie above that.
+export PLACE_DENSITY = 0.80
+# Row pieces cut beside the SRAMs start off the site grid of the core, because the SRAM
+# width is no multiple of the site, and the placement improver stops on them.
+export ENABLE_DPO = 0
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export PRE_CTS_TCL = $(LEVEL_DIR)/place.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl

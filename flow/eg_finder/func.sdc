@@ -1,0 +1,103 @@
+source /opt/signoff/sdc.tcl
+
+create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name ctrl_clk -period 50.0 [get_ports ctrl_clk]
+set_clock_uncertainty -setup 0.4 [get_clocks {clk ctrl_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk ctrl_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM macros
+# The SRAM has only a typical view, which is used at every corner, so its cells get 10%.
+set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+# The view's 0.04 ns input slew limit lies beyond any sky130hd driver at the slow corner and
+# is removed from the run-time copy. A design-wide 0.75 ns limit bounds the slew at the SRAM
+# pins instead, whose tables are flat in slew.
+set_max_transition 0.75 [current_design]
+
+# drivers and loads at the ports
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# clk: links
+set core [at_mean_arrival clk]
+set links [get_ports {link_data* link_valid* link_orbit*}]
+set_input_delay {*}$core -max 5.6 $links
+set_input_delay {*}$core -min 0.0 $links
+
+# clk: candidates
+set candidates [get_ports {cand_data* cand_valid cand_first}]
+set_output_delay {*}$core -max 5.0 $candidates
+set_output_delay {*}$core -min 0.0 $candidates
+
+# test ports
+# The tester holds both low in function, so the scan inputs reach only the disabled
+# scan data arcs and carry no budget in this mode. The shift constraints time the chains.
+set_case_analysis 0 [get_ports scan_en]
+# held low in function, see above
+set_case_analysis 0 [get_ports scan_mode]
+
+# The chain ports still get the tester's budget, because the tile netlist is a black box
+# to an early check and its chain inputs would otherwise have no delay.
+set chain_inputs [get_ports scan_in*]
+set chain_outputs [get_ports scan_out*]
+set_input_delay {*}$core -max 10.0 $chain_inputs
+set_input_delay {*}$core -min 0.0 $chain_inputs
+set_output_delay {*}$core -max 10.0 $chain_outputs
+set_output_delay {*}$core -min 0.0 $chain_outputs
+
+# ctrl_clk: control port
+set control [at_mean_arrival ctrl_clk]
+set control_inputs [get_ports {ctrl_req ctrl_write ctrl_addr* ctrl_wdata*}]
+set control_outputs [get_ports {ctrl_ack ctrl_rdata*}]
+set_input_delay {*}$control -max 25.0 $control_inputs
+set_input_delay {*}$control -min 0.0 $control_inputs
+set_output_delay {*}$control -max 25.0 $control_outputs
+set_output_delay {*}$control -min 0.0 $control_outputs
+
+# asynchronous resets
+# rst_n and ctrl_rst_n are asserted at any time and released into two-stage reset
+# synchronizers. They are referred to the clock of their own domain, their paths are
+# bounded to one core period, and they get no hold check.
+set resets [get_ports {rst_n ctrl_rst_n}]
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock ctrl_clk [get_ports ctrl_rst_n]
+set_max_delay 12.5 -ignore_clock_latency -from $resets
+# released through the reset synchronizers, never sampled as data
+set_false_path -hold -from $resets
+
+# control to core crossings
+# The request bits enter two-stage synchronizers, and the committed set is held stable from
+# before the request until the acknowledge returns, at least two clk cycles after it is seen.
+# One clk period bounds both, and hold is not checked across the asynchronous clocks.
+set control_to_core [get_pins -hierarchical {
+  u_config_sync/u_sync_request/stage1*/D
+  u_status_sync/u_sync_request/stage1*/D
+  u_config_sync/threshold*/D
+  u_config_sync/fraction*/D
+  u_config_sync/link_mask*/D
+  u_config_sync/read_delay*/D
+}]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ctrl_clk] -to $control_to_core
+# synchronized or handshake-held, see above
+set_false_path -hold -from [get_clocks ctrl_clk] -to $control_to_core
+
+# core to control crossings
+# The acknowledge bits enter two-stage synchronizers, and the status snapshot is held from
+# before the acknowledge until the control side has taken it.
+set core_to_control [get_pins -hierarchical {
+  u_config_sync/u_sync_acknowledge/stage1*/D
+  u_status_sync/u_sync_acknowledge/stage1*/D
+  u_status_sync/align_status*/D
+  u_status_sync/align_errors*/D
+  u_status_sync/events_written*/D
+}]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to $core_to_control
+# synchronized or handshake-held, see above
+set_false_path -hold -from [get_clocks clk] -to $core_to_control

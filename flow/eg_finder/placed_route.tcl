@@ -1,0 +1,34 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# The router stops on the first overflow without -allow_congestion, and the report of
+# the congested gcells is then lost, so the overflow is counted here instead.
+set report $::env(REPORTS_DIR)/3_grt_congestion.rpt
+global_route -congestion_report_file $report -allow_congestion -verbose
+set overflow 0
+set gcells 0
+if {[file exists $report]} {
+  set stream [open $report r]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $stream]] {
+    incr overflow $count
+    incr gcells
+  }
+  close $stream
+}
+puts "grt: overflow $overflow in $gcells congested gcells"
+
+estimate_parasitics -global_routing
+puts "timing: setup WNS [format %.3f [sta::worst_slack_cmd max]] ns, TNS [format %.2f [sta::total_negative_slack_cmd max]] ns"
+puts "timing: hold WNS [format %.3f [sta::worst_slack_cmd min]] ns, TNS [format %.2f [sta::total_negative_slack_cmd min]] ns"
+report_checks -path_delay max -corner slow -fields {fanout} -digits 3
+report_checks -path_delay min -corner fast -digits 3
+report_checks -path_delay max -corner slow -format end -group_path_count 10
+report_checks -path_delay min -corner fast -format end -group_path_count 10
+
+if {$overflow} {
+  utl::error FLW 970 "grt: global route overflowed by $overflow, see $report"
+}
+orfs_write_db $::env(RESULTS_DIR)/3_grt.odb

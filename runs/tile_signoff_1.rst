@@ -1,0 +1,31 @@
+eg_tile first sign-off run
+==========================
+
+``signoff run signoff/eg_tile.toml`` on the tile of trial 5 (RTL of commit
+44daa1d, routed with the flow of commit a21a313) gave 26 passing checks and two
+failures.
+
+::
+
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          8 of 8 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/ss_100C_1v60: 16 pins over; worst u_isolation/place833/A 1.689 ns (at most 1.5)
+            fail capacitance/func/ss_100C_1v60: 5 pins over; worst u_seed_test/seed_sum35[21]$_DFF_P_/Q 115.8 fF (at most 102.5)
+    ERROR record       runs/signoff.csv has no row for eg_tile
+    figures: synth_cells=18561 die_area_um2=2.493e+05 cell_area_um2=1.4004e+05 power_mw=13.43
+             setup_slack_ns=0.36176 hold_slack_ns=0.037812
+
+The slew and capacitance misses sit on the isolation and seed-test nets with
+the largest fanout, and the shift mode shows the same pins. The flow repaired
+design rules against the placement estimate with no margin, and routed
+parasitics pushed these pins over. The next run gives repair a 20% slew and
+capacitance margin (SLEW_MARGIN and CAP_MARGIN). The record check needs a run
+with --record once the rest passes.
+
+Every other check passed at its first run: equivalence and RTL against the
+final netlist, gate-level simulation from random starts, crossings, structure,
+clocks, antennas, routing, power (13.43 mW on the workload) and static IR drop
+fed over the met4 pins. Nothing was waived.
