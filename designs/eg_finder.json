@@ -80,7 +80,8 @@
   "spec": "doc/specification.rst",
   "model": "model/eg_model.py",
   "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "eg_tile"
   ],
   "platform": "sky130hd",
   "flow": {

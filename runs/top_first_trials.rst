@@ -49,3 +49,42 @@ over each SRAM row's bars are top straps defined before the regular ones.
 scan_replace dropped pins named in the crossing exceptions, which turned a
 set_max_delay into one on every path from clk, so the scan step reads the
 constraints again.
+
+Placement by region
+-------------------
+
+The next trials kept the top units in regions (odb regions and groups) given by
+the data flow, on the synthesized and stitched database of trial 2 and without
+timing, as quick tests.
+
+======  ================================================  ===========  =========================================
+trial   change                                            utilization  result
+======  ================================================  ===========  =========================================
+E1      regions for link logic and merge, density 0.60    .            placer diverged, the link region is 66% full
+E2      regions of several rectangles                     .            the placer took each region's bounding box,
+                                                                       legalization failed
+E3      ten one-rectangle regions, density 0.75           .            placer diverged in the small channel regions
+E4      four regions, 497 SRAM port registers fixed       .            distribution region too full
+        beside their pins
+E5      as E4, slot registers free, density 0.80          .            placed; the legalizer crashed inside regions
+E6      as E5, regions removed before legalization        41.3%        global route overflow 177,329
+E7      all of buffer_write and buffer_read in regions    .            distribution region over 100%
+======  ================================================  ===========  =========================================
+
+E6 was not like for like with trial 2, but it was worse. The congestion report
+named three groups of nets over the tiles: list_data (1,983 overflowed gcells),
+whose 136 nets cannot pass the 30 um north strip to the merge east of tile 3;
+aligned_data, the buffer_write gates and the slot registers, which the placer
+put in the channel between tiles 0 and 1; and the control port, whose region
+ran along the whole north strip. Repair also put buffers on the straight line
+between driver and sink, over the macros (24,289 buffers, 18% of the area, in
+the first run through the Makefile, whose placement did not finish in this
+session). Top synthesis now keeps eg_tile as a black box (17,833 cells).
+
+What follows from this: a distribution strip of about 40 um in place of 26 so
+that all of buffer_read and the slot registers fit there, the rest of
+buffer_write in the link column, a wider north strip (or one kept free of cells)
+for the list bus with the control logic above tiles 0 and 1, and repair of long
+nets before legalization with blockages over the macros. Together these are
+expected to cost 2 to 3 points of utilization against the 44% target; that
+figure is an estimate that no run has measured yet.
