@@ -29,3 +29,18 @@ Every other check passed at its first run: equivalence and RTL against the
 final netlist, gate-level simulation from random starts, crossings, structure,
 clocks, antennas, routing, power (13.43 mW on the workload) and static IR drop
 fed over the met4 pins. Nothing was waived.
+
+Second run
+----------
+
+With 20% repair margins (commit 3564e21, run with --record) the tile again
+passed 26 checks, and electrical came down to one window_sum net::
+
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/ss_100C_1v60: 7 pins over; worst u_window_sum/_7775_/Y 1.511 ns (at most 1.486)
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_window_sum/_7775_/Y 95.52 fF (at most 93.39)
+    figures: setup_slack_ns=0.4809 hold_slack_ns=0.037175 power_mw=13.435 cell_area_um2=1.4013e+05
+
+runs/signoff.csv holds this run's figures. The margins go to 35% for the next
+run; an ECO stage on the routed database (repair_design and an incremental
+route) is the fallback if a net still ends over its limit.

@@ -12,42 +12,46 @@ doc/design_review.rst.
 
 ## Targets and results
 
-Figures are from commit 44daa1d and the runs named in the last column. The
-design is **not signed off**: no level has been through a whole `signoff run`
-yet, and the top has not been routed.
+Figures come from commit c9ebe2f and later runs named in the last column (records
+in runs/). The design is **not signed off**. The tile has been through whole
+`signoff run`s, which pass every check but electrical; the top has been placed in
+trials but not routed, and has had no whole sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, cycles per event | at most 18 | 18 | bench workload, `signoff --only bench` |
-| latency, SRAM read of row 15 to first candidate | at most 14 cycles | 13 | bench workload |
-| bench runs | all pass | 10 of 10 top, 5 of 5 tile | `make ci-function` |
-| coverage, lines and branches | 90% | passes at both levels | `make ci-function` |
-| mutants caught | 85% of 30, 70% of 20 in control | passes at both levels | `make ci-function` |
-| tile cells (planned 17,000) | at most 1.5 x 34,000 | 18,561 synthesized | runs/tile_first_trials.rst |
-| tile outline | 1:2, 50% utilization | 353.06 x 706.11 um, 50.3% of synthesized area | runs/tile_first_trials.rst |
-| tile setup, slow corner, 12.5 ns | slack at least 0 | +0.36 ns at global route (flow estimate) | runs/tile_first_trials.rst, trial 5 |
-| tile hold, fast corner | slack at least 0 | +0.10 ns after the clock tree (flow estimate) | trial 5 |
-| tile routing, met1 to met4 | no overflow, no violation | 0 overflow, 0 violations | trial 5 |
-| top cells (planned 12,000) | at most 1.5 x 24,000 | about 11,650 (RTL synthesis) | top RTL check |
-| top utilization of the area left | 44% | 47.4% | runs/top_first_trials.rst, trial 2 |
-| top setup, slow corner, placed | slack at least 0 | -0.10 ns (estimate) | trial 2 |
-| top global route | no overflow | 116,778 overflow | trial 2 |
-| idle power | at most 15% of workload power | not measured | |
-| static IR drop | 1% tile, 2% top | not measured | |
-| DRC, LVS, antennas, sign-off timing | clean | not run | |
+| throughput | at most 18 cycles per event | 18 | bench workload (`make ci-function`) |
+| fixed latency, SRAM read of row 15 to first candidate | at most 14 cycles | 13 | bench workload |
+| bench runs | all pass | 10 of 10 top, 5 of 5 tile, and the top at LIST_DEPTH 4 and 8 | `make ci-function`, `make depths` |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass at both levels | `make ci-function` |
+| tile cells (planned 17,000) | at most 1.5 x 34,000 | 18,561 | runs/tile_first_trials.rst |
+| tile outline | 1:2, 50% utilization, met1 to met4 | 353.06 x 706.11 um, 50.3% of the synthesized area | runs/tile_first_trials.rst |
+| tile setup, ss 1.60 V 100 C, 12.5 ns, 5% OCV, 0.4 ns uncertainty | slack at least 0 | +0.48 ns (sign-off) | runs/tile_signoff_1.rst, second run |
+| tile hold, fast corner | slack at least 0 | +0.037 ns (sign-off) | second tile sign-off run |
+| tile DRC, LVS, antennas, routing | clean | clean (sign-off) | second tile sign-off run |
+| tile static IR drop | 1% | passes (sign-off, fed over its met4 pins) | second tile sign-off run |
+| tile slew and capacitance | Liberty limits | 7 pins 0.01 ns over 1.5 ns, one pin 2 fF over | second tile sign-off run, open |
+| top cells (planned 12,000) | at most 1.5 x 24,000 | 17,833 synthesized | runs/top_first_trials.rst |
+| top utilization of the area left by tiles, SRAMs and halos | 44% | 47.4% | top trial 2 |
+| top setup at placement, slow corner | slack at least 0 | -0.10 ns (estimate, typical-only SRAM view) | top trial 2 |
+| top global route | no overflow | 116,778 overflow, mostly over the macros | top trial 2, open |
+| idle power | at most 15% of the workload's | not measured | open |
+| top static IR drop | 2% | not measured | open |
 
 ## Closed and open
 
-Closed: the specification, the review table, the full-size RTL of both levels,
-the reference model, the benches (all runs pass, with the throughput and latency
-figures above), coverage and mutants at both levels, the tile flow from RTL to
-detailed routing with scan, clock gating and a power grid.
+Closed: the specification, interface and review table; the full-size RTL of both
+levels; the reference model and the benches (every run passes, with the
+throughput and latency above); coverage and mutants at both levels; the ECO trial
+(`make eco-trial`: the 3x5 ownership rule as a patch needs no new flip-flop); the
+tile from RTL to GDS with scan, clock gating and its power grid, through a whole
+sign-off run in which every check but electrical passes.
 
-Open: the top's placement by region and its routing (the first trial's global
-route overflowed over the macros), the tile abstract for the top, sign-off runs
-of both levels in both modes, flat timing, the scan shift simulation, the
-four-state reset simulation, idle power, IR drop, the detailed-route trial of an
-SRAM row, the ECO trial patch, and RTL freeze.
+Open: the tile's last slew and capacitance misses (repair margins raised for the
+next run); the top's placement by region and its routing, since global routing
+of the first trials overflowed over the tiles and SRAMs; the top's clock tree,
+GDS and sign-off; flat timing across both levels; the scan shift simulation; the
+four-state reset simulation; idle power; the detailed-route trial of an SRAM row;
+RTL freeze.
 
 ## Using the repository
 
