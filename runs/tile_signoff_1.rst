@@ -44,3 +44,18 @@ passed 26 checks, and electrical came down to one window_sum net::
 runs/signoff.csv holds this run's figures. The margins go to 35% for the next
 run; an ECO stage on the routed database (repair_design and an incremental
 route) is the fallback if a net still ends over its limit.
+
+Third run
+---------
+
+With 35% margins (commit 7f85dc2) the same kind of net was over again, and the
+report now named an antenna diode on it::
+
+    fail slew/func/ss_100C_1v60: 7 pins over; worst u_window_sum/_7793_/Y 1.515 ns (at most 1.486), ANTENNA_131/DIODE 1.515 ns (at most 1.5)
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_window_sum/_7793_/Y 95.63 fF (at most 93.39)
+    figures: setup_slack_ns=0.45429 hold_slack_ns=0.034946 power_mw=13.503 cell_area_um2=1.4035e+05
+
+The diode that antenna repair adds after global routing loads a driver that
+design repair had sized before it, so a larger margin alone only moved the miss
+to another window_sum net. The next run uses 50% margins; the lasting fix is a
+design repair after antenna repair, or an ECO stage on the routed database.
