@@ -88,3 +88,14 @@ for the list bus with the control logic above tiles 0 and 1, and repair of long
 nets before legalization with blockages over the macros. Together these are
 expected to cost 2 to 3 points of utilization against the 44% target; that
 figure is an estimate that no run has measured yet.
+
+The first run of the committed region set-up through the root Makefile
+(``make top-place``, 6 threads) stopped in detailed placement::
+
+    [INFO DPL-0035]  u_link_align/g_link\[0\].u_fifo/storage\[7\]\[10\]$_DFFE_PP_
+    [ERROR DPL-0036] Detailed placement failed.
+
+The link FIFOs (2,080 flip-flops) do not legalize in the 120 um link column at
+that density, which agrees with E1's finding that the link region is 66% full
+before repair. The link column must grow, or part of the FIFO storage move into
+the row gap and the west write channel; this is open.

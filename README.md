@@ -48,7 +48,9 @@ sign-off run in which every check but electrical passes.
 
 Open: the tile's last slew and capacitance misses (repair margins raised for the
 next run); the top's placement by region and its routing, since global routing
-of the first trials overflowed over the tiles and SRAMs; the top's clock tree,
+of the first trials overflowed over the tiles and SRAMs and `make top-place`
+with the committed region set-up stops in detailed placement (DPL-0036, the
+link FIFOs do not fit the link column); the top's clock tree,
 GDS and sign-off; flat timing across both levels; the scan shift simulation; the
 four-state reset simulation; idle power; the detailed-route trial of an SRAM row;
 RTL freeze.
