@@ -15,6 +15,7 @@ tile trial 5                detailed route      +0.36     0        +0.10    0   
 tile sign-off 1             sign-off            +0.362    0        +0.038   .          0          140,040 um2
 tile sign-off 2             sign-off            +0.481    0        +0.037   .          0          140,131 um2
 tile sign-off 3             sign-off            +0.454    0        +0.035   .          0          140,350 um2
+tile sign-off 4 (PASS)      sign-off            +0.353    0        +0.036   .          0          141,560 um2
 top trial 1                 placement           -0.22     -38.0    +0.07    not run    not run    44.1% util
 top trial 2                 placement           -0.10     -5.75    -0.66    116,778    not run    47.4% util
 top trial E6                placement           not run   .        .        177,329    not run    41.3% util

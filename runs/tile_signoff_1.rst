@@ -59,3 +59,16 @@ The diode that antenna repair adds after global routing loads a driver that
 design repair had sized before it, so a larger margin alone only moved the miss
 to another window_sum net. The next run uses 50% margins; the lasting fix is a
 design repair after antenna repair, or an ECO stage on the routed database.
+
+Fourth run
+----------
+
+With 50% repair margins the tile passed every check (run with --record, whose
+figures are in runs/signoff.csv)::
+
+    SIGNOFF PASS eg_tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    figures: synth_cells=18561 cell_area_um2=1.4156e+05 power_mw=13.509 setup_slack_ns=0.35288 hold_slack_ns=0.035928
+
+The larger margin cost 0.1 ns of setup slack and 0.9% of cell area against the
+third run. The antenna diodes are still placed after the last design repair,
+so the margin, not a repair step, holds these nets under their limits.

@@ -49,9 +49,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # repair
 # Routed parasitics add to the placement estimate. The first routed tile ended with 16 pins
 # over the 1.5 ns slew limit and 5 over the capacitance limit at the slow corner, and
-# with margins of 20% one net of window_sum was still over both.
-export SLEW_MARGIN = 35
-export CAP_MARGIN = 35
+# with margins of 20% and 35% one net of window_sum was still over both, because the
+# antenna diode that routing adds on it comes after the last design repair.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 50
 
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/place.tcl

@@ -12,9 +12,9 @@ doc/design_review.rst.
 
 ## Targets and results
 
-Figures come from commit c9ebe2f and later runs named in the last column (records
-in runs/). The design is **not signed off**. The tile has been through whole
-`signoff run`s, which pass every check but electrical; the top has been placed in
+Figures come from the commits up to this README's and the runs named in the last column (records
+in runs/). The design is **not signed off**. The eg_tile partition gives SIGNOFF PASS at
+its level (runs/tile_signoff_1.rst, fourth run); the top has been placed in
 trials but not routed, and has had no whole sign-off run.
 
 | target | limit | measured | run |
@@ -25,11 +25,12 @@ trials but not routed, and has had no whole sign-off run.
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass at both levels | `make ci-function` |
 | tile cells (planned 17,000) | at most 1.5 x 34,000 | 18,561 | runs/tile_first_trials.rst |
 | tile outline | 1:2, 50% utilization, met1 to met4 | 353.06 x 706.11 um, 50.3% of the synthesized area | runs/tile_first_trials.rst |
-| tile setup, ss 1.60 V 100 C, 12.5 ns, 5% OCV, 0.4 ns uncertainty | slack at least 0 | +0.48 ns (sign-off) | runs/tile_signoff_1.rst, second run |
-| tile hold, fast corner | slack at least 0 | +0.037 ns (sign-off) | second tile sign-off run |
-| tile DRC, LVS, antennas, routing | clean | clean (sign-off) | second tile sign-off run |
-| tile static IR drop | 1% | passes (sign-off, fed over its met4 pins) | second tile sign-off run |
-| tile slew and capacitance | Liberty limits | 7 pins 0.01 ns over 1.5 ns, one pin 2 fF over | second tile sign-off run, open |
+| tile setup, ss 1.60 V 100 C, 12.5 ns, 5% OCV, 0.4 ns uncertainty | slack at least 0 | +0.353 ns (sign-off) | runs/tile_signoff_1.rst, fourth run |
+| tile hold, fast corner | slack at least 0 | +0.036 ns (sign-off) | fourth tile sign-off run |
+| tile DRC, LVS, antennas, routing | clean | clean (sign-off) | fourth tile sign-off run |
+| tile static IR drop | 1% | passes (sign-off, fed over its met4 pins) | fourth tile sign-off run |
+| tile slew and capacitance | Liberty limits | pass, with 50% repair margins | fourth tile sign-off run |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks) | fourth tile sign-off run |
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,833 synthesized | runs/top_first_trials.rst |
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 47.4% | top trial 2 |
 | top setup at placement, slow corner | slack at least 0 | -0.10 ns (estimate, typical-only SRAM view) | top trial 2 |
@@ -43,11 +44,10 @@ Closed: the specification, interface and review table; the full-size RTL of both
 levels; the reference model and the benches (every run passes, with the
 throughput and latency above); coverage and mutants at both levels; the ECO trial
 (`make eco-trial`: the 3x5 ownership rule as a patch needs no new flip-flop); the
-tile from RTL to GDS with scan, clock gating and its power grid, through a whole
-sign-off run in which every check but electrical passes.
+tile from RTL to GDS with scan, clock gating and its power grid, signed off at
+its level (SIGNOFF PASS, 13.5 mW on the workload).
 
-Open: the tile's last slew and capacitance misses (repair margins raised for the
-next run); the top's placement by region and its routing, since global routing
+Open: the top's placement by region and its routing, since global routing
 of the first trials overflowed over the tiles and SRAMs and `make top-place`
 with the committed region set-up stops in detailed placement (DPL-0036, the
 link FIFOs do not fit the link column); the top's clock tree,
