@@ -12,7 +12,7 @@ doc/design_review.rst.
 
 ## Targets and results
 
-Figures come from the commits up to this README's and the runs named in the last column (records
+Figures come from the tree of commit 6db2abe and the runs named in the last column (records
 in runs/). The design is **not signed off**. The eg_tile partition gives SIGNOFF PASS at
 its level (runs/tile_signoff_1.rst, fourth run); the top has been placed in
 trials but not routed, and has had no whole sign-off run.
