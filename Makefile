@@ -52,12 +52,16 @@ $(1)-final: $(1)-route
 	@$(stamp) $$($(1)_stamp)-final $$($(1)_results)/6_final.odb \
 	  $$($(1)_stamp)-route $$($(1)_scripts) -- $$($(1)_run) do-finish do-gds
 
-# one corner a session, so that the fast view keeps its own clock-to-output
+# timing views, one corner a session, and the abstract LEF
 $(1)-abstract: $(1)-final
-	@$(stamp) $$($(1)_stamp)-abstract-slow $$($(1)_results)/$(2)_slow.lib \
-	  $$($(1)_stamp)-final -- $$($(1)_run) CORNERS=slow do-generate_abstract
-	@$(stamp) $$($(1)_stamp)-abstract-fast $$($(1)_results)/$(2)_fast.lib \
-	  $$($(1)_stamp)-final -- $$($(1)_run) CORNERS=fast do-generate_abstract
+	@$$(stamp) $$($(1)_stamp)-abstract-slow $$($(1)_results)/$(2)_slow.lib \
+	  $$($(1)_stamp)-final $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/$(2)/func.sdc \
+	  -- $$($(1)_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow \
+	  ABSTRACT_CORNER=slow ABSTRACT_SDC=$(PROJECT_ROOT)/flow/$(2)/func.sdc ABSTRACT_LEF=1
+	@$$(stamp) $$($(1)_stamp)-abstract-fast $$($(1)_results)/$(2)_fast.lib \
+	  $$($(1)_stamp)-final $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/$(2)/func.sdc \
+	  -- $$($(1)_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast \
+	  ABSTRACT_CORNER=fast ABSTRACT_SDC=$(PROJECT_ROOT)/flow/$(2)/func.sdc
 
 $(1)-check: $(1)-place
 	@rm -f $$($(1)_reports)/checks.passed
