@@ -145,3 +145,21 @@ ci: ci-model ci-cases ci-function ci-early
 .PHONY: eco-trial
 eco-trial:
 	bash eco/trial_synth.sh
+
+# four-state simulation of the RTL through both resets
+.PHONY: reset-x
+reset-x:
+	bash scripts/reset_x.sh
+
+# scan shift through every chain of the final netlists
+scan_shift_out = $(PROJECT_ROOT)/build/scan_shift
+sram_model = $(PROJECT_ROOT)/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+.PHONY: scan-shift scan-shift-tile scan-shift-top
+scan-shift-tile: tile-final
+	python3 scripts/scan_shift.py $(tile_results)/6_final.v --model $(sram_model) --work $(scan_shift_out)/eg_tile
+
+scan-shift-top:
+	python3 scripts/scan_shift.py $(top_results)/6_final.v $(tile_results)/6_final.v --model $(sram_model) --work $(scan_shift_out)/eg_finder
+
+scan-shift: scan-shift-tile scan-shift-top

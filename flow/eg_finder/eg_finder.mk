@@ -54,6 +54,8 @@ top-check: top-place
 	  grep -E "^(FAIL|checks:)" $(top_logs)/3_checks_$$mode.log; \
 	done
 	@test "$$(cat $(top_reports)/checks.passed 2>/dev/null | wc -l)" -eq 2 || { echo "eg_finder checks failed"; exit 1; }
+	python3 scripts/check_floorplan.py --config $(top_config) --db $(top_results)/3_place.odb --scan-only \
+	  --macro-lef $(kit_views)/sky130_sram_1kbyte_1rw1r_32x256_8.lef --macro-lef $(TILE_ABSTRACT_DIR)/eg_tile.lef
 
 top-timing: top-place
 	@$(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing \
