@@ -163,3 +163,13 @@ scan-shift-top:
 	python3 scripts/scan_shift.py $(top_results)/6_final.v $(tile_results)/6_final.v --model $(sram_model) --work $(scan_shift_out)/eg_finder
 
 scan-shift: scan-shift-tile scan-shift-top
+
+# every level from the RTL to GDS, its sign-off run and the project's own checks
+.PHONY: signoff signoff-tile signoff-top
+signoff-tile: tile-abstract
+	signoff run signoff/eg_tile.toml --record
+
+signoff-top: signoff-tile top-final
+	signoff run signoff/eg_finder.toml --record
+
+signoff: signoff-top scan-shift reset-x top-utilization

@@ -19,9 +19,12 @@ proc files_below {path} {
     puts stderr "stamp: missing input $path"
     exit 1
   }
+  # make fragments in a script folder define targets and are no input of a stage
   set found {}
   foreach entry [glob -nocomplain -directory $path *] {
-    lappend found {*}[files_below $entry]
+    if {[file extension $entry] ne ".mk"} {
+      lappend found {*}[files_below $entry]
+    }
   }
   return $found
 }

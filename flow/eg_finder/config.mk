@@ -61,8 +61,19 @@ export PLACE_DENSITY = 0.80
 # Row pieces cut beside the SRAMs start off the site grid of the core, because the SRAM
 # width is no multiple of the site, and the placement improver stops on them.
 export ENABLE_DPO = 0
-export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement buffers nets while it places, and those buffers join no fence,
+# so the placer diverged on them outside the fences (GPL-0305). Repair follows placement.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# repair
+# The design-wide 0.75 ns transition limit of the SDC, set for the SRAM pins, is half the
+# cells' own, so it leaves room for the antenna diodes that routing adds without a further
+# slew margin. A 50% margin on top of it put 34,000 buffers into the first placement.
+export SLEW_MARGIN = 0
+export CAP_MARGIN = 20
+# The default port buffer is a delay cell, 0.6 ns at the slow corner.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_2
 
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/place.tcl

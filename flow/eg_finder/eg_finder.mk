@@ -13,9 +13,11 @@ top_scripts = $(top_config) $(PROJECT_ROOT)/flow/eg_finder $(PROJECT_ROOT)/flow/
 TILE_ABSTRACT_DIR ?= $(WORK_HOME)/results/$(PLATFORM)/eg_tile/$(FLOW_VARIANT)
 tile_abstract = $(TILE_ABSTRACT_DIR)/eg_tile.lef $(TILE_ABSTRACT_DIR)/eg_tile_slow.lib $(TILE_ABSTRACT_DIR)/eg_tile_fast.lib
 sram_views = $(kit_views)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(kit_views)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-top_run = $(orfs) DESIGN_CONFIG=$(top_config) TILE_ABSTRACT_DIR=$(TILE_ABSTRACT_DIR) KIT_VIEW_DIR=$(kit_views)
+# the top runs at a thread count of its own, pinned, since runs repeat only at a fixed count
+TOP_CORES ?= 8
+top_run = $(orfs) DESIGN_CONFIG=$(top_config) TILE_ABSTRACT_DIR=$(TILE_ABSTRACT_DIR) KIT_VIEW_DIR=$(kit_views) NUM_CORES=$(TOP_CORES)
 
-.PHONY: top-synth top-floorplan top-place top-grt top-check top-timing top-utilization top-ci top-clean top-tile-views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-grt top-check top-timing top-utilization top-ci top-clean top-tile-views
 
 top-synth: kit-views
 	@$(stamp) $(top_stamp)-synth $(top_results)/1_2_yosys.v \
@@ -38,6 +40,18 @@ top-place: top-floorplan
 	@$(stamp) $(top_stamp)-place $(top_results)/3_place.odb \
 	  $(top_stamp)-floorplan $(top_scripts) -- $(top_run) do-place
 	@openroad -python -exit $(PROJECT_ROOT)/scripts/top_utilization.py $(top_results)/3_place.odb | tail -1
+
+top-cts: top-place
+	@$(stamp) $(top_stamp)-cts $(top_results)/4_cts.odb \
+	  $(top_stamp)-place $(top_scripts) -- $(top_run) do-cts
+
+top-route: top-cts
+	@$(stamp) $(top_stamp)-route $(top_results)/5_route.odb \
+	  $(top_stamp)-cts $(top_scripts) -- $(top_run) do-route
+
+top-final: top-route
+	@$(stamp) $(top_stamp)-final $(top_results)/6_final.odb \
+	  $(top_stamp)-route $(top_scripts) -- $(top_run) do-finish do-gds
 
 # global route of the placed design, which fails on any overflow
 top-grt: top-place

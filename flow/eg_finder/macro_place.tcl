@@ -50,7 +50,7 @@ if {$tiles ne {u_tile0 u_tile1 u_tile2 u_tile3}} {
 set index 0
 foreach name $tiles {
   set x [expr {$tile_x0 + $index * ($tile_width + $tile_channel)}]
-  place_at $name [expr {round($x / 0.46) * 0.46}] $tile_y0 R0 $tile_halo
+  place_at $name [expr {floor($x / 0.46) * 0.46}] $tile_y0 R0 $tile_halo
   incr index
 }
 

@@ -69,10 +69,11 @@ spread $link_pins met3 [expr {$core_y0 + 5.0}] [expr {$core_y1 - 5.0}] west
 spread [concat [ports cand_data*] [ports {cand_valid cand_first}]] met3 \
   [expr {$tile_y1 - 100.0}] [expr {$core_y1 - 2.0}] east
 
-# north edge: control to the west, clock and core test in the middle, tile chains over their tiles
+# north edge: control to the west over the widened link column, clock and core test in the
+# middle, tile chains over their tiles
 set control [concat [ports {ctrl_clk ctrl_rst_n ctrl_req ctrl_write}] [ports ctrl_addr*] [ports ctrl_wdata*] \
   [ports ctrl_ack] [ports ctrl_rdata*] [list {scan_in[10]} {scan_out[10]}]]
-spread $control met2 [expr {$core_x0 + 10.0}] [expr {$core_x0 + $link_column - 10.0}] north
+spread $control met2 [expr {$sram_x0 + 10.0}] [expr {$tile_x0 - 10.0}] north
 
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 spread [list scan_en scan_mode {scan_in[8]} {scan_in[9]} rst_n] met2 [expr {$middle - 60.0}] [expr {$middle - 10.0}] north

@@ -33,8 +33,8 @@ set tile_channel_limit 40.0
 # pin access in global routing.
 set south_margin 10.88
 set row_gap 17.02
-set distribution_strip 26.0
-set north_strip 30.0
+set distribution_strip 40.0
+set north_strip 70.0
 set edge_margin 2.76
 
 # halos, on every macro side for pin access
@@ -68,4 +68,8 @@ set sram_row_y [list $core_y0 [expr {$core_y0 + $sram_height + $row_gap}]]
 set distribution_y0 [expr {[lindex $sram_row_y 1] + $sram_height}]
 set tile_y0 [expr {$distribution_y0 + $distribution_strip}]
 set tile_y1 [expr {$tile_y0 + $tile_height}]
-set tile_x0 [expr {$core_x0 + $link_column}]
+# The tile row is narrower than the SRAM rows. It stands flush with the east core edge,
+# so that the width left over widens the link column above the SRAM rows. Its halo stays
+# inside the core.
+set link_extension [expr {max(0.0, $sram_row_width - $tile_row_width - $tile_halo)}]
+set tile_x0 [expr {$core_x0 + $link_column + $link_extension}]

@@ -116,8 +116,8 @@ proc stitch {index flops} {
   puts "scan_stitch: chain $index from scan_in\[$index\] to scan_out\[$index\], [llength $members] flip-flops"
 }
 
-# Chains 8 and 9 share the core domain, 8 in the link column and 9 in the other strips
-# and channels, and chain 10 is the control domain.
+# Chains 8 and 9 share the core domain, 8 in the link column and its widened part west
+# of tile 0, 9 in the other strips and channels, and chain 10 is the control domain.
 foreach clock {clk ctrl_clk} {
   if {![dict exists $domains $clock]} {
     utl::error FLW 963 "scan_stitch: no scan flip-flop on $clock"
@@ -128,10 +128,14 @@ if {[llength [dict keys $domains]] != 2} {
 }
 source [file join [file dirname [info script]] regions.tcl]
 set link_column_x1 [expr {round($sram_x0 * $dbu)}]
+set link_north_x1 [expr {round($tile_x0 * $dbu)}]
+set link_north_y0 [expr {round(($tile_y0 - $tile_halo - 0.04) * $dbu)}]
+set link_north_y1 [expr {round($tile_y1 * $dbu)}]
 set link_flops {}
 set other_flops {}
 foreach flop [dict get $domains clk] {
-  if {[lindex $flop 1] < $link_column_x1} {
+  lassign $flop inst x y
+  if {$x < $link_column_x1 || ($x < $link_north_x1 && $y > $link_north_y0 && $y < $link_north_y1)} {
     lappend link_flops $flop
   } else {
     lappend other_flops $flop

@@ -7,28 +7,38 @@ source [file join [file dirname [info script]] channel_mouths.tcl]
 # its pins. A fence is one rectangle, because global placement works on the bounding box
 # of a region and legalization on its boxes.
 set halo_gap [expr {$sram_halo + 0.04}]
-set sram_x_first [expr {$sram_x0 + $sram_width}]
-set tile_row_x1 [expr {$tile_x0 + 4 * $tile_width + 3 * $tile_channel}]
+set control_x1 [expr {$tile_x0 + 200.0}]
 set fences [list \
-  link [list $core_x0 $core_y0 $sram_x0 $core_y1] \
+  link [list $core_x0 $core_y0 [expr {$sram_x0 - $halo_gap}] $core_y1] \
+  link_north [list $sram_x0 [expr {$tile_y0 - $halo_gap}] [expr {$tile_x0 - $halo_gap}] [expr {$tile_y1 + $halo_gap}]] \
   distribution [list $sram_x0 [expr {$distribution_y0 + $halo_gap}] $core_x1 [expr {$tile_y0 - $halo_gap}]] \
-  merge [list [expr {$tile_row_x1 + $halo_gap}] [expr {$tile_y0 + $halo_gap}] $core_x1 $core_y1] \
-  control [list $sram_x0 [expr {$tile_y1 + $halo_gap}] [expr {$tile_row_x1 - $halo_gap}] $core_y1]]
+  control [list $sram_x0 [expr {$tile_y1 + $halo_gap}] $control_x1 $core_y1] \
+  merge [list $control_x1 [expr {$tile_y1 + $halo_gap}] $core_x1 $core_y1]]
 
+# The FIFOs of the links written to the north SRAM row (5 to 9 and 15 to 19, whose pins
+# are in the upper half of the west edge) stand in the widened part of the link column
+# west of tile 0. The input registers, the aligner and the rest of buffer_write stay in
+# the full-height column beside the west SRAMs.
+set north_links {5 6 7 8 9 15 16 17 18 19}
 set members {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^(u_link_input|u_link_align)/} $name]} {
+  if {[regexp {^u_link_align/g_link\\?\[(\d+)\\?\]\.u_fifo/} $name -> link] && $link in $north_links} {
+    dict lappend members link_north $inst
+  } elseif {[regexp {^(u_link_input|u_link_align)/} $name]} {
     dict lappend members link $inst
-  } elseif {[regexp {^(u_row_distribution/|u_buffer_read/[a-z])} $name] && ![regexp {^u_buffer_read/(read_row|read_data)} $name]} {
+  } elseif {[regexp {^u_buffer_write/} $name] && ![regexp {^u_buffer_write/write_data} $name]} {
+    dict lappend members link $inst
+  } elseif {[regexp {^(u_row_distribution/|u_config_sync/|u_buffer_read/)} $name] && ![regexp {^u_buffer_read/(read_row|read_data)} $name]} {
     dict lappend members distribution $inst
   } elseif {[regexp {^u_merge_sort/} $name]} {
     dict lappend members merge $inst
-  } elseif {[regexp {^(u_ctrl_port|u_config_sync|u_status_sync)/} $name]} {
+  } elseif {[regexp {^(u_ctrl_port|u_status_sync)/} $name]} {
     dict lappend members control $inst
   }
 }
 
+set fence_area {}
 foreach {name box} $fences {
   if {![dict exists $members $name]} {
     utl::error FLW 980 "unit_regions: no cell for the $name fence"
@@ -43,8 +53,7 @@ foreach {name box} $fences {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  puts [format "unit_regions: %-12s %5d cells, %6.1f%% of %.0f um2" $name [llength [dict get $members $name]] \
-    [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}] [expr {($x1 - $x0) * ($y1 - $y0)}]]
+  dict set fence_area $name [list $area [expr {($x1 - $x0) * ($y1 - $y0)}]]
 }
 
 # SRAM port registers
@@ -95,3 +104,23 @@ if {$pinned < 2 * 8 * 30} {
   utl::error FLW 982 "unit_regions: only $pinned SRAM port registers found"
 }
 puts "unit_regions: $pinned SRAM port registers beside their pins"
+
+# fence fill as global placement counts it
+# The placer takes the area of every fixed cell of the design, the SRAM port registers
+# among them, off each fence, so a small fence fills up long before its cells do.
+set fixed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    set fixed_area [expr {$fixed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+dict for {name figures} $fence_area {
+  lassign $figures area box_area
+  set fill [expr {$area / ($box_area - $fixed_area)}]
+  puts [format "unit_regions: %-12s %6.0f um2 of cells in %6.0f um2, %5.1f%% as placed" $name $area $box_area [expr {100.0 * $fill}]]
+  # repair and the clock tree add about a fifth to the cell area
+  if {$fill > 0.8 * $::env(PLACE_DENSITY)} {
+    utl::error FLW 983 "unit_regions: the $name fence is too full for a placement density of $::env(PLACE_DENSITY)"
+  }
+}

@@ -1,0 +1,86 @@
+# usage: openroad -python -exit scripts/placement_map.py DATABASE OUTPUT.png [UM_PER_PIXEL]
+# Map of a placed top: macros in grey, cells coloured by the unit that holds them, and
+# buffers added by repair in white.
+import struct
+import sys
+import zlib
+
+import numpy
+import odb
+
+UNIT_COLOURS = {
+    "u_link_input": (230, 80, 60),
+    "u_link_align": (240, 150, 40),
+    "u_buffer_write": (240, 220, 60),
+    "u_buffer_read": (80, 200, 80),
+    "u_row_distribution": (60, 170, 220),
+    "u_config_sync": (150, 110, 230),
+    "u_ctrl_port": (220, 90, 200),
+    "u_status_sync": (220, 90, 200),
+    "u_merge_sort": (40, 220, 200),
+}
+MACRO_COLOUR = (90, 90, 90)
+REPAIR_COLOUR = (255, 255, 255)
+OTHER_COLOUR = (150, 150, 150)
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    with open(path, "wb") as stream:
+        stream.write(b"\x89PNG\r\n\x1a\n")
+        stream.write(chunk(b"IHDR", header))
+        stream.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        stream.write(chunk(b"IEND", b""))
+
+
+def colour_of(inst):
+    master = inst.getMaster()
+    if master.isBlock():
+        return MACRO_COLOUR
+    name = inst.getName()
+    if master.getName().startswith(("sky130_fd_sc_hd__tap", "sky130_fd_sc_hd__fill", "sky130_fd_sc_hd__decap")):
+        return None
+    if name.startswith(("rebuffer", "split", "input", "output", "wire", "max_cap", "max_length", "place", "hold")):
+        return REPAIR_COLOUR
+    unit = name.split("/")[0]
+    return UNIT_COLOURS.get(unit, OTHER_COLOUR)
+
+
+def main():
+    if len(sys.argv) < 3:
+        print("usage: placement_map.py DATABASE OUTPUT.png [UM_PER_PIXEL]")
+        sys.exit(2)
+    scale = float(sys.argv[3]) if len(sys.argv) > 3 else 2.0
+    database = odb.dbDatabase.create()
+    odb.read_db(database, sys.argv[1])
+    block = database.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width = int(die.xMax() / dbu / scale) + 1
+    height = int(die.yMax() / dbu / scale) + 1
+    image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
+    counts = {}
+    for inst in block.getInsts():
+        colour = colour_of(inst)
+        if colour is None:
+            continue
+        box = inst.getBBox()
+        x0 = int(box.xMin() / dbu / scale)
+        x1 = max(x0 + 1, int(box.xMax() / dbu / scale))
+        y0 = int(box.yMin() / dbu / scale)
+        y1 = max(y0 + 1, int(box.yMax() / dbu / scale))
+        image[height - y1:height - y0, x0:x1] = colour
+        counts[colour] = counts.get(colour, 0) + 1
+    write_png(sys.argv[2], image)
+    print(f"placement_map: {sys.argv[2]}, {width} x {height} pixels, "
+          f"{counts.get(REPAIR_COLOUR, 0)} repair buffers")
+
+
+main()
