@@ -172,4 +172,16 @@ signoff-tile: tile-abstract
 signoff-top: signoff-tile top-final
 	signoff run signoff/eg_finder.toml --record
 
-signoff: signoff-top scan-shift reset-x top-utilization
+signoff: signoff-top scan-shift reset-x top-utilization flat-timing idle-power
+
+# flat timing of the top and its four tiles from both levels' sign-off outputs
+flat_timing_out = $(PROJECT_ROOT)/build/flat_timing
+idle_power_out = $(PROJECT_ROOT)/build/idle_power
+
+.PHONY: flat-timing idle-power
+flat-timing: kit-views
+	python3 scripts/flat_timing.py --out $(flat_timing_out)
+
+# standard-cell power of the flat final netlist, all links idle against the workload
+idle-power: kit-views
+	python3 scripts/idle_power.py --work $(idle_power_out)
