@@ -45,8 +45,9 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # The chain ports still get the tester's budget, because the tile netlist is a black box
 # to an early check and its chain inputs would otherwise have no delay.
-set chain_inputs [get_ports scan_in*]
-set chain_outputs [get_ports scan_out*]
+# Chain 10 is in the control domain and is constrained with the control port below.
+set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$core -max 10.0 $chain_inputs
 set_input_delay {*}$core -min 0.0 $chain_inputs
 set_output_delay {*}$core -max 10.0 $chain_outputs
@@ -60,6 +61,12 @@ set_input_delay {*}$control -max 25.0 $control_inputs
 set_input_delay {*}$control -min 0.0 $control_inputs
 set_output_delay {*}$control -max 25.0 $control_outputs
 set_output_delay {*}$control -min 0.0 $control_outputs
+
+# ctrl_clk: control scan chain, with the tester's budget as for the core chains
+set_input_delay {*}$control -max 10.0 [get_ports {scan_in[10]}]
+set_input_delay {*}$control -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay {*}$control -max 10.0 [get_ports {scan_out[10]}]
+set_output_delay {*}$control -min 0.0 [get_ports {scan_out[10]}]
 
 # asynchronous resets
 # rst_n and ctrl_rst_n are asserted at any time and released into two-stage reset

@@ -1,8 +1,6 @@
-# met1 carries the rails and most pin access, so it is derated most.
-# These are set only for routing, because the placer would read them as congestion.
-set_global_routing_layer_adjustment met1 0.6
-set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.2
-set_global_routing_layer_adjustment met5 0.15
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The stages after the clock tree read the constraints that the flow wrote then, so the
+# project's own are read again here, with port budgets counted from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+source [file join [file dirname [info script]] layer_adjustments.tcl]

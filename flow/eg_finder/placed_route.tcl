@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname [info script]] layer_adjustments.tcl]
 
 # The router stops on the first overflow without -allow_congestion, and the report of
 # the congested gcells is then lost, so the overflow is counted here instead.
