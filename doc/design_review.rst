@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. Cases R1 to R12 came from that review. Cases
 E1 to E5 came from a second reading of the plan and were settled in the
 specification before the RTL was written. Case E6 was found by the first
-bench runs on the RTL. Each row gives the failing case, its
+bench runs on the RTL, and E7 by bench runs from random start states. Each row gives the failing case, its
 severity, the fix and the test or run that covers it.
 
 Findings
@@ -145,3 +145,16 @@ Findings
      - While aligned, the aligner takes a newly masked link out only between
        two events.
      - bench run config
+   * - E7
+     - At power-up the core reset can be low from the start, with no falling
+       edge. A clock gate whose enable starts low then stays off through the
+       reset, and in simulation the flip-flops behind it keep their start
+       values: the write slot pointer started at 13 while the reader started
+       at 0, and a tile streamed a list of random words. Found by bench runs
+       from random start states (RTL and synthesized top, and the tile bench).
+     - high
+     - Every clock gate, the tile's included, is on while the core reset is
+       asserted, and closes again when it is released.
+     - bench runs from zeros, all ones and random starts 1 to 30 (top) and
+       1 to 300 (tile); sign-off gate-level simulation
+

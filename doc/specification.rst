@@ -165,7 +165,11 @@ Clock gating
 ~~~~~~~~~~~~
 
 Every clock gate is a clock_gate wrapper around the kit's sdlclkp cell, whose
-scan enable is scan_en, so every gate is on during scan shift.
+scan enable is scan_en, so every gate is on during scan shift. Every gate is
+also on while the synchronized core reset is asserted, so the flip-flops behind
+it see clock edges during the reset like the ungated ones. The reset then clears
+them even when it has no falling edge, as at power-up with the synchronizer
+output already low.
 
 =============================  ===================================================
 gated group                    enable

@@ -135,30 +135,32 @@ module eg_finder
   );
 
   // clock gates
+  // each gate stays on while the core reset is asserted, so the flip-flops behind it are cleared at a clock edge
+  // even when the reset has no falling edge, as at power-up with the synchronizer output already low
   clock_gate u_gate_write (
     .clk       (clk),
-    .enable    (write_activity),
+    .enable    (write_activity || !core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
   clock_gate u_gate_read (
     .clk       (clk),
-    .enable    (read_activity),
+    .enable    (read_activity || !core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
 
   clock_gate u_gate_distribution (
     .clk       (clk),
-    .enable    (distribution_activity || merge_activity),
+    .enable    (distribution_activity || merge_activity || !core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (distribution_clk)
   );
 
   clock_gate u_gate_config (
     .clk       (clk),
-    .enable    (config_activity || status_activity),
+    .enable    (config_activity || status_activity || !core_rst_n),
     .scan_en   (scan_en),
     .gated_clk (config_clk)
   );

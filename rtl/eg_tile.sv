@@ -70,8 +70,8 @@ module eg_tile
   logic [LIST_DEPTH-1:0][31:0] entry_word;
   logic                        complete;
 
-  // clock gate at the clock port
-  assign clock_enable = row_early || (hold_count != '0);
+  // clock gate at the clock port, also on during reset so that a reset without a falling edge still clears the tile
+  assign clock_enable = row_early || (hold_count != '0) || !rst_n;
 
   clock_gate u_clock_gate (
     .clk       (clk),
