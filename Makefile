@@ -62,6 +62,10 @@ $(1)-abstract: $(1)-final
 	  $$($(1)_stamp)-final $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/$(2)/func.sdc \
 	  -- $$($(1)_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_fast \
 	  ABSTRACT_CORNER=fast ABSTRACT_SDC=$(PROJECT_ROOT)/flow/$(2)/func.sdc
+	@$$(stamp) $$($(1)_stamp)-abstract-typ $$($(1)_results)/$(2)_typ.lib \
+	  $$($(1)_stamp)-final $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/$(2)/func.sdc \
+	  -- $$($(1)_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_typ \
+	  ABSTRACT_CORNER=typ ABSTRACT_SDC=$(PROJECT_ROOT)/flow/$(2)/func.sdc
 
 $(1)-check: $(1)-place
 	@rm -f $$($(1)_reports)/checks.passed

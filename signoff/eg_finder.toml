@@ -28,7 +28,7 @@ reason = "scan flip-flops are swapped in at the floorplan and the chains stitche
 name = "eg_tile"
 lef = "build/flow/results/sky130hd/eg_tile/base/eg_tile.lef"
 gds = "build/flow/results/sky130hd/eg_tile/base/6_final.gds"
-lib = { slow = "build/flow/results/sky130hd/eg_tile/base/eg_tile_slow.lib", fast = "build/flow/results/sky130hd/eg_tile/base/eg_tile_fast.lib" }
+lib = { slow = "build/flow/results/sky130hd/eg_tile/base/eg_tile_slow.lib", typical = "build/flow/results/sky130hd/eg_tile/base/eg_tile_typ.lib", fast = "build/flow/results/sky130hd/eg_tile/base/eg_tile_fast.lib" }
 
 # the tester's budget for the chain ports, also in function mode
 [[timing.port]]

@@ -17,6 +17,7 @@ export ADDITIONAL_LEFS = $(KIT_VIEW_DIR)/$(SRAM).lef $(TILE_ABSTRACT_DIR)/eg_til
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(TILE_ABSTRACT_DIR)/6_final.gds
 SLOW_MACRO_LIBS = $(KIT_VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib $(TILE_ABSTRACT_DIR)/eg_tile_slow.lib
 FAST_MACRO_LIBS = $(KIT_VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib $(TILE_ABSTRACT_DIR)/eg_tile_fast.lib
+TYP_MACRO_LIBS = $(KIT_VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib $(TILE_ABSTRACT_DIR)/eg_tile_typ.lib
 
 include $(PROJECT_ROOT)/flow/common/corners.mk
 

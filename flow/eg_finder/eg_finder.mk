@@ -11,7 +11,7 @@ top_stamp = $(stamps)/eg_finder-$(FLOW_VARIANT)
 top_scripts = $(top_config) $(PROJECT_ROOT)/flow/eg_finder $(PROJECT_ROOT)/flow/common
 
 TILE_ABSTRACT_DIR ?= $(WORK_HOME)/results/$(PLATFORM)/eg_tile/$(FLOW_VARIANT)
-tile_abstract = $(TILE_ABSTRACT_DIR)/eg_tile.lef $(TILE_ABSTRACT_DIR)/eg_tile_slow.lib $(TILE_ABSTRACT_DIR)/eg_tile_fast.lib
+tile_abstract = $(TILE_ABSTRACT_DIR)/eg_tile.lef $(TILE_ABSTRACT_DIR)/eg_tile_slow.lib $(TILE_ABSTRACT_DIR)/eg_tile_fast.lib $(TILE_ABSTRACT_DIR)/eg_tile_typ.lib
 sram_views = $(kit_views)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(kit_views)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 # the top runs at a thread count of its own, pinned, since runs repeat only at a fixed count
 TOP_CORES ?= 8

@@ -43,6 +43,9 @@ export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 # Close to the placed utilization, so that the wide list multiplexers are spread
 # rather than packed: at a target of about 0.70 global routing overflowed there.
 export PLACE_DENSITY = 0.62
+# The placement improver ignores the padding of the list cells, and check_placement then
+# stopped the stage on one padding violation (DPL-0033).
+export ENABLE_DPO = 0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
