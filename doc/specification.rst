@@ -422,16 +422,25 @@ Top
 
 The top is a rectangle with links on the west edge, candidates on the east edge
 and control, clocks, resets and test on the north edge. A link column along the
-full west edge holds link_input, link_align and the write path of the SRAMs on
-its side. East of it, from south to north, are two rows of four SRAMs rotated by
-90 degrees with a gap between them, the distribution strip, the tile row
-(u_tile0 to u_tile3 with plain channels of at most 40 um) and the north strip
-with merge_sort and ctrl_port. The SRAM order in each row is R270, read channel,
-R90, write channel, R270, read channel, R90, so each pair of SRAMs shares one
-read channel and the read registers sit within about 100 um of the read pins.
-Each rotated SRAM gets its own grid of four 1.6 um met5 straps over its met4
-supply bars. Top utilization is measured over the area left by tiles, SRAMs and
-halos, with a target of 44%.
+full west edge holds link_input, link_align and the write logic of buffer_write.
+East of it, from south to north, are two rows of four SRAMs rotated by 90
+degrees with a gap between them, the distribution strip, the tile row (u_tile0
+to u_tile3 with plain channels of 40 um) and the north strip. The SRAM order in
+each row is R270, read channel, R90, write channel, R270, read channel, R90, so
+each pair of SRAMs shares one read channel, and the SRAM write and read
+registers are placed beside the SRAM pins that they drive or take. Each rotated
+SRAM gets its own grid of met5 straps over its met4 supply bars.
+
+The tile row is narrower than the SRAM rows, so it stands flush with the east
+core edge and the width left over widens the link column above the SRAM rows.
+The FIFOs of the links written to the north SRAM row are placed there. The
+distribution strip holds row_distribution, config_sync and the control of
+buffer_read, and the north strip holds merge_sort, whose list inputs come from
+the north edges of the tiles, and the control port, whose pins lie above the
+widened link column. Each group of units is kept in its region by a placement
+fence. The sizes of the regions are set in flow/eg_finder/regions.tcl, and the
+die follows from them and from the tile abstract. Top utilization is measured
+over the area left by tiles, SRAMs and halos, with a target of 44%.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
