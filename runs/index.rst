@@ -19,6 +19,12 @@ tile sign-off 4 (PASS)      sign-off            +0.353    0        +0.036   .   
 top trial 1                 placement           -0.22     -38.0    +0.07    not run    not run    44.1% util
 top trial 2                 placement           -0.10     -5.75    -0.66    116,778    not run    47.4% util
 top trial E6                placement           not run   .        .        177,329    not run    41.3% util
+tile sign-off 5 (PASS)      sign-off            +0.616    0        +0.049   .          0          141,620 um2
+top trial 3e                global route        .         .        .        37,400     not run    40.6% util
+top trial 3f                global route        .         .        .        35,915     not run    40.6% util
+top trial 4                 global route        .         .        .        36,593     not run    36.9% util
 ==========================  ==================  ========  =======  =======  =========  =========  ===========
 
-Records: tile_first_trials.rst, tile_signoff_1.rst, top_first_trials.rst.
+Records: tile_first_trials.rst, tile_signoff_1.rst, tile_signoff_2.rst,
+top_first_trials.rst, top_trials_2.rst. Overflow of the second top series is the
+sum over the 20,000 gcells that the congestion report lists.

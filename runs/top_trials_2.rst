@@ -1,0 +1,150 @@
+eg_finder placement trials, second series
+=========================================
+
+These trials start from the region set-up at the end of the first series, whose
+``make top-place`` stopped in detailed placement because the link FIFOs did not
+fit the 120 um link column. They use the RTL of commit 388bcc7, the routed tile
+abstract of this series (timing views written one corner a session by
+flow/common/abstract.tcl) and 8 threads.
+
+Floorplan
+---------
+
+The tile row (1532.22 um) is 178 um narrower than the SRAM rows (1710 um). In
+the first series the gap lay east of tile 3 and held merge_sort, and the 136 list
+nets of tiles 0 to 2 ran east along a 30 um north strip. The tile row now stands
+flush with the east core edge, so the gap widens the link column above the SRAM
+rows, and the FIFOs of the ten links written to the north SRAM row are fenced
+there (link_north). The distribution strip grows from 26 to 40 um and takes
+config_sync and the rest of buffer_read, the rest of buffer_write joins the link
+column, and the north strip grows to 70 um for merge_sort and the control port,
+with the control pins above the widened link column. The die is 1847.10 x
+1808.84 um.
+
+=====  ==============================================  =========================================================
+trial  change                                          result
+=====  ==============================================  =========================================================
+3a     floorplan above, north strip 44 um              GPL-0301: the merge fence held 48,106 um2 of cells in
+                                                       40,476 um2 (its stream buffers had not been counted)
+3b     north strip 70 um                               GPL-0301: control fence at 102%, see below
+3c     fences sized as the placer counts them          placed globally; repair_design inserted 51,066 buffers
+                                                       (+110% area) and was stopped
+3d     no slew margin, 20% capacitance margin,         GPL-0305: the placer diverged outside the fences
+       port buffers buf_2
+3e     placement not timing-driven                     placed and legalized, 40.6% utilization
+=====  ==============================================  =========================================================
+
+Two causes were found on the way. The global placer takes the area of every
+fixed cell of the design (the 497 SRAM port registers, held beside their pins,
+and the taps) off each fence, so a small fence fills up long before its cells
+do::
+
+    [INFO GPL-0015] Region area:                 18742.009 um^2
+    [INFO GPL-0017] Fixed instances area:        10900.454 um^2
+    [INFO GPL-0018] Movable instances area:       7996.573 um^2
+    [INFO GPL-0019] Utilization:                    101.977 %
+
+flow/eg_finder/unit_regions.tcl now prints each fence's fill in the placer's own
+terms and stops when a fence is fuller than 80% of the placement density. The
+second cause is the repair margin: the SDC holds every net to 0.75 ns for the
+SRAM pins, half the cells' own limit, and a 50% slew margin on top of that left
+0.375 ns, which found 10,009 slew violations. Without the slew margin repair
+found 1,676 and inserted 2,530 buffers. Timing-driven placement buffers nets
+while it places, those buffers join no fence, and the placer then diverged
+outside the fences, so placement is no longer timing-driven.
+
+Trial 3e
+--------
+
+``make top-place`` completed (synthesis 17,833 cells with the tiles as black
+boxes, 20,961 cells placed). scripts/top_utilization.py::
+
+    core area              3.2858 mm2
+    macros and halos       2.5633 mm2 (12 macros)
+    area left              0.7225 mm2
+    standard cells         0.2817 mm2 (20961 cells)
+    taps                   0.0117 mm2
+    top utilization          40.6 %
+
+The legalizer moved one cell by 391.8 um (repair buffers that had landed over
+the macros). The picture eg_finder_placed.png shows the units by colour: the
+link logic (orange) in the west column and its widened part, buffer_write
+(yellow) beside it, the SRAM port registers in the channels, the distribution
+strip, control (pink) and merge_sort (cyan) in the north strip, repair buffers
+in white.
+
+Global routing of the placed design (``flow/eg_finder/placed_route.tcl``)
+overflowed by 37,400 in the 20,000 gcells that its report lists (the report
+stops there). By place:
+
+==================  ========
+place               overflow
+==================  ========
+over the SRAMs      21,075
+over the tiles      7,608
+link column         4,388
+distribution strip  1,739
+SRAM channels       939
+widened link part   881
+row gap             423
+north strip         291
+tile channels       56
+==================  ========
+
+Over the macros only met5 is free, and with two met5 tracks to a 6.9 um gcell,
+a derating of 0.15 and the supply straps, most gcells there have a capacity of
+0 or 1. The nets that cross the SRAMs are mostly buffer_write's (7,525
+horizontal and 3,114 vertical overflows) and buffer_read's: the write data
+leaves the link column for six SRAMs whose write faces are up to 1,300 um east,
+and the read data and SRAM addresses run north through the read channels,
+whose vertical capacity (about 90 tracks) is below the 120 read bits and the
+addresses that each carries.
+
+The clock tree was built on this placement (``do-cts``, 390 hold buffers,
+setup and hold repaired against the placement estimate). Its setup figure was
+not usable: the chain-10 scan ports were constrained against clk in function
+mode, which made a false 0.51 ns miss that repair worked on; the SDC now
+constrains them against ctrl_clk.
+
+Trial 3f
+--------
+
+The same placement, routed globally with met5 at its whole capacity (no
+derating) and met2 and met4 derated less (0.35 and 0.1).
+
+It overflowed by 35,915, against 37,400. A fourth trial also widened the read
+channels from 50 to 70 um and the row gap from 17.02 to 30.82 um (the SRAM top
+edges keep their offset to the 6.9 um grid) and kept the regular met5 supply
+straps off the SRAM rows. It placed at 36.9% utilization (die 1887.12 x
+1822.44 um) and overflowed by 36,593. Neither change moved the figure, and the
+router's own summary of trial 4 shows why::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1             84038         98767          117.53%            17 /  3 / 39255
+    met2            129167        136206          105.45%             1 / 16 / 32690
+    met3            124360         86651           69.68%            12 /  2 / 10922
+    met4             81348         49063           60.31%             1 /  9 / 6208
+    met5             27339         11766           43.04%             3 /  1 / 1288
+    Total           446252        382453           85.70%            34 / 31 / 90363
+
+The overflow is on met1 and met2, while met5, the layer that the wider channels
+and the freed straps added, is 43% used. Of the 20,000 congested gcells in the
+report, 17,295 have a capacity of 0, which over a macro is true of every layer
+but met5: the router's layer assignment has put segments that cross the macros
+on met1 and met2. The total demand is 86% of the derated resources, so the
+design is tight as a whole, but the overflow comes from how the wires are
+spread over the layers rather than from the width of the channels. Trial 4 was
+not kept: the committed floorplan is that of trial 3e.
+
+What follows
+------------
+
+None of the following has been run. Keep the top's signal routing off met1
+(MIN_ROUTING_LAYER met2, with met1 for pin access only) and read the layer
+summary again; look at the layer assignment of the nets that cross the macros,
+and whether they can be given met5 by a layer range of their own
+(set_routing_layers per net or a non-default rule); and count the demand of the
+write data (192 long nets and their repair buffers, each buffer a net of its
+own) and the read data against the row gap and the channels, before the channels
+are widened again. Until the top routes globally without overflow, its clock
+tree, detailed routing, GDS and whole sign-off run stay open.
