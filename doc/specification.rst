@@ -459,3 +459,11 @@ two in the top core domain (index 8 and 9) and one in the control domain (index
 10). scan_en selects shift, and scan_mode bypasses the reset synchronizers. The
 RTL carries the scan ports with scan outputs tied low; the flow replaces the
 flip-flops and stitches the chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ff187b4, whose last change holds every clock gate on
+during the core reset (review case E7). A later change to the RTL needs a reason
+from a report, a review or a failing test, given in its commit message. Coverage
+of lines, branches and toggles is checked in CI from this commit on.

@@ -12,48 +12,63 @@ doc/design_review.rst.
 
 ## Targets and results
 
-Figures come from the tree of commit 6db2abe and the runs named in the last column (records
-in runs/). The design is **not signed off**. The eg_tile partition gives SIGNOFF PASS at
-its level (runs/tile_signoff_1.rst, fourth run); the top has been placed in
-trials but not routed, and has had no whole sign-off run.
+The design is **not signed off**. eg_tile gives SIGNOFF PASS at its level on the
+RTL of commit ff187b4 with the flow of commit 507abef (runs/tile_signoff_2.rst).
+The top places (trial 3e, flow of commit cdaafa2), but its global route
+overflows, so it has no clock tree on a final placement, no detailed route, no
+GDS and no passing sign-off; its whole `signoff run` gives SIGNOFF FAIL, with
+every failing check listed in signoff/pending. Figures below name the run that
+made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | at most 18 cycles per event | 18 | bench workload (`make ci-function`) |
 | fixed latency, SRAM read of row 15 to first candidate | at most 14 cycles | 13 | bench workload |
-| bench runs | all pass | 10 of 10 top, 5 of 5 tile, and the top at LIST_DEPTH 4 and 8 | `make ci-function`, `make depths` |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | pass at both levels | `make ci-function` |
-| tile cells (planned 17,000) | at most 1.5 x 34,000 | 18,561 | runs/tile_first_trials.rst |
-| tile outline | 1:2, 50% utilization, met1 to met4 | 353.06 x 706.11 um, 50.3% of the synthesized area | runs/tile_first_trials.rst |
-| tile setup, ss 1.60 V 100 C, 12.5 ns, 5% OCV, 0.4 ns uncertainty | slack at least 0 | +0.353 ns (sign-off) | runs/tile_signoff_1.rst, fourth run |
-| tile hold, fast corner | slack at least 0 | +0.036 ns (sign-off) | fourth tile sign-off run |
-| tile DRC, LVS, antennas, routing | clean | clean (sign-off) | fourth tile sign-off run |
-| tile static IR drop | 1% | passes (sign-off, fed over its met4 pins) | fourth tile sign-off run |
-| tile slew and capacitance | Liberty limits | pass, with 50% repair margins | fourth tile sign-off run |
-| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks) | fourth tile sign-off run |
-| top cells (planned 12,000) | at most 1.5 x 24,000 | 17,833 synthesized | runs/top_first_trials.rst |
-| top utilization of the area left by tiles, SRAMs and halos | 44% | 47.4% | top trial 2 |
-| top setup at placement, slow corner | slack at least 0 | -0.10 ns (estimate, typical-only SRAM view) | top trial 2 |
-| top global route | no overflow | 116,778 overflow, mostly over the macros | top trial 2, open |
-| idle power | at most 15% of the workload's | not measured | open |
-| top static IR drop | 2% | not measured | open |
+| bench runs | all pass | 10 of 10 top, 5 of 5 tile, also from random starts 1 to 30 (top) and 1 to 300 (tile) | `make ci-function`, runs/tile_signoff_2.rst |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels | `make ci-function`, top sign-off run |
+| four-state reset simulation | no control output unknown after reset | pass, 1,079 clk and 269 ctrl_clk cycles checked | `make reset-x` |
+| tile cells (planned 17,000) | at most 1.5 x 34,000 | 18,562 | tile sign-off 5 |
+| tile outline | 1:2, 50% utilization, met1 to met4 | 353.06 x 706.11 um | runs/tile_first_trials.rst |
+| tile setup, ss 1.60 V 100 C, 12.5 ns, 5% OCV, 0.4 ns uncertainty | slack at least 0 | +0.616 ns (sign-off) | tile sign-off 5 |
+| tile hold, fast corner | slack at least 0 | +0.049 ns (sign-off) | tile sign-off 5 |
+| tile DRC, LVS, antennas, routing, slew, capacitance | clean | clean (sign-off) | tile sign-off 5 |
+| tile static IR drop | 1% | passes (sign-off, fed over its met4 pins) | tile sign-off 5 |
+| tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | `make scan-shift-tile` on tile sign-off 5's netlist |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.58 mW) | tile sign-off 5 |
+| top cells (planned 12,000) | at most 1.5 x 24,000 | 17,845 synthesized, 21,472 placed | top trial 4 |
+| top utilization of the area left by tiles, SRAMs and halos | 44% | 40.6% | top trial 3e |
+| top global route | no overflow | about 37,400 (mostly met1 and met2) | top trials 3e, 3f and 4, open |
+| top scan shift, 11 chains | every chain end to end | see runs/top_trials_2.rst (placed netlist only) | placed top of trial 4 |
+| top clock tree, routing, GDS, timing, IR drop | sign-off | not reached | open |
+| flat timing across both levels | own script | not run (needs a routed top) | open |
+| idle power | at most 15% of the workload's | not measured (needs a routed top) | open |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, misses in signoff/pending | open |
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the full-size RTL of both
-levels; the reference model and the benches (every run passes, with the
-throughput and latency above); coverage and mutants at both levels; the ECO trial
-(`make eco-trial`: the 3x5 ownership rule as a patch needs no new flip-flop); the
-tile from RTL to GDS with scan, clock gating and its power grid, signed off at
-its level (SIGNOFF PASS, 13.5 mW on the workload).
+Closed: the specification, interface and review table (cases R1 to R12 and E1
+to E7); the full-size RTL of both levels; the reference model and the benches;
+coverage and mutants at both levels; the ECO trial (`make eco-trial`); the tile
+from RTL to GDS with scan, clock gating and its power grid, signed off at its
+level, and its hand-off views (GDS, abstract LEF with input gate areas, and
+Liberty at the slow, typical and fast corners, each written in a session of its
+own without port drivers); the project's own scripts for the scan shift
+(scripts/scan_shift.py), the four-state reset simulation (scripts/reset_x.sh),
+flat timing (scripts/flat_timing.py), idle power (scripts/idle_power.py), top
+utilization and the floorplan and scan-chain check, each with a failing case in
+tests/.
 
-Open: the top's placement by region and its routing, since global routing
-of the first trials overflowed over the tiles and SRAMs and `make top-place`
-with the committed region set-up stops in detailed placement (DPL-0036, the
-link FIFOs do not fit the link column); the top's clock tree,
-GDS and sign-off; flat timing across both levels; the scan shift simulation; the
-four-state reset simulation; idle power; the detailed-route trial of an SRAM row;
-RTL freeze.
+RTL freeze is declared at commit ff187b4. A later RTL change needs a reason from
+a report, a review or a failing test, written in its commit message.
+
+Open: the top's global route (runs/top_trials_2.rst gives the overflow by layer
+and by place, and the next steps), and behind it the top's clock tree,
+detailed routing, GDS, whole sign-off run, flat timing, idle power and IR drop;
+the detailed-route trial of an SRAM row's pin access; top utilization (40.6%
+against 44%). signoff/pending lists every open sign-off item with its figure.
+`make signoff` is written to rebuild both levels to GDS and run the sign-off
+and the scripts, but it stops at the top's route today and has not been run
+from a clean checkout as a whole.
 
 ## Using the repository
 
@@ -65,10 +80,12 @@ sign-off; only its SIGNOFF PASS counts as signed off. pytest comes from PyPI.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | model tests, generated cases up to date, lock, design, bench, coverage and mutants at both levels, tile flow through placement with its checks, early sign-off of the placed tile |
+| `make ci` | model and script tests, generated cases up to date, lock, design, bench, coverage and mutants at both levels, tile flow through placement with its floorplan and scan checks, early sign-off of the placed tile and of the synthesized top |
 | `make cases` | writes tests/cases from model/gen_cases.py |
 | `make depths` | top bench at LIST_DEPTH 4 and 8 |
-| `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-abstract` | tile stages, each redone only when the content of its inputs changes |
-| `make top-synth`, `top-place`, `top-utilization` | top stages |
+| `make tile-synth` ... `tile-final`, `tile-abstract` | tile stages at 6 threads, each redone only when the content of its inputs changes |
+| `make top-synth`, `top-place`, `top-grt`, `top-cts`, `top-route`, `top-final` | top stages at 8 threads |
+| `make signoff` | both levels to GDS, `signoff run --record` on each, and the scripts below |
+| `make scan-shift`, `reset-x`, `flat-timing`, `idle-power`, `top-utilization` | the project's own checks |
 
 Build results go to build/, which may be a link to a cache folder.
