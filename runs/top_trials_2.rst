@@ -136,6 +136,31 @@ design is tight as a whole, but the overflow comes from how the wires are
 spread over the layers rather than from the width of the channels. Trial 4 was
 not kept: the committed floorplan is that of trial 3e.
 
+Scan shift of the top
+---------------------
+
+scripts/scan_shift.py was run on the top's netlist with the tile's final
+netlist in each of the four instances. On the placed top of trial 4 it failed
+chains 8 to 10::
+
+    scan_shift: chain 8, length unknown, FAIL, net with 2 drivers (_24_/X, output498/X), scan_out stays unknown
+    scan_shift: 5153 scan flip-flops on no chain, FAIL, first u_buffer_read/address_tag$_DFFE_PN0P_
+
+Synthesis ties the top's scan outputs low through a buffer. The stitch script
+moved the port to the chain's last flip-flop but left the buffer driving a net
+that kept the port's name, and the netlist then showed two drivers of the port.
+flow/eg_finder/scan_stitch.tcl now removes a tie net left without loads
+together with the cells that drive it. On the database stitched with this fix
+(RTL of commit ff187b4, the floorplan of trial 3e) every chain passes::
+
+    scan_shift: chain 8, 3314 flip-flops, pass
+    scan_shift: chain 9, 1685 flip-flops, pass
+    scan_shift: chain 10, 154 flip-flops, pass
+    scan_shift: PASS, eg_finder, 11 chains, 12481 of 12481 scan flip-flops, 3378 cycles at 40 ns, 457 s
+
+This database placed at 41.4% utilization. The shift has not been run on a
+final top netlist, which does not exist yet.
+
 What follows
 ------------
 

@@ -76,6 +76,43 @@ proc port_location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A tie net left without loads goes, with the tie cells and buffers that drive it. At the
+# top synthesis ties the scan outputs through a buffer, and a driven net that kept the
+# port's name was written out as a second driver of the port.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+    if {$used} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_net $input
+    }
+  }
+}
+
 # The last flip-flop drives scan_out, so it must drive no other port and must not be the
 # first stage of a synchronizer, whose metastable output would reach the tester.
 proc stitch {index flops} {
@@ -102,15 +139,7 @@ proc stitch {index flops} {
   set tied [$scan_out getNet]
   $scan_out disconnect
   if {$tied ne "NULL"} {
-    foreach iterm [$tied getITerms] {
-      set tie [$iterm getInst]
-      if {[string match *conb* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy $tie
-      }
-    }
-    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
-      odb::dbNet_destroy $tied
-    }
+    remove_dead_net $tied
   }
   $scan_out connect $previous
   puts "scan_stitch: chain $index from scan_in\[$index\] to scan_out\[$index\], [llength $members] flip-flops"

@@ -16,8 +16,9 @@ The design is **not signed off**. eg_tile gives SIGNOFF PASS at its level on the
 RTL of commit ff187b4 with the flow of commit 507abef (runs/tile_signoff_2.rst).
 The top places (trial 3e, flow of commit cdaafa2), but its global route
 overflows, so it has no clock tree on a final placement, no detailed route, no
-GDS and no passing sign-off; its whole `signoff run` gives SIGNOFF FAIL, with
-every failing check listed in signoff/pending. Figures below name the run that
+GDS and no passing sign-off; its whole `signoff run` gives SIGNOFF OPEN: 7 checks
+pass (lock, design, size, bench, coverage, mutants, goals) and every other one
+fails for want of a routed top and is listed in signoff/pending. Figures below name the run that
 made them.
 
 | target | limit | measured | run |
@@ -38,11 +39,11 @@ made them.
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,845 synthesized, 21,472 placed | top trial 4 |
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 40.6% | top trial 3e |
 | top global route | no overflow | about 37,400 (mostly met1 and met2) | top trials 3e, 3f and 4, open |
-| top scan shift, 11 chains | every chain end to end | see runs/top_trials_2.rst (placed netlist only) | placed top of trial 4 |
+| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass (stitched top netlist, not a final one) | runs/top_trials_2.rst |
 | top clock tree, routing, GDS, timing, IR drop | sign-off | not reached | open |
 | flat timing across both levels | own script | not run (needs a routed top) | open |
 | idle power | at most 15% of the workload's | not measured (needs a routed top) | open |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, misses in signoff/pending | open |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 7 checks pass, the rest in signoff/pending | top sign-off run, open |
 
 ## Closed and open
 
