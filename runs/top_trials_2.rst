@@ -158,8 +158,9 @@ together with the cells that drive it. On the database stitched with this fix
     scan_shift: chain 10, 154 flip-flops, pass
     scan_shift: PASS, eg_finder, 11 chains, 12481 of 12481 scan flip-flops, 3378 cycles at 40 ns, 457 s
 
-This database placed at 41.4% utilization. The shift has not been run on a
-final top netlist, which does not exist yet.
+The placed netlist of the same run, with its 3,000 repair and port buffers,
+passes too (all 11 chains, 429 s). It placed at 41.4% utilization. The shift
+has not been run on a final top netlist, which does not exist yet.
 
 What follows
 ------------

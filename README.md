@@ -39,7 +39,7 @@ made them.
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,845 synthesized, 21,472 placed | top trial 4 |
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 41.4% | placed top on RTL ff187b4, floorplan of trial 3e (runs/top_trials_2.rst) |
 | top global route | no overflow | about 37,400 (mostly met1 and met2) | top trials 3e, 3f and 4, open |
-| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass (stitched top netlist, not a final one) | runs/top_trials_2.rst |
+| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass (stitched and placed top netlists, not a final one) | runs/top_trials_2.rst |
 | top clock tree, routing, GDS, timing, IR drop | sign-off | not reached | open |
 | flat timing across both levels | own script | not run (needs a routed top) | open |
 | idle power | at most 15% of the workload's | not measured (needs a routed top) | open |
