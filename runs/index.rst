@@ -23,6 +23,7 @@ tile sign-off 5 (PASS)      sign-off            +0.616    0        +0.049   .   
 top trial 3e                global route        .         .        .        37,400     not run    40.6% util
 top trial 3f                global route        .         .        .        35,915     not run    40.6% util
 top trial 4                 global route        .         .        .        36,593     not run    36.9% util
+top trial 5                 global route        .         .        .        39,621     not run    41.4% util
 ==========================  ==================  ========  =======  =======  =========  =========  ===========
 
 Records: tile_first_trials.rst, tile_signoff_1.rst, tile_signoff_2.rst,

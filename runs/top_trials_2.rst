@@ -136,6 +136,26 @@ design is tight as a whole, but the overflow comes from how the wires are
 spread over the layers rather than from the width of the channels. Trial 4 was
 not kept: the committed floorplan is that of trial 3e.
 
+Trial 5
+-------
+
+The placement on the frozen RTL (41.4%), routed globally with met1 kept for pin
+access only (MIN_ROUTING_LAYER met2, given on the command line, not committed),
+overflowed by 39,621, and its total demand exceeded the resources::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met2            117306        136294          116.19%             2 / 12 / 40460
+    met3            112310        154332          137.42%            16 /  2 / 67955
+    met4             72688         51610           71.00%             2 /  8 / 7575
+    met5             21538         14332           66.54%             4 /  1 / 2739
+    Total           323842        356568          110.11%            24 / 23 / 118729
+
+So the top is short of wiring as a whole, not only in its channels: with met1
+the demand was 86% of the resources, without it 110%. The wire length of the
+global route was 3.67 m for 22,360 nets. The next series has to bring the
+demand down before it adds capacity, by counting the long nets by unit and by
+placing the units that they join next to each other.
+
 Scan shift of the top
 ---------------------
 
