@@ -38,7 +38,7 @@ made them.
 | tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.58 mW) | tile sign-off 5 |
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,845 synthesized, 21,472 placed | top trial 4 |
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 41.4% | placed top on RTL ff187b4, floorplan of trial 3e (runs/top_trials_2.rst) |
-| top global route | no overflow | 35,915 to 39,621 over five trials, the demand near or above the resources | runs/top_trials_2.rst, open |
+| top global route | no overflow | 35,915 to 39,621 over four global-route trials, the demand near or above the resources | runs/top_trials_2.rst, open |
 | top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass (stitched and placed top netlists, not a final one) | runs/top_trials_2.rst |
 | top clock tree, routing, GDS, timing, IR drop | sign-off | not reached | open |
 | flat timing across both levels | own script | not run (needs a routed top) | open |
