@@ -152,7 +152,17 @@ overflowed by 39,621, and its total demand exceeded the resources::
 
 So the top is short of wiring as a whole, not only in its channels: with met1
 the demand was 86% of the resources, without it 110%. The wire length of the
-global route was 3.67 m for 22,360 nets. The next series has to bring the
+global route was 3.67 m for 22,360 nets. The half-perimeter length of the same placement is
+1.74 m, so the router's detours doubled it. Of the nets longer than 300 um by
+half-perimeter, counted by the unit that drives them (repair buffers count with
+their unit)::
+
+    u_buffer_write           615 nets over 300 um,  253244 um
+    u_buffer_read            288 nets over 300 um,  157981 um
+    top                      181 nets over 300 um,   87837 um
+    u_link_align             136 nets over 300 um,   60104 um
+    u_event_buffer            98 nets over 300 um,   45663 um
+    u_config_sync             88 nets over 300 um,   39961 um The next series has to bring the
 demand down before it adds capacity, by counting the long nets by unit and by
 placing the units that they join next to each other.
 
