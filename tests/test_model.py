@@ -7,6 +7,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 import eg_model as model  # noqa: E402
+import gen_cases  # noqa: E402
 
 
 def fields(word):
@@ -212,6 +213,25 @@ def test_tile_list_keeps_list_depth_highest(depth):
     stream = card.stream()
     assert len(stream) == depth + 1
     assert stream[-1] == card.tile_list(2)[0]
+
+
+@pytest.mark.parametrize("tile", range(4))
+def test_equal_candidates_are_ordered_by_position(tile):
+    rows = gen_cases.list_order_events()[2 * tile]
+    survivors = model.Card(rows, 16, 32).survivors(tile)
+    assert len(survivors) == 10
+    assert len({word >> 12 for word in survivors}) == 1
+    ordered = positions(model.sort_words(survivors))
+    assert ordered == sorted(ordered)
+    assert ordered[0][0] < 8 <= ordered[-1][0]
+
+
+@pytest.mark.parametrize("tile", range(4))
+def test_falling_candidates_fill_every_list_depth(tile):
+    rows = gen_cases.list_order_events()[2 * tile + 1]
+    survivors = model.Card(rows, 16, 32).survivors(tile)
+    ordered = positions(model.sort_words(survivors))
+    assert ordered == [(eta, 4 * tile + phi) for eta in (0, 3, 6, 9, 12) for phi in (2, 0)]
 
 
 # candidate word
