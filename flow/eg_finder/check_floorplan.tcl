@@ -1,3 +1,12 @@
+# the met5 blockages that kept the regular straps off the SRAM rows (pdn.tcl) go again
+if {![info exists ::pdn_strap_blockages] || [llength $::pdn_strap_blockages] != 2} {
+  utl::error FLW 951 "floorplan: the met5 strap blockages of pdn.tcl are missing"
+}
+foreach blockage $::pdn_strap_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+set ::pdn_strap_blockages {}
+
 # every supply net joined up, from the pins down to the rails and macro pins
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

@@ -13,7 +13,11 @@ include $(LEVEL_DIR)/sources.mk
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 KIT_VIEW_DIR ?= $(WORK_HOME)/kit_views
 TILE_ABSTRACT_DIR ?= $(WORK_HOME)/results/sky130hd/eg_tile/$(FLOW_VARIANT)
-export ADDITIONAL_LEFS = $(KIT_VIEW_DIR)/$(SRAM).lef $(TILE_ABSTRACT_DIR)/eg_tile.lef
+# The top reads both macro LEFs from TOP_VIEW_DIR, copies without their met4 obstruction,
+# which macro_place.tcl lays on the placed macros as routing blockages instead
+# (flow/eg_finder/route_views.tcl gives the reason; make top-views writes them).
+export TOP_VIEW_DIR ?= $(WORK_HOME)/top_views
+export ADDITIONAL_LEFS = $(TOP_VIEW_DIR)/$(SRAM).lef $(TOP_VIEW_DIR)/eg_tile.lef
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(TILE_ABSTRACT_DIR)/6_final.gds
 SLOW_MACRO_LIBS = $(KIT_VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib $(TILE_ABSTRACT_DIR)/eg_tile_slow.lib
 FAST_MACRO_LIBS = $(KIT_VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib $(TILE_ABSTRACT_DIR)/eg_tile_fast.lib

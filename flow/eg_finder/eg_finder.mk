@@ -15,9 +15,10 @@ tile_abstract = $(TILE_ABSTRACT_DIR)/eg_tile.lef $(TILE_ABSTRACT_DIR)/eg_tile_sl
 sram_views = $(kit_views)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(kit_views)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 # the top runs at a thread count of its own, pinned, since runs repeat only at a fixed count
 TOP_CORES ?= 8
-top_run = $(orfs) DESIGN_CONFIG=$(top_config) TILE_ABSTRACT_DIR=$(TILE_ABSTRACT_DIR) KIT_VIEW_DIR=$(kit_views) NUM_CORES=$(TOP_CORES)
+top_views = $(WORK_HOME)/top_views
+top_run = $(orfs) DESIGN_CONFIG=$(top_config) TILE_ABSTRACT_DIR=$(TILE_ABSTRACT_DIR) KIT_VIEW_DIR=$(kit_views) TOP_VIEW_DIR=$(top_views) NUM_CORES=$(TOP_CORES)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-grt top-check top-timing top-utilization top-ci top-clean top-tile-views
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-grt top-check top-timing top-utilization top-ci top-clean top-tile-views
 
 top-synth: kit-views
 	@$(stamp) $(top_stamp)-synth $(top_results)/1_2_yosys.v \
@@ -32,9 +33,15 @@ top-tile-views:
 	  test -f $$view || { echo "top: tile view $$view is missing, run make tile-abstract"; exit 1; }; \
 	done
 
-top-floorplan: top-synth top-tile-views
+# the top's copies of the macro LEFs, with their met4 obstruction moved to the top
+top-views: top-tile-views kit-views
+	@$(stamp) $(top_stamp)-views $(top_views)/met4_obstructions.tcl \
+	  $(PROJECT_ROOT)/flow/eg_finder/route_views.tcl $(TILE_ABSTRACT_DIR)/eg_tile.lef $(kit_views)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  -- tclsh $(PROJECT_ROOT)/flow/eg_finder/route_views.tcl $(top_views) $(kit_views)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(TILE_ABSTRACT_DIR)/eg_tile.lef
+
+top-floorplan: top-synth top-views
 	@$(stamp) $(top_stamp)-floorplan $(top_results)/2_floorplan.odb \
-	  $(top_stamp)-synth $(top_scripts) $(tile_abstract) $(sram_views) -- $(top_run) do-1_synth do-floorplan
+	  $(top_stamp)-synth $(top_stamp)-views $(top_scripts) $(tile_abstract) $(sram_views) -- $(top_run) do-1_synth do-floorplan
 
 top-place: top-floorplan
 	@$(stamp) $(top_stamp)-place $(top_results)/3_place.odb \

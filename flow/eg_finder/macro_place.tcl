@@ -76,3 +76,61 @@ foreach name [concat $srams $tiles] {
   puts [format "macro_place: %-40s %5s %9.3f %9.3f" $name [[$block findInst $name] getOrient] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
+
+# met4 obstructions of the macros, as routing blockages of the top
+# The top reads macro LEFs without their met4 obstruction (flow/eg_finder/route_views.tcl
+# gives the reason), and the same rectangles are laid here on each placed macro. The
+# transform is checked against the macro's outline.
+set view_file $::env(TOP_VIEW_DIR)/met4_obstructions.tcl
+if {![file exists $view_file]} {
+  utl::error FLW 935 "macro_place: $view_file is missing"
+}
+source $view_file
+set met4 [$tech findLayer met4]
+# The location of a placed instance is the lower left corner of its rotated outline.
+proc to_block {inst x y} {
+  lassign [$inst getLocation] location_x location_y
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x + $location_x}] [expr {$y + $location_y}]] }
+    R90 { return [list [expr {$height - $y + $location_x}] [expr {$x + $location_y}]] }
+    R270 { return [list [expr {$y + $location_x}] [expr {$width - $x + $location_y}]] }
+    default { utl::error FLW 936 "macro_place: [$inst getName] has orientation [$inst getOrient]" }
+  }
+}
+set blockages 0
+foreach name [concat $srams $tiles] {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  if {![dict exists $::macro_met4_obstructions [$master getName]]} {
+    utl::error FLW 937 "macro_place: no met4 obstruction is listed for [$master getName]"
+  }
+  # the master outline and every signal pin must land where the database puts them
+  set checks [list [list [$inst getBBox] 0 0 [$master getWidth] [$master getHeight]]]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "SIGNAL" && [llength [$mterm getMPins]]} {
+      set pin [$mterm getBBox]
+      lappend checks [list [$iterm getBBox] [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    }
+  }
+  foreach check $checks {
+    lassign $check box x0 y0 x1 y1
+    lassign [concat [to_block $inst $x0 $y0] [to_block $inst $x1 $y1]] ax ay bx by
+    if {min($ax, $bx) != [$box xMin] || min($ay, $by) != [$box yMin] ||
+        max($ax, $bx) != [$box xMax] || max($ay, $by) != [$box yMax]} {
+      utl::error FLW 938 "macro_place: the transform of $name misses its outline or pins"
+    }
+  }
+  foreach rect [dict get $::macro_met4_obstructions [$master getName]] {
+    lassign $rect x0 y0 x1 y1
+    lassign [to_block $inst [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}]] ax ay
+    lassign [to_block $inst [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]] bx by
+    odb::dbObstruction_create $block $met4 [expr {min($ax, $bx)}] [expr {min($ay, $by)}] \
+      [expr {max($ax, $bx)}] [expr {max($ay, $by)}]
+    incr blockages
+  }
+}
+puts "macro_place: $blockages met4 routing blockages laid on the macros"

@@ -50,7 +50,26 @@ foreach row_y $sram_row_y {
     -offset [expr {$bottom + $sram_height - $power}] -spacing [expr {$power - $ground - 1.6}] -pitch 100
 }
 
-add_pdn_stripe -grid top -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+# The regular met5 straps stand centred on met5 tracks, so that each blocks one track for
+# the router and not two. Over the SRAM rows they would join nothing, since the SRAM bars
+# have straps of their own, and they would take a quarter of the tracks on which the write
+# data crosses the rows: a routing blockage between the bar straps of each row keeps them
+# off while the grid is built, and check_floorplan.tcl removes it again.
+set met5 [[ord::get_db_tech] findLayer met5]
+set met5_grid [$block findTrackGrid $met5]
+lassign [$met5_grid getGridPatternY 0] track_origin track_count track_step
+set core_y0_dbu [[$block getCoreArea] yMin]
+set first_track [expr {$track_origin + $track_step * int(ceil(($core_y0_dbu + 13.6 * $dbu - $track_origin) / double($track_step)))}]
+set strap_offset [expr {double($first_track - $core_y0_dbu) / $dbu}]
+set ::pdn_strap_blockages {}
+set bar_clearance [expr {$power + 0.8 + 3.0}]
+foreach row_y $sram_row_y {
+  lappend ::pdn_strap_blockages [odb::dbObstruction_create $block $met5 \
+    [expr {round($sram_x0 * $dbu)}] [expr {round(($row_y + $bar_clearance) * $dbu)}] \
+    [expr {round(([lindex $sram_columns 3 0] + $sram_width) * $dbu)}] \
+    [expr {round(($row_y + $sram_height - $bar_clearance) * $dbu)}]]
+}
+add_pdn_stripe -grid top -layer met5 -width 1.6 -pitch 27.2 -offset $strap_offset
 add_pdn_connect -grid top -layers {met1 met4}
 add_pdn_connect -grid top -layers {met4 met5}
 
