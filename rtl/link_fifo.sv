@@ -29,8 +29,12 @@ module link_fifo
   assign accept = push && (!full || pop);
   assign overflow = push && full && !pop;
 
+  // A pushed word is written even when it is dropped or the FIFO is flushed, so that the
+  // 2,080 storage enables leave the all-link row decision. Either way the write is dead: a
+  // flush clears the pointers in the same edge, and a word dropped at a full FIFO of an
+  // active link raises overflow, which flushes every FIFO in that edge.
   always_ff @(posedge clk) begin
-    if (accept && !flush) begin
+    if (push) begin
       storage[write_pointer] <= push_word;
     end
   end
