@@ -442,6 +442,34 @@ fence. The sizes of the regions are set in flow/eg_finder/regions.tcl, and the
 die follows from them and from the tile abstract. Top utilization is measured
 over the area left by tiles, SRAMs and halos, with a target of 44%.
 
+The regions are sized by wiring rather than by cells. Over both macros met4 is
+blocked, so vertical wires exist only in the link column, the SRAM channels and
+the margins, and horizontal wires cross the SRAM rows and the tiles on met5 only.
+The read channels each carry the read data of four SRAMs (128 bits) up to the
+distribution strip, and the link column carries the data of every link from its
+pin to the FIFOs and on to the write registers.
+
+==========================  =========  ==============================================
+region                      size (um)  main load
+==========================  =========  ==============================================
+link column                 200        link_input, link_align, buffer_write
+read channel (2)            100        read registers, read data of four SRAMs
+write channel               30         write registers of two SRAMs
+east margin                 14         write pins of the two east SRAMs
+row gap                     44.62      SRAM address pins, write data heading east
+distribution strip          80         row_distribution, config_sync, buffer_read
+tile channel (3)            40         exchange wires, tile supply
+north strip                 110        merge_sort, ctrl_port, tile list wires
+south margin                10.88      address pins on the south row's south faces
+==========================  =========  ==============================================
+
+The south margin and the row gap put the top edge of each SRAM row 0.76 um above
+a multiple of the 6.9 um routing grid, which gave the SRAM pins access in global
+routing where other offsets did not. The global router closes met5 over any
+met4 obstruction of a macro, although neither macro has met5 in its layout, so
+the top reads macro LEFs without their met4 obstruction and lays the same
+rectangles on the placed macros as routing blockages of its own.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -467,3 +495,12 @@ The RTL is frozen at commit ff187b4, whose last change holds every clock gate on
 during the core reset (review case E7). A later change to the RTL needs a reason
 from a report, a review or a failing test, given in its commit message. Coverage
 of lines, branches and toggles is checked in CI from this commit on.
+
+Changes since the freeze:
+
+=======  ============================================================================
+commit   change and reason
+=======  ============================================================================
+0e09ccf  link FIFO storage written on every push, so that its 2,080 enables leave the
+         all-link row decision (placed top timing, -3.82 ns); the ports see no change
+=======  ============================================================================

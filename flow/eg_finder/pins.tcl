@@ -67,7 +67,7 @@ spread $link_pins met3 [expr {$core_y0 + 5.0}] [expr {$core_y1 - 5.0}] west
 
 # east edge: candidates beside the merge at the east end of the north strip
 spread [concat [ports cand_data*] [ports {cand_valid cand_first}]] met3 \
-  [expr {$tile_y1 - 100.0}] [expr {$core_y1 - 2.0}] east
+  [expr {$tile_y1 + 5.0}] [expr {$core_y1 - 2.0}] east
 
 # north edge: control to the west over the widened link column, clock and core test in the
 # middle, tile chains over their tiles

@@ -19,9 +19,9 @@ set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
 # west to east
 # The east SRAMs stand flush with the east core edge, and the die margin beyond it is
 # their write channel, which carries only routing to the write-face pins.
-set link_column 120.0
-set read_channel 50.0
-set write_channel 20.0
+set link_column 200.0
+set read_channel 100.0
+set write_channel 30.0
 set east_channel 14.0
 set tile_channel_limit 40.0
 
@@ -32,9 +32,9 @@ set tile_channel_limit 40.0
 # the row gap does the same for the north row, because other offsets overflowed the SRAM
 # pin access in global routing.
 set south_margin 10.88
-set row_gap 17.02
-set distribution_strip 40.0
-set north_strip 70.0
+set row_gap 44.62
+set distribution_strip 80.0
+set north_strip 110.0
 set edge_margin 2.76
 
 # halos, on every macro side for pin access

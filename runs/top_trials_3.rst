@@ -1,0 +1,96 @@
+eg_finder placement trials, third series
+========================================
+
+Cause: met5 over the macros was closed to the router
+-----------------------------------------------------
+
+The global router's resource table for the placed top of trial 3e gave met5
+only 21,538 gcell tracks, about a fifth of the die's nominal figure, and the
+congestion report listed horizontal overflow over the SRAMs with a capacity of
+0, where only met5 was expected to be free. Global-route resource tables of the
+same placement (the router stopped after its table) located the cause:
+
+==========================================================  =================
+variant of the trial 3e database                            met5 resources
+==========================================================  =================
+as placed                                                   21,538
+met5 supply straps removed                                  26,463
+all supply wires removed                                    31,132
+tiles removed                                               50,710
+SRAMs removed                                               66,520
+all macros removed                                          95,692
+macro LEFs without met4 obstruction                         95,692
+macro LEFs with met4 obstruction only                       21,538
+met4 obstruction as routing blockages of the top            95,692
+==========================================================  =================
+
+The global router blocks met5 over every met4 obstruction of a macro, while
+an obstruction on a lower layer blocks only its own layer (met3 stayed open
+over macros obstructed on met1 and met2). Neither macro has met5 in its
+layout (read from both GDS: the SRAM has met3 and met4, the tile met1 to met4
+and no via4). The top now reads run-time copies of the macro LEFs without the
+met4 obstruction (flow/eg_finder/route_views.tcl), and macro_place.tcl lays the
+same 1,092 rectangles on the placed macros as routing blockages of the top,
+checked against the outline and every signal pin of each macro. The sign-off
+views are unchanged.
+
+The regular met5 supply straps now stand centred on met5 tracks and stay off
+the SRAM rows, where they joined nothing (the SRAM bars have straps of their
+own). The floorplan's supply checks (vias on every macro, check_power_grid)
+pass with both changes.
+
+Trials
+------
+
+All trials use the netlist of trial 5 (RTL of commit ff187b4), 7 or 8 threads
+and ``flow/eg_finder/placed_route.tcl``. Overflow is the router's total over
+all layers; utilization is scripts/top_utilization.py's figure.
+
+=====  ==============================================  ==========  ===========  =========
+trial  floorplan (um)                                  overflow    utilization  GR length
+=====  ==============================================  ==========  ===========  =========
+3e     link column 120, read channels 50, write 20,    37,400      41.4%        3.67 m
+       row gap 17.02, distribution 40, north 70
+m5     3e with met5 open over the macros               32,624      42.2%        3.57 m
+m5b    link 150, read 60, row gap 30.82, strip 50      21,480      34.8%        .
+m5c    link 170, read 70, write 30, row gap 30.82,     11,525      30.9%        3.14 m
+       strip 60
+m5d    m5c with read 90, north strip 90                12,656      29.6%        3.41 m
+m5e    m5d with link 200, strip 80                     1,829       26.5%        2.92 m
+m5f    m5e with read 100, north 110, candidate pins    486         .            2.69 m
+       beside the north strip only
+m5g    m5f placement, met2 and met4 derated 0.25 and   315         .            2.62 m
+       0.05 (from 0.35 and 0.1)
+m5h    m5g with row gap 44.62, RTL of commit 0e09ccf   118         24.3%        2.68 m
+=====  ==============================================  ==========  ===========  =========
+
+With met5 open, the total demand of m5 fell to 77% of the resources, but the
+overflow moved to the vertical layers (met4 87.7% and met2 87.3% used), which
+exist only in the channels: over every macro met4 is blocked and met5 runs
+east to west. Counted across horizontal cut lines of the placed m5 design, 586
+nets cross the row gap and 749 the top of the north SRAM row, against about
+550 vertical tracks in the link column, the read channels and the write
+channel together. The link column alone holds about 190 to 270 nets at every
+height, for about 260 tracks less the pin access of its cells.
+
+Each widening lowered the overflow, and m5e left 1,829 in two places: the
+north-east corner, where merge_sort's stream buffers and the candidate pins
+meet (the candidate pins reached 100 um down beside tile 3, where only a 16 um
+margin is free), and the top of read channel A, which carries the read data of
+four SRAMs (128 bits) up to the distribution strip and spills over the SRAM
+top edge.
+
+Timing at placement
+-------------------
+
+Placement parasitics of m5c gave -3.82 ns setup and -6,305 ns TNS at the slow
+corner, ideal clocks. Of the failing endpoints, 2,080 were link FIFO storage
+enables, 200 the FIFO pointers and counts (-2.5 to -2.9 ns), all behind the
+row decision of link_align, which reduces the heads of all 20 FIFOs and feeds
+pop and flush back to each of them across the 1.8 mm link column. The storage
+is now written on every push (commit 0e09ccf, with the reason for it in the
+message), which takes the 2,080 enables off that path. The pointers and counts
+are left to timing repair after the clock tree.
+
+Not run in this series: the clock tree, detailed routing and any sign-off
+check of the top.
