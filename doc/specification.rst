@@ -457,7 +457,7 @@ read channel (2)            100        read registers, read data of four SRAMs
 write channel               30         write registers of two SRAMs
 east margin                 14         write pins of the two east SRAMs
 row gap                     44.62      SRAM address pins, write data heading east
-distribution strip          80         row_distribution, config_sync, buffer_read
+distribution strip          110        row_distribution, config_sync, buffer_read
 tile channel (3)            40         exchange wires, tile supply
 north strip                 110        merge_sort, ctrl_port, tile list wires
 south margin                10.88      address pins on the south row's south faces

@@ -24,8 +24,14 @@ top trial 3e                global route        .         .        .        37,4
 top trial 3f                global route        .         .        .        35,915     not run    40.6% util
 top trial 4                 global route        .         .        .        36,593     not run    36.9% util
 top trial 5                 global route        .         .        .        39,621     not run    41.4% util
+top trial m5                global route        .         .        .        32,624     not run    42.2% util
+top trial m5c               global route        -3.82     -6305    .        11,525     not run    30.9% util
+top trial m5e               global route        .         .        .        1,829      not run    26.5% util
+top trial m5g               global route        .         .        .        315        not run    .
+top trial m5h               global route        .         .        .        118        not run    24.3% util
 ==========================  ==================  ========  =======  =======  =========  =========  ===========
 
 Records: tile_first_trials.rst, tile_signoff_1.rst, tile_signoff_2.rst,
-top_first_trials.rst, top_trials_2.rst. Overflow of the second top series is the
+top_first_trials.rst, top_trials_2.rst,
+top_trials_3.rst, tile_mutants.rst. The WNS of m5c is at placement. Overflow of the second top series is the
 sum over the 20,000 gcells that the congestion report lists.

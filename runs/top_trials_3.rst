@@ -62,6 +62,8 @@ m5f    m5e with read 100, north 110, candidate pins    486         .            
 m5g    m5f placement, met2 and met4 derated 0.25 and   315         .            2.62 m
        0.05 (from 0.35 and 0.1)
 m5h    m5g with row gap 44.62, RTL of commit 0e09ccf   118         24.3%        2.68 m
+m5h2   m5h with the slot registers in the strip        860         .            .
+m5i    m5h2 with the strip at 110 um                   not run     22.9%        .
 =====  ==============================================  ==========  ===========  =========
 
 With met5 open, the total demand of m5 fell to 77% of the resources, but the
@@ -79,6 +81,38 @@ meet (the candidate pins reached 100 um down beside tile 3, where only a 16 um
 margin is free), and the top of read channel A, which carries the read data of
 four SRAMs (128 bits) up to the distribution strip and spills over the SRAM
 top edge.
+
+After the clock tree
+--------------------
+
+The clock tree and the repair after it (319 hold buffers, 81 setup buffers)
+made the route-stage global route of m5h much worse than the placed check: 3,746
+overflows after 25 rounds, in the distribution strip. Two causes were found.
+The slot registers of buffer_write (320 flip-flops whose outputs feed the slot
+multiplexer of buffer_read) sat in the link column, so 320 nets crossed into
+the strip's west end; they now join the distribution fence, and 20 shared bits
+feed them instead. And five gcells at the SRAM top edges each carried an
+overflow of 200 on a single clock net (clk_regs, write_clk, write_clk_regs and
+two delay nets): the SRAM clock pins lie near the macro corners, where met4 is
+blocked, and clock nets were held to met3 and above, so they had no vertical
+layer there. Clock nets may now use met2.
+
+=====  ==============================================  =================================
+trial  change                                          route-stage global route
+=====  ==============================================  =================================
+m5h    as above, after the clock tree                  3,746 after 25 rounds, stopped
+m5i    slot registers in the strip, strip 110 um       about 1,300 after 60 rounds, of
+                                                       which about 1,000 on five clock
+                                                       gcells, stopped
+m5i    clock nets from met2 (30 rounds, own script)    180
+=====  ==============================================  =================================
+
+The route stage now gets 100 rip-up rounds in place of the stock 30. Setup after
+the clock tree and its repair was -0.25 ns and hold -0.06 ns at placement
+parasitics (m5i). The chain outputs' function-mode budget was 10 ns up to this
+trial's clock tree; it is now 5 ns (func.sdc), since in function they show a
+functional register and the 10 ns left 2.5 ns for the tile's own 2.2 ns clock
+insertion.
 
 Timing at placement
 -------------------

@@ -52,7 +52,10 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/check_floorplan.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
-export MIN_CLK_ROUTING_LAYER = met3
+# The SRAM clock pins lie near the macro corners, in gcells where met4 is blocked, so a
+# clock held to met3 and above had no vertical layer there (overflows of 200 on single
+# clock nets after the tree). met2 is allowed to the clocks as well.
+export MIN_CLK_ROUTING_LAYER = met2
 export FASTROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 
 # placement
@@ -87,3 +90,6 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+# The placed top left about a hundred overflows at the west end of the distribution strip
+# after the stock 30 rip-up rounds, so the router gets more of them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose

@@ -33,7 +33,7 @@ set tile_channel_limit 40.0
 # pin access in global routing.
 set south_margin 10.88
 set row_gap 44.62
-set distribution_strip 80.0
+set distribution_strip 110.0
 set north_strip 110.0
 set edge_margin 2.76
 

@@ -25,6 +25,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_link_align/g_link\\?\[(\d+)\\?\]\.u_fifo/} $name -> link] && $link in $north_links} {
     dict lappend members link_north $inst
+  } elseif {[regexp {^u_buffer_write/slot_(threshold|fraction)} $name]} {
+    # the 320 slot registers feed the slot multiplexer of buffer_read, 20 shared bits feed them
+    dict lappend members distribution $inst
   } elseif {[regexp {^(u_link_input|u_link_align)/} $name]} {
     dict lappend members link $inst
   } elseif {[regexp {^u_buffer_write/} $name] && ![regexp {^u_buffer_write/write_data} $name]} {
