@@ -26,7 +26,7 @@ made them.
 | throughput | at most 18 cycles per event | 18 | bench workload (`make ci-function`) |
 | fixed latency, SRAM read of row 15 to first candidate | at most 14 cycles | 13 | bench workload |
 | bench runs | all pass | 10 of 10 top, 5 of 5 tile, also from random starts 1 to 30 (top) and 1 to 300 (tile) | `make ci-function`, runs/tile_signoff_2.rst |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels | `make ci-function`, top sign-off run |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels; tile 27 of 30 and 19 of 20 | `make ci-function`, runs/tile_mutants.rst |
 | four-state reset simulation | no control output unknown after reset | pass, 1,079 clk and 269 ctrl_clk cycles checked | `make reset-x` |
 | tile cells (planned 17,000) | at most 1.5 x 34,000 | 18,562 | tile sign-off 5 |
 | tile outline | 1:2, 50% utilization, met1 to met4 | 353.06 x 706.11 um | runs/tile_first_trials.rst |
@@ -37,7 +37,7 @@ made them.
 | tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | `make scan-shift-tile` on tile sign-off 5's netlist |
 | tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.58 mW) | tile sign-off 5 |
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,845 synthesized, 21,472 placed | top trial 4 |
-| top utilization of the area left by tiles, SRAMs and halos | 44% | 41.4% | placed top on RTL ff187b4, floorplan of trial 3e (runs/top_trials_2.rst) |
+| top utilization of the area left by tiles, SRAMs and halos | 44% | 22.9%, missed: the channels were widened until the top routed | trial m5i (runs/top_trials_3.rst) |
 | top global route | no overflow | 35,915 to 39,621 over four global-route trials, the demand near or above the resources | runs/top_trials_2.rst, open |
 | top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass (stitched and placed top netlists, not a final one) | runs/top_trials_2.rst |
 | top clock tree, routing, GDS, timing, IR drop | sign-off | not reached | open |
