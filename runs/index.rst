@@ -24,6 +24,7 @@ top trial 3e                global route        .         .        .        37,4
 top trial 3f                global route        .         .        .        35,915     not run    40.6% util
 top trial 4                 global route        .         .        .        36,593     not run    36.9% util
 top trial 5                 global route        .         .        .        39,621     not run    41.4% util
+tile sign-off 6 (PASS)      sign-off            +0.616    0        +0.049   .          0          141,620 um2
 top trial m5                global route        .         .        .        32,624     not run    42.2% util
 top trial m5c               global route        -3.82     -6305    .        11,525     not run    30.9% util
 top trial m5e               global route        .         .        .        1,829      not run    26.5% util

@@ -6,7 +6,7 @@ eg_tile,excepted_endpoints,0
 eg_tile,exceptions,1
 eg_tile,hold_slack_ns,0.049012
 eg_tile,period_ns,12.5
-eg_tile,power_mw,13.5757
+eg_tile,power_mw,13.7107
 eg_tile,setup_slack_ns,0.616012
 eg_tile,synth_cells,18562
 eg_tile,timed_endpoints,10823

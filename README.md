@@ -35,7 +35,7 @@ made them.
 | tile DRC, LVS, antennas, routing, slew, capacitance | clean | clean (sign-off) | tile sign-off 5 |
 | tile static IR drop | 1% | passes (sign-off, fed over its met4 pins) | tile sign-off 5 |
 | tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | `make scan-shift-tile` on tile sign-off 5's netlist |
-| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.58 mW) | tile sign-off 5 |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.71 mW with the new list-order events) | tile sign-off 6 (same layout as sign-off 5, commit 46b2df1 cases) |
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,845 synthesized, 21,472 placed | top trial 4 |
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 22.9%, missed: the channels were widened until the top routed | trial m5i (runs/top_trials_3.rst) |
 | top global route | no overflow | 35,915 to 39,621 over four global-route trials, the demand near or above the resources | runs/top_trials_2.rst, open |
