@@ -96,3 +96,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 # clock leaves), which the detailed router resolves on the real geometry, so the stage
 # goes on with them and the detailed route's violation count is the check.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The repair after global routing reroutes incrementally without -allow_congestion and
+# stopped there (GRT-0232), so the stage repairs nothing: the tree's repair left -0.25 ns
+# of setup and -0.06 ns of hold at placement parasitics, and the ECO stage takes the rest.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -43,17 +43,14 @@ set_case_analysis 0 [get_ports scan_en]
 # held low in function, see above
 set_case_analysis 0 [get_ports scan_mode]
 
-# The chain inputs still get the tester's budget, because the tile netlist is a black box
-# to an early check and its chain inputs would otherwise have no delay. In function the
-# chain outputs show the last flip-flop of each chain, a functional register, so they get
-# the budget of any core output: the tester's 10 ns left 2.5 ns of the 12.5 ns period
-# for the tile's own clock insertion of 2.2 ns.
+# The chain ports still get the tester's budget, because the tile netlist is a black box
+# to an early check and its chain inputs would otherwise have no delay.
 # Chain 10 is in the control domain and is constrained with the control port below.
 set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$core -max 10.0 $chain_inputs
 set_input_delay {*}$core -min 0.0 $chain_inputs
-set_output_delay {*}$core -max 5.0 $chain_outputs
+set_output_delay {*}$core -max 10.0 $chain_outputs
 set_output_delay {*}$core -min 0.0 $chain_outputs
 
 # ctrl_clk: control port
