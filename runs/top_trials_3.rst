@@ -109,10 +109,14 @@ m5i    clock nets from met2 (30 rounds, own script)    180
 
 The route stage now gets 100 rip-up rounds in place of the stock 30. Setup after
 the clock tree and its repair was -0.25 ns and hold -0.06 ns at placement
-parasitics (m5i). The chain outputs' function-mode budget was 10 ns up to this
-trial's clock tree; it is now 5 ns (func.sdc), since in function they show a
-functional register and the 10 ns left 2.5 ns for the tile's own 2.2 ns clock
-insertion.
+parasitics (m5i). The chain outputs were -1.52 ns after the first tree: their
+function-mode output delay of 10 ns leaves 2.5 ns for the tile's own 2.2 ns clock
+insertion. A budget of 5 ns was tried and withdrawn, since the sign-off command's
+sdc check holds scan outputs to at least 10 ns in function, so the tree must
+meet them.
+
+The route stage's first run stopped in the incremental reroute after its repair
+(GRT-0232, which ignores -allow_congestion), so the stage now skips that repair.
 
 Timing at placement
 -------------------
