@@ -118,6 +118,12 @@ meet them.
 The route stage's first run stopped in the incremental reroute after its repair
 (GRT-0232, which ignores -allow_congestion), so the stage now skips that repair.
 
+The picture eg_finder_placed.png (the clock-tree database of m5i) shows why the
+remaining overflow sits at the west end of the distribution strip: the slot
+registers (yellow), buffer_read and config_sync are packed there, near the link
+column that feeds them, while the rest of the strip is nearly empty. A fence that
+spreads them, or a lower density in the strip, was not tried.
+
 Timing at placement
 -------------------
 

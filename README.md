@@ -13,13 +13,17 @@ doc/design_review.rst.
 ## Targets and results
 
 The design is **not signed off**. eg_tile gives SIGNOFF PASS at its level on the
-RTL of commit ff187b4 with the flow of commit 507abef (runs/tile_signoff_2.rst).
-The top places (trial 3e, flow of commit cdaafa2), but its global route
-overflows, so it has no clock tree on a final placement, no detailed route, no
-GDS and no passing sign-off; its whole `signoff run` gives SIGNOFF OPEN: 7 checks
-pass (lock, design, size, bench, coverage, mutants, goals) and every other one
-fails for want of a routed top and is listed in signoff/pending. Figures below name the run that
-made them.
+RTL of commit ff187b4 with the flow of commit 507abef (runs/tile_signoff_2.rst;
+sign-off 6 repeated it with the cases of commit 46b2df1). The top's floorplan was
+reworked in the third series (runs/top_trials_3.rst, commits 687d570 to
+145b550): the global router had closed met5 over the macros, and vertical wires
+exist only in the channels, so the channels were widened until the top routed
+globally (25 single-net overflows left after the clock tree, against 37,400
+before), at a top utilization of 22.9% against the 44% target. Its clock tree is
+built; its detailed route, GDS and whole sign-off run were not finished, so its
+last `signoff run` (on the older floorplan) gave SIGNOFF OPEN: 7 checks pass
+(lock, design, size, bench, coverage, mutants, goals) and every other one is
+listed in signoff/pending. Figures below name the run that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,9 +42,10 @@ made them.
 | tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.71 mW with the new list-order events) | tile sign-off 6 (same layout as sign-off 5, commit 46b2df1 cases) |
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,845 synthesized, 21,472 placed | top trial 4 |
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 22.9%, missed: the channels were widened until the top routed | trial m5i (runs/top_trials_3.rst) |
-| top global route | no overflow | 35,915 to 39,621 over four global-route trials, the demand near or above the resources | runs/top_trials_2.rst, open |
+| top global route | no overflow | 25 single-net overflows after the clock tree (118 on the placed check of trial m5h), 31% of the resources used | trial m5i, runs/top_trials_3.rst, open |
 | top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass (stitched and placed top netlists, not a final one) | runs/top_trials_2.rst |
-| top clock tree, routing, GDS, timing, IR drop | sign-off | not reached | open |
+| top clock tree | built, timing repaired | setup -0.25 ns, hold -0.06 ns (placement parasitics, slow and fast) | trial m5i |
+| top detailed routing, GDS, timing, IR drop | sign-off | not reached | open |
 | flat timing across both levels | own script | not run (needs a routed top) | open |
 | idle power | at most 15% of the workload's | not measured (needs a routed top) | open |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 7 checks pass, the rest in signoff/pending | top sign-off run, open |
@@ -62,14 +67,15 @@ tests/.
 RTL freeze is declared at commit ff187b4. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit message.
 
-Open: the top's global route (runs/top_trials_2.rst gives the overflow by layer
-and by place, and the next steps), and behind it the top's clock tree,
-detailed routing, GDS, whole sign-off run, flat timing, idle power and IR drop;
-the detailed-route trial of an SRAM row's pin access; top utilization (40.6%
-against 44%). signoff/pending lists every open sign-off item with its figure.
-`make signoff` is written to rebuild both levels to GDS and run the sign-off
-and the scripts, but it stops at the top's route today and has not been run
-from a clean checkout as a whole.
+Open: the top's detailed routing (started with the 25 single-net global-route
+overflows, which the project's own rule would have cleared first), GDS, whole
+sign-off run, flat timing, idle power and IR drop; the detailed-route trial of
+an SRAM row's pin access, which the top's detailed route will cover; top
+utilization (22.9% against 44%); the clock tree's spread, whose latency at the
+slow corner ranged from 1.5 to 5.7 ns on the first tree of the new floorplan.
+signoff/pending lists every open sign-off item with its figure. `make signoff`
+is written to rebuild both levels to GDS and run the sign-off and the scripts,
+but it has not been run from a clean checkout as a whole.
 
 ## Using the repository
 
