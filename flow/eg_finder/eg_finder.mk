@@ -54,7 +54,8 @@ top-cts: top-place
 
 top-route: top-cts
 	@$(stamp) $(top_stamp)-route $(top_results)/5_route.odb \
-	  $(top_stamp)-cts $(top_scripts) -- $(top_run) do-route
+	  $(top_stamp)-cts $(top_scripts) -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
 	@$(stamp) $(top_stamp)-final $(top_results)/6_final.odb \
