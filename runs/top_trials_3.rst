@@ -124,6 +124,22 @@ registers (yellow), buffer_read and config_sync are packed there, near the link
 column that feeds them, while the rest of the strip is nearly empty. A fence that
 spreads them, or a lower density in the strip, was not tried.
 
+Route stage
+-----------
+
+flow/eg_finder/route_global.tcl routed the m5i clock-tree database once with 100
+rounds and went on to the flow's detailed route::
+
+    Total           961361        294232           30.61%             2 /  2 / 25
+    worst slack max -1.90
+    worst slack min -0.96
+
+The slack is at global-route parasitics with propagated clocks, before any
+repair at this stage (the flow's repair after global routing is skipped, see
+above), so timing is not nearly met: setup -1.90 ns and hold -0.96 ns are left
+to an ECO stage on the routed database. The detailed route had not finished when
+this record was written, and nothing after it has been run.
+
 Timing at placement
 -------------------
 

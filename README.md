@@ -44,7 +44,7 @@ listed in signoff/pending. Figures below name the run that made them.
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 22.9%, missed: the channels were widened until the top routed | trial m5i (runs/top_trials_3.rst) |
 | top global route | no overflow | 25 single-net overflows after the clock tree (118 on the placed check of trial m5h), 31% of the resources used | trial m5i, runs/top_trials_3.rst, open |
 | top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass (stitched and placed top netlists, not a final one) | runs/top_trials_2.rst |
-| top clock tree | built, timing repaired | setup -0.25 ns, hold -0.06 ns (placement parasitics, slow and fast) | trial m5i |
+| top clock tree | built, timing repaired | setup -0.25 ns, hold -0.06 ns at placement parasitics; -1.90 and -0.96 ns at global-route parasitics, unrepaired | trial m5i, runs/top_trials_3.rst |
 | top detailed routing, GDS, timing, IR drop | sign-off | not reached | open |
 | flat timing across both levels | own script | not run (needs a routed top) | open |
 | idle power | at most 15% of the workload's | not measured (needs a routed top) | open |
