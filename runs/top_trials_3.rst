@@ -137,8 +137,10 @@ rounds and went on to the flow's detailed route::
 The slack is at global-route parasitics with propagated clocks, before any
 repair at this stage (the flow's repair after global routing is skipped, see
 above), so timing is not nearly met: setup -1.90 ns and hold -0.96 ns are left
-to an ECO stage on the routed database. The detailed route had not finished when
-this record was written, and nothing after it has been run.
+to an ECO stage on the routed database. The detailed route (8 threads) had 71
+violations after its 12th round and 18 after its 63rd, about 95 minutes in
+(5_2_route log); it had not ended, and its antenna repair, fill, GDS and every
+later step had not been run, when this record was written.
 
 Timing at placement
 -------------------
