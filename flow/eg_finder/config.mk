@@ -100,3 +100,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # stopped there (GRT-0232), so the stage repairs nothing: the tree's repair left -0.25 ns
 # of setup and -0.06 ns of hold at placement parasitics, and the ECO stage takes the rest.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antennas are repaired at global route (route_global.tcl), so the rounds after detailed
+# routing only mend what that left, and each costs another detailed route.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -18,7 +18,7 @@ TOP_CORES ?= 8
 top_views = $(WORK_HOME)/top_views
 top_run = $(orfs) DESIGN_CONFIG=$(top_config) TILE_ABSTRACT_DIR=$(TILE_ABSTRACT_DIR) KIT_VIEW_DIR=$(kit_views) TOP_VIEW_DIR=$(top_views) NUM_CORES=$(TOP_CORES)
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-grt top-check top-timing top-utilization top-ci top-clean top-tile-views
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-final top-grt top-check top-timing top-utilization top-ci top-clean top-tile-views
 
 top-synth: kit-views
 	@$(stamp) $(top_stamp)-synth $(top_results)/1_2_yosys.v \
@@ -53,13 +53,29 @@ top-cts: top-place
 	  $(top_stamp)-place $(top_scripts) -- $(top_run) do-cts
 
 top-route: top-cts
-	@$(stamp) $(top_stamp)-route $(top_results)/5_route.odb \
+	@$(stamp) $(top_stamp)-route $(top_results)/5_3_fillcell.odb \
 	  $(top_stamp)-cts $(top_scripts) -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  do-5_2_route do-5_3_fillcell
 
-top-final: top-route
-	@$(stamp) $(top_stamp)-final $(top_results)/6_final.odb \
-	  $(top_stamp)-route $(top_scripts) -- $(top_run) do-finish do-gds
+# the ECO stage on the routed database, with parasitics extracted before and after it
+top-eco: top-route
+	@$(stamp) $(top_stamp)-eco-before $(top_results)/5_4_eco_before_slow.spef \
+	  $(top_stamp)-route $(top_scripts) \
+	  -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before
+	@$(stamp) $(top_stamp)-eco $(top_results)/5_route.odb \
+	  $(top_stamp)-eco-before $(top_scripts) \
+	  -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@$(stamp) $(top_stamp)-eco-after $(top_results)/5_4_eco_after_slow.spef \
+	  $(top_stamp)-eco $(top_scripts) \
+	  -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after ECO_DB=5_route.odb ECO_SPEF=5_4_eco_after
+	@grep -E "^eco" $(top_logs)/5_4_eco.log
+
+top-final: top-eco
+	@$(stamp) $(top_stamp)-final $(top_results)/6_final.gds \
+	  $(top_stamp)-eco-after $(top_scripts) -- $(top_run) do-finish do-gds
+	@$(stamp) $(top_stamp)-signoff-db $(top_results)/6_signoff.odb \
+	  $(top_stamp)-final $(top_scripts) $(tile_abstract) $(sram_views) \
+	  -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/signoff_db.tcl RUN_LOG_NAME_STEM=6_signoff_db
 
 # global route of the placed design, which fails on any overflow
 top-grt: top-place

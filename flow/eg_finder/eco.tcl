@@ -1,0 +1,168 @@
+# ECO stage of the top, on the routed and filled database (5_3_fillcell.odb): timing and
+# electrical repair at extracted parasitics, and a fresh route of the nets that the
+# detailed router left with violations. It writes 5_route.odb, which the finish stage reads.
+# The parasitics come from eco_extract.tcl, run before on the same database.
+#
+# A round, as it runs here:
+#   1. read the extracted parasitics by corner, so that repair sees the routed wires;
+#   2. remove the fill, start an incremental global route, repair design rules, setup and
+#      hold;
+#   3. legalize with every unchanged cell locked, so that only new and resized cells move;
+#   4. take the wires off every net whose pins were added, moved, resized or swapped, and
+#      off every net that the detailed router's last report names, and mark those nets
+#      for the incremental global route, which lays new guides for them;
+#   5. end the incremental route, route in detail, repair antennas and fill.
+utl::set_metrics_stage "eco__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set ::eco_block [ord::get_db_block]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
+}
+
+# the nets that the detailed router's last report names, supplies left out
+proc eco_violation_nets {report} {
+  if {![file exists $report]} {
+    utl::error FLW 991 "eco: detailed-route report $report is missing"
+  }
+  set stream [open $report r]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$::eco_block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$::eco_block findNet [string map {"\\" ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 992 "eco: net $name of $report is not in the design"
+    }
+    if {![$net isSpecial] && [lsearch -exact $names [$net getName]] < 0} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+puts "eco before: setup [format %.3f [worst_slack -max]] ns,\
+  hold [format %.3f [worst_slack -min]] ns, tns [format %.3f [total_negative_slack -max]] ns,\
+  slew misses [sta::max_slew_violation_count], cap misses [sta::max_capacitance_violation_count]"
+set violation_nets [eco_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+puts "eco: [llength $violation_nets] nets named by the detailed route's report: $violation_nets"
+
+remove_fillers
+# Each cell's master and place, and each net's pins, before the repair. Repair also swaps
+# pins and moves loads between nets of unchanged cells, so nets are compared by their pins.
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$::eco_block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$::eco_block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [eco_net_pins $net]
+  }
+}
+
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+
+# unchanged cells stay where they are
+set locked {}
+foreach inst [$::eco_block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed, were moved or resized lose their wires, and so do the nets
+# with violations
+set touched [dict create]
+foreach net [$::eco_block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] ||
+      [dict get $pins_before $name] ne [eco_net_pins $net])} {
+    dict set touched $name 1
+  }
+}
+set changed 0
+foreach inst [$::eco_block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name $violation_nets {
+  dict set touched $name 1
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$::eco_block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+# A net with violations but unchanged pins is not marked for the incremental global route,
+# so one of its pins is taken off and put back, which marks it.
+foreach name $violation_nets {
+  set net [$::eco_block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "eco: $changed cells added, moved or resized; [dict size $touched] nets changed or named; wires taken off $rerouted"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
