@@ -1,9 +1,11 @@
 include = "signoff/eg_finder.limits.toml"
 design = "designs/eg_finder.json"
+# the top has 80,000 cells and its own runs take several times a block's
+patience = 4
 
 [files]
 synth = "build/flow/results/sky130hd/eg_finder/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/eg_finder/base/6_final.odb"
+odb = "build/flow/results/sky130hd/eg_finder/base/6_signoff.odb"
 gds = "build/flow/results/sky130hd/eg_finder/base/6_final.gds"
 
 [[mode]]
@@ -14,8 +16,11 @@ sdc = ["flow/eg_finder/func.sdc"]
 name = "shift"
 sdc = ["flow/eg_finder/shift.sdc"]
 
+# the kit's LEF with a gate area on each input (make kit-views), so that antenna repair
+# and check see the SRAM's inputs
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit_views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
@@ -36,3 +41,46 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["u_event_buffer/g_sram*/u_macro/addr0*", "u_event_buffer/g_sram*/u_macro/addr1*", "u_event_buffer/g_sram*/u_macro/wmask0*"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no sky130hd driver meets at the slow corner; the pins are held to the constraints' 0.75 ns"
+
+# crossings between ctrl_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_status_sync.request", "u_status_sync.acknowledge"]
+reason = "request and acknowledge of the configuration transfer and of the status snapshot, four-phase handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.committed_threshold", "u_config_sync.committed_fraction", "u_config_sync.committed_mask", "u_config_sync.committed_delay"]
+to = ["u_config_sync.threshold", "u_config_sync.fraction", "u_config_sync.link_mask", "u_config_sync.read_delay"]
+reason = "the committed set changes only between transfers and is captured in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.held_events", "u_status_sync.held_status", "u_status_sync.held_errors"]
+to = ["u_status_sync.events_written", "u_status_sync.align_status", "u_status_sync.align_errors"]
+reason = "the snapshot is held in clk from the request until the acknowledge and captured in ctrl_clk on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage1", "u_reset_core.stage2", "u_reset_core_ctrl.stage1", "u_reset_core_ctrl.stage2"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through two-stage synchronizers in clk and in ctrl_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+to = ["u_reset_ctrl.stage1", "u_reset_ctrl.stage2"]
+modes = ["func"]
+reason = "control reset, asserted asynchronously and released through a two-stage synchronizer in ctrl_clk"
+
+# met5 is the top layer, so the chip joins the grid only at the strap ends on the core's
+# west and east edges (openroad -python scripts/power_sources.py on the placed top)
+[power]
+# written by scripts/power_sources.py
+sources.VDD = [["met5", 3.56, 16.51], ["met5", 3.56, 39.10], ["met5", 3.56, 66.30], ["met5", 3.56, 93.50], ["met5", 3.56, 120.70], ["met5", 3.56, 147.90], ["met5", 3.56, 175.10], ["met5", 3.56, 202.30], ["met5", 3.56, 229.50], ["met5", 3.56, 256.70], ["met5", 3.56, 283.90], ["met5", 3.56, 311.10], ["met5", 3.56, 338.30], ["met5", 3.56, 365.50], ["met5", 3.56, 392.70], ["met5", 3.56, 419.90], ["met5", 3.56, 447.10], ["met5", 3.56, 474.30], ["met5", 3.56, 485.03], ["met5", 3.56, 501.50], ["met5", 3.56, 528.70], ["met5", 3.56, 540.91], ["met5", 3.56, 555.90], ["met5", 3.56, 583.10], ["met5", 3.56, 610.30], ["met5", 3.56, 637.50], ["met5", 3.56, 664.70], ["met5", 3.56, 691.90], ["met5", 3.56, 719.10], ["met5", 3.56, 746.30], ["met5", 3.56, 773.50], ["met5", 3.56, 800.70], ["met5", 3.56, 827.90], ["met5", 3.56, 855.10], ["met5", 3.56, 882.30], ["met5", 3.56, 909.50], ["met5", 3.56, 936.70], ["met5", 3.56, 963.90], ["met5", 3.56, 991.10], ["met5", 3.56, 1009.43], ["met5", 3.56, 1018.30], ["met5", 3.56, 1045.50], ["met5", 3.56, 1072.70], ["met5", 3.56, 1099.90], ["met5", 3.56, 1127.10], ["met5", 3.56, 1154.30], ["met5", 3.56, 1181.50], ["met5", 3.56, 1208.70], ["met5", 3.56, 1235.90], ["met5", 3.56, 1263.10], ["met5", 3.56, 1290.30], ["met5", 3.56, 1317.50], ["met5", 3.56, 1344.70], ["met5", 3.56, 1371.90], ["met5", 3.56, 1399.10], ["met5", 3.56, 1426.30], ["met5", 3.56, 1453.50], ["met5", 3.56, 1480.70], ["met5", 3.56, 1507.90], ["met5", 3.56, 1535.10], ["met5", 3.56, 1562.30], ["met5", 3.56, 1589.50], ["met5", 3.56, 1616.70], ["met5", 3.56, 1643.90], ["met5", 3.56, 1671.10], ["met5", 3.56, 1698.30], ["met5", 3.56, 1725.50], ["met5", 3.56, 1752.70], ["met5", 3.56, 1779.90], ["met5", 3.56, 1807.10], ["met5", 3.56, 1834.30], ["met5", 3.56, 1861.50], ["met5", 3.56, 1888.70], ["met5", 3.56, 1915.90], ["met5", 2022.28, 16.51], ["met5", 2022.28, 485.03], ["met5", 2022.28, 501.50], ["met5", 2022.28, 528.70], ["met5", 2022.28, 540.91], ["met5", 2022.28, 1009.43], ["met5", 2022.28, 1018.30], ["met5", 2022.28, 1045.50], ["met5", 2022.28, 1072.70], ["met5", 2022.28, 1099.90], ["met5", 2022.28, 1127.10], ["met5", 2022.28, 1154.30], ["met5", 2022.28, 1181.50], ["met5", 2022.28, 1208.70], ["met5", 2022.28, 1235.90], ["met5", 2022.28, 1263.10], ["met5", 2022.28, 1290.30], ["met5", 2022.28, 1317.50], ["met5", 2022.28, 1344.70], ["met5", 2022.28, 1371.90], ["met5", 2022.28, 1399.10], ["met5", 2022.28, 1426.30], ["met5", 2022.28, 1453.50], ["met5", 2022.28, 1480.70], ["met5", 2022.28, 1507.90], ["met5", 2022.28, 1535.10], ["met5", 2022.28, 1562.30], ["met5", 2022.28, 1589.50], ["met5", 2022.28, 1616.70], ["met5", 2022.28, 1643.90], ["met5", 2022.28, 1671.10], ["met5", 2022.28, 1698.30], ["met5", 2022.28, 1725.50], ["met5", 2022.28, 1752.70], ["met5", 2022.28, 1779.90], ["met5", 2022.28, 1807.10], ["met5", 2022.28, 1834.30], ["met5", 2022.28, 1861.50], ["met5", 2022.28, 1888.70], ["met5", 2022.28, 1915.90]]
+sources.VSS = [["met5", 3.56, 13.11], ["met5", 3.56, 25.50], ["met5", 3.56, 52.70], ["met5", 3.56, 79.90], ["met5", 3.56, 107.10], ["met5", 3.56, 134.30], ["met5", 3.56, 161.50], ["met5", 3.56, 188.70], ["met5", 3.56, 215.90], ["met5", 3.56, 243.10], ["met5", 3.56, 270.30], ["met5", 3.56, 297.50], ["met5", 3.56, 324.70], ["met5", 3.56, 351.90], ["met5", 3.56, 379.10], ["met5", 3.56, 406.30], ["met5", 3.56, 433.50], ["met5", 3.56, 460.70], ["met5", 3.56, 488.43], ["met5", 3.56, 515.10], ["met5", 3.56, 537.51], ["met5", 3.56, 569.50], ["met5", 3.56, 596.70], ["met5", 3.56, 623.90], ["met5", 3.56, 651.10], ["met5", 3.56, 678.30], ["met5", 3.56, 705.50], ["met5", 3.56, 732.70], ["met5", 3.56, 759.90], ["met5", 3.56, 787.10], ["met5", 3.56, 814.30], ["met5", 3.56, 841.50], ["met5", 3.56, 868.70], ["met5", 3.56, 895.90], ["met5", 3.56, 923.10], ["met5", 3.56, 950.30], ["met5", 3.56, 977.50], ["met5", 3.56, 1012.83], ["met5", 3.56, 1031.90], ["met5", 3.56, 1059.10], ["met5", 3.56, 1086.30], ["met5", 3.56, 1113.50], ["met5", 3.56, 1140.70], ["met5", 3.56, 1167.90], ["met5", 3.56, 1195.10], ["met5", 3.56, 1222.30], ["met5", 3.56, 1249.50], ["met5", 3.56, 1276.70], ["met5", 3.56, 1303.90], ["met5", 3.56, 1331.10], ["met5", 3.56, 1358.30], ["met5", 3.56, 1385.50], ["met5", 3.56, 1412.70], ["met5", 3.56, 1439.90], ["met5", 3.56, 1467.10], ["met5", 3.56, 1494.30], ["met5", 3.56, 1521.50], ["met5", 3.56, 1548.70], ["met5", 3.56, 1575.90], ["met5", 3.56, 1603.10], ["met5", 3.56, 1630.30], ["met5", 3.56, 1657.50], ["met5", 3.56, 1684.70], ["met5", 3.56, 1711.90], ["met5", 3.56, 1739.10], ["met5", 3.56, 1766.30], ["met5", 3.56, 1793.50], ["met5", 3.56, 1820.70], ["met5", 3.56, 1847.90], ["met5", 3.56, 1875.10], ["met5", 3.56, 1902.30], ["met5", 3.56, 1929.50], ["met5", 2022.28, 13.11], ["met5", 2022.28, 488.43], ["met5", 2022.28, 515.10], ["met5", 2022.28, 537.51], ["met5", 2022.28, 1012.83], ["met5", 2022.28, 1031.90], ["met5", 2022.28, 1059.10], ["met5", 2022.28, 1086.30], ["met5", 2022.28, 1113.50], ["met5", 2022.28, 1140.70], ["met5", 2022.28, 1167.90], ["met5", 2022.28, 1195.10], ["met5", 2022.28, 1222.30], ["met5", 2022.28, 1249.50], ["met5", 2022.28, 1276.70], ["met5", 2022.28, 1303.90], ["met5", 2022.28, 1331.10], ["met5", 2022.28, 1358.30], ["met5", 2022.28, 1385.50], ["met5", 2022.28, 1412.70], ["met5", 2022.28, 1439.90], ["met5", 2022.28, 1467.10], ["met5", 2022.28, 1494.30], ["met5", 2022.28, 1521.50], ["met5", 2022.28, 1548.70], ["met5", 2022.28, 1575.90], ["met5", 2022.28, 1603.10], ["met5", 2022.28, 1630.30], ["met5", 2022.28, 1657.50], ["met5", 2022.28, 1684.70], ["met5", 2022.28, 1711.90], ["met5", 2022.28, 1739.10], ["met5", 2022.28, 1766.30], ["met5", 2022.28, 1793.50], ["met5", 2022.28, 1820.70], ["met5", 2022.28, 1847.90], ["met5", 2022.28, 1875.10], ["met5", 2022.28, 1902.30], ["met5", 2022.28, 1929.50]]
