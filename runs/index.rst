@@ -30,9 +30,11 @@ top trial m5c               global route        -3.82     -6305    .        11,5
 top trial m5e               global route        .         .        .        1,829      not run    26.5% util
 top trial m5g               global route        .         .        .        315        not run    .
 top trial m5h               global route        .         .        .        118        not run    24.3% util
+top trial m5i               global route        -1.90     .        -0.96    25         not run    22.9% util
+top route 1                 detailed route      .         .        .        25         18, 1,021  22.9% util
 ==========================  ==================  ========  =======  =======  =========  =========  ===========
 
 Records: tile_first_trials.rst, tile_signoff_1.rst, tile_signoff_2.rst,
 top_first_trials.rst, top_trials_2.rst,
-top_trials_3.rst, tile_mutants.rst. The WNS of m5c is at placement. Overflow of the second top series is the
+top_trials_3.rst, top_route_1.rst, tile_mutants.rst. The WNS of m5c is at placement, that of m5i at global route as the stage reported it. Route 1 gives the violations after its 64 rounds and after the antenna repair that followed, when it was stopped. Overflow of the second top series is the
 sum over the 20,000 gcells that the congestion report lists.

@@ -1,0 +1,101 @@
+eg_finder detailed route, first attempts
+=======================================
+
+Route 1: diodes after detailed routing
+--------------------------------------
+
+The first detailed route started from the route-stage global route of trial m5i
+(25 single-net overflows, runs/top_trials_3.rst) at 8 threads. It ran its 64
+rounds in 5,396 s and ended with 18 violations, all on met4 and met5 where a
+net crosses the supply ring of an SRAM (for example u_buffer_write/net1575 over
+the north edge of g_sram[2] between x = 408 and 453 um, y = 1,007 to 1,014 um)::
+
+    Viol/Layer        met4   met5
+    Metal Spacing        1      4
+    Short               12      1
+
+The flow then checked antennas and repaired them on the routed wires::
+
+    [INFO GRT-0012] Found 826 antenna violations.
+    [INFO GRT-0015] Inserted 3156 diodes.
+
+Placing the diodes moved 1,924 cells, and the detailed route that followed
+started at 14,185 violations and stood at 1,021 after 12 rounds, the 12th of
+which took 20 minutes at an effective 1.5 threads. It was stopped there; its
+database was never written.
+
+Cause and fix: every antenna violation was found only after routing, and the
+diodes then had to fit among finished wires. route_global.tcl now repairs
+antennas right after global routing (repair_antennas -iterations 5
+-ratio_margin 30), so that the diodes are placed and legalized before the
+detailed route, and the rounds after it (MAX_REPAIR_ANTENNAS_ITER_DRT = 2) only
+mend what is left. Route 2 runs that from the clock-tree database.
+
+Timing at global route
+----------------------
+
+The route stage's own report after global routing gave setup -1.90 ns and hold
+-0.96 ns. The same database, read again with its route guides (read_guides,
+estimate_parasitics -global_routing, propagated clocks), gave::
+
+    worst slack max 0.40
+    worst slack min -0.17
+
+with the worst hold paths into the SRAMs' din0 pins from the buffer_write
+registers (-0.10 ns at the fast corner; the SRAM has only a typical view). The
+difference between the two readings was not explained. Both are estimates, and
+the extracted figures of the ECO stage decide.
+
+ECO stage
+---------
+
+flow/eg_finder/eco.tcl (make top-eco) repairs the routed and filled top at
+extracted parasitics and routes the changes again. It was exercised on a copy
+of the signed-off tile database (variant ecotest, 4 threads), with a made-up
+router report naming two nets, to check the mechanics:
+
+=====================================  ========  ========
+tile copy                              before    after
+=====================================  ========  ========
+setup, slow corner (ns)                +0.618    +0.566
+hold, fast corner (ns)                 +0.112    +0.112
+cells added, moved or resized          .         97
+nets routed again                      .         280
+detailed-route violations              .         0
+antenna violations                     .         0
+=====================================  ========  ========
+
+Two faults were found on the way. Extraction in the ECO session dropped the
+router's patches from the wires, and the detailed router then stopped on 16
+nets that no repair had touched::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(24.61, 287.13)
+      end=(25.99, 286.79), layer met1 on net net1131
+
+Extraction now runs in sessions of its own (eco_extract.tcl) that write no
+database. Repair also swaps pins and moves loads between nets of unchanged
+cells, so the nets to route again are found by comparing each net's pins before
+and after, not only the cells. The tile's signed-off database was not changed.
+
+Sign-off views of the top
+-------------------------
+
+A partial sign-off run on the clock-tree database (crossings, structure, macros
+and grid, with a temporary configuration pointing at it) failed two checks that
+the routed top would also fail:
+
+- crossings: 88 crossings without an entry. signoff/eg_finder.toml now lists
+  the two handshake synchronizers, the two held-data transfers and the two reset
+  synchronizers.
+- macros: both macro LEFs differed from those the layout was made with (the
+  met4 obstruction, which the top's run-time views carry as blockages of the
+  top). flow/eg_finder/signoff_db.tcl reads the final DEF, which the flow writes
+  without routing blockages, with the sign-off views of both macros, and writes
+  6_signoff.odb, which sign-off reads.
+
+Run again on a database made that way from the clock-tree DEF, all four checks
+passed (each then failed only on its own pending row, which says that nothing
+fails under it).
+
+Not run: the ECO stage on the top, the finish stage, GDS and a whole sign-off run
+of the top.

@@ -15,15 +15,18 @@ doc/design_review.rst.
 The design is **not signed off**. eg_tile gives SIGNOFF PASS at its level on the
 RTL of commit ff187b4 with the flow of commit 507abef (runs/tile_signoff_2.rst;
 sign-off 6 repeated it with the cases of commit 46b2df1). The top's floorplan was
-reworked in the third series (runs/top_trials_3.rst, commits 687d570 to
-145b550): the global router had closed met5 over the macros, and vertical wires
-exist only in the channels, so the channels were widened until the top routed
-globally (25 single-net overflows left after the clock tree, against 37,400
-before), at a top utilization of 22.9% against the 44% target. Its clock tree is
-built; its detailed route, GDS and whole sign-off run were not finished, so its
-last `signoff run` (on the older floorplan) gave SIGNOFF OPEN: 7 checks pass
-(lock, design, size, bench, coverage, mutants, goals) and every other one is
-listed in signoff/pending. Figures below name the run that made them.
+reworked in the third series (runs/top_trials_3.rst): the global router had
+closed met5 over the macros, and vertical wires exist only in the channels, so
+the channels were widened until the top routed globally (25 single-net
+overflows left after the clock tree), at a top utilization of 22.9% against the
+44% target. Its first detailed route ended at 18 violations, but the antenna
+repair after it (826 nets, 3,156 diodes) left the next route at 1,021
+violations, and it was stopped (runs/top_route_1.rst). Antennas are now
+repaired at global route, and an ECO stage repairs the routed top at extracted
+parasitics. The top has no GDS yet, so its last `signoff run` (on the older
+floorplan) gave SIGNOFF OPEN: 7 checks pass (lock, design, size, bench,
+coverage, mutants, goals) and every other one is listed in signoff/pending.
+Figures below name the run that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,8 +47,9 @@ listed in signoff/pending. Figures below name the run that made them.
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 22.9%, missed: the channels were widened until the top routed | trial m5i (runs/top_trials_3.rst) |
 | top global route | no overflow | 25 single-net overflows after the clock tree (118 on the placed check of trial m5h), 31% of the resources used | trial m5i, runs/top_trials_3.rst, open |
 | top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass (stitched and placed top netlists, not a final one) | runs/top_trials_2.rst |
-| top clock tree | built, timing repaired | setup -0.25 ns, hold -0.06 ns at placement parasitics; -1.90 and -0.96 ns at global-route parasitics, unrepaired | trial m5i, runs/top_trials_3.rst |
-| top detailed routing, GDS, timing, IR drop | sign-off | not reached | open |
+| top clock tree | built, timing repaired | setup -0.25 ns, hold -0.06 ns at placement parasitics; at global route -1.90 and -0.96 ns by the stage, +0.40 and -0.17 ns read again with the route guides, unrepaired | trial m5i, runs/top_trials_3.rst, runs/top_route_1.rst |
+| top detailed routing | no violation | 18 after 64 rounds; 1,021 after the antenna repair that followed, stopped | route 1, runs/top_route_1.rst, open |
+| top GDS, timing, IR drop | sign-off | not reached | open |
 | flat timing across both levels | own script | not run (needs a routed top) | open |
 | idle power | at most 15% of the workload's | not measured (needs a routed top) | open |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 7 checks pass, the rest in signoff/pending | top sign-off run, open |
@@ -67,15 +71,17 @@ tests/.
 RTL freeze is declared at commit ff187b4. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit message.
 
-Open: the top's detailed routing (started with the 25 single-net global-route
-overflows, which the project's own rule would have cleared first), GDS, whole
+Open: the top's detailed routing (route 1 started with the 25 single-net
+global-route overflows, which the project's own rule would have cleared first),
+its ECO stage (exercised only on a copy of the tile database), GDS, whole
 sign-off run, flat timing, idle power and IR drop; the detailed-route trial of
 an SRAM row's pin access, which the top's detailed route will cover; top
 utilization (22.9% against 44%); the clock tree's spread, whose latency at the
 slow corner ranged from 1.5 to 5.7 ns on the first tree of the new floorplan.
 signoff/pending lists every open sign-off item with its figure. `make signoff`
 is written to rebuild both levels to GDS and run the sign-off and the scripts,
-but it has not been run from a clean checkout as a whole.
+but it has not been run from a clean checkout as a whole, and the top's routed
+databases so far were made by calling the flow's stages directly.
 
 ## Using the repository
 
@@ -91,7 +97,7 @@ sign-off; only its SIGNOFF PASS counts as signed off. pytest comes from PyPI.
 | `make cases` | writes tests/cases from model/gen_cases.py |
 | `make depths` | top bench at LIST_DEPTH 4 and 8 |
 | `make tile-synth` ... `tile-final`, `tile-abstract` | tile stages at 6 threads, each redone only when the content of its inputs changes |
-| `make top-synth`, `top-place`, `top-grt`, `top-cts`, `top-route`, `top-final` | top stages at 8 threads |
+| `make top-synth`, `top-place`, `top-grt`, `top-cts`, `top-route`, `top-eco`, `top-final` | top stages at 8 threads; top-final also writes the sign-off database (6_signoff.odb) |
 | `make signoff` | both levels to GDS, `signoff run --record` on each, and the scripts below |
 | `make scan-shift`, `reset-x`, `flat-timing`, `idle-power`, `top-utilization` | the project's own checks |
 
