@@ -3,10 +3,14 @@ design = "designs/eg_finder.json"
 # the top has 80,000 cells and its own runs take several times a block's
 patience = 4
 
+# the flow variant of the top's layout (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/sky130hd/eg_finder/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/eg_finder/base/6_signoff.odb"
-gds = "build/flow/results/sky130hd/eg_finder/base/6_final.gds"
+odb = "build/flow/results/sky130hd/eg_finder/$variant/6_signoff.odb"
+gds = "build/flow/results/sky130hd/eg_finder/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
