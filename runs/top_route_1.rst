@@ -24,12 +24,35 @@ started at 14,185 violations and stood at 1,021 after 12 rounds, the 12th of
 which took 20 minutes at an effective 1.5 threads. It was stopped there; its
 database was never written.
 
-Cause and fix: every antenna violation was found only after routing, and the
-diodes then had to fit among finished wires. route_global.tcl now repairs
-antennas right after global routing (repair_antennas -iterations 5
--ratio_margin 30), so that the diodes are placed and legalized before the
-detailed route, and the rounds after it (MAX_REPAIR_ANTENNAS_ITER_DRT = 2) only
-mend what is left. Route 2 runs that from the clock-tree database.
+Cause: every antenna violation was found only after routing, and the diodes then
+had to fit among finished wires.
+
+Route 2: diodes at global route
+-------------------------------
+
+route_global.tcl then repaired antennas right after global routing
+(repair_antennas -iterations 5 -ratio_margin 30), from the clock-tree database::
+
+    [INFO GRT-0012] Found 1021 antenna violations.
+    [INFO GRT-0302] Inserted 668 jumpers for 593 nets.
+    [INFO GRT-0012] Found 623 antenna violations.
+    [INFO GRT-0015] Inserted 3147 diodes.
+    [INFO GRT-0009] rerouting 2237 nets.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The incremental reroute that follows the diodes has no -allow_congestion, and
+after 35 minutes it stopped on the 25 overflows that the global route leaves
+(runs/top_trials_3.rst). The repair was taken out again. The route stage now
+writes its database without antenna repair (SKIP_ANTENNA_REPAIR_POST_DRT), and
+the ECO stage repairs antennas on the routed top, with a detailed route after
+each round.
+
+Route r1: the first route, saved
+--------------------------------
+
+To have a routed top for a first sign-off run, route 1 was repeated from the
+same global route (variant r1) without antenna repair, so that its database is
+written. Its figures are in the run table once it ends.
 
 Timing at global route
 ----------------------

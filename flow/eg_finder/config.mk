@@ -100,6 +100,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # stopped there (GRT-0232), so the stage repairs nothing: the tree's repair left -0.25 ns
 # of setup and -0.06 ns of hold at placement parasitics, and the ECO stage takes the rest.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Antennas are repaired at global route (route_global.tcl), so the rounds after detailed
-# routing only mend what that left, and each costs another detailed route.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Antennas are repaired in the ECO stage (eco.tcl), so that the routed database is written
+# before the diodes go in. Repaired at global route, the diodes' incremental reroute stopped
+# on the 25 overflows (GRT-0232); repaired in the route stage, 3,156 diodes left its next
+# detailed route at 1,021 violations after 12 rounds, and nothing had been written.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

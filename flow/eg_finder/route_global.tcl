@@ -14,10 +14,6 @@ global_route -congestion_report_file $::global_route_congestion_report {*}$::env
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-# Diodes go in before detailed routing. Repaired after it, 826 nets took 3,156 diodes, and
-# the router, fitting them between routed wires, had 1,021 violations after 12 rounds.
-repair_antennas -iterations 5 -ratio_margin 30
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -21,9 +21,10 @@ the channels were widened until the top routed globally (25 single-net
 overflows left after the clock tree), at a top utilization of 22.9% against the
 44% target. Its first detailed route ended at 18 violations, but the antenna
 repair after it (826 nets, 3,156 diodes) left the next route at 1,021
-violations, and it was stopped (runs/top_route_1.rst). Antennas are now
-repaired at global route, and an ECO stage repairs the routed top at extracted
-parasitics. The top has no GDS yet, so its last `signoff run` (on the older
+violations, and it was stopped; a repair at global route stopped on
+congestion (runs/top_route_1.rst). The route stage now writes its database
+before any antenna repair, and an ECO stage repairs the routed top (timing at
+extracted parasitics, the router's leftover violations, antennas). The top has no GDS yet, so its last `signoff run` (on the older
 floorplan) gave SIGNOFF OPEN: 7 checks pass (lock, design, size, bench,
 coverage, mutants, goals) and every other one is listed in signoff/pending.
 Figures below name the run that made them.
