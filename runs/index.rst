@@ -32,9 +32,10 @@ top trial m5g               global route        .         .        .        315 
 top trial m5h               global route        .         .        .        118        not run    24.3% util
 top trial m5i               global route        -1.90     .        -0.96    25         not run    22.9% util
 top route 1                 detailed route      .         .        .        25         18, 1,021  22.9% util
+top route r1 sign-off       sign-off (FAIL)     -2.541    -448.1   -0.505   25         5 (DRC)    308,339 um2
 ==========================  ==================  ========  =======  =======  =========  =========  ===========
 
 Records: tile_first_trials.rst, tile_signoff_1.rst, tile_signoff_2.rst,
 top_first_trials.rst, top_trials_2.rst,
-top_trials_3.rst, top_route_1.rst, tile_mutants.rst. The WNS of m5c is at placement, that of m5i at global route as the stage reported it. Route 1 gives the violations after its 64 rounds and after the antenna repair that followed, when it was stopped. Overflow of the second top series is the
+top_trials_3.rst, top_route_1.rst, tile_mutants.rst. The WNS of m5c is at placement, that of m5i at global route as the stage reported it. Route 1 gives the violations after its 64 rounds and after the antenna repair that followed, when it was stopped. The r1 sign-off row is a whole sign-off run of the unrepaired first routed top (hold -1.284 ns at the slow corner). Overflow of the second top series is the
 sum over the 20,000 gcells that the congestion report lists.

@@ -51,8 +51,60 @@ Route r1: the first route, saved
 --------------------------------
 
 To have a routed top for a first sign-off run, route 1 was repeated from the
-same global route (variant r1) without antenna repair, so that its database is
-written. Its figures are in the run table once it ends.
+same global route (variant r1, the flow's stages called directly) without
+antenna repair, so that its database is written. It ended like route 1, at 18
+violations after 64 rounds (6,257 s at 8 threads), and went through fill,
+finish and GDS unrepaired. The sign-off database was made from its final DEF
+(signoff_db.tcl), and a whole run followed (`signoff run signoff/eg_finder.toml
+-D variant=r1 --record`)::
+
+    SIGNOFF FAIL eg_finder (not signed off): 7 passed; failed: gatesim, equiv,
+    rtl, structure, crossings, placement, macros, grid, power, ir, corners,
+    parasitics, sdc, constrained, exceptions, levels, record; open: routing,
+    antenna, drc, lvs, slack, clocks, electrical
+
+Every check in the failed list failed only on its own pending row, which said
+that nothing failed under it; those rows are removed. What is left open:
+
+===========  ===============================================================
+check        first routed top (r1)
+===========  ===============================================================
+routing      78 met4 spacing markers (write_clk leaves at the edges of
+             g_sram[2] and g_sram[6]), 4 met5 spacing, 11 shorts at SRAM
+             supply rings and a tile pin
+antenna      826 nets over the rule, worst ctrl_wdata[12], ratio 1,314 (400)
+drc          5 m5.2 spacing markers, the same places
+lvs          1 short, VDD and VSS with delaynet_33_clk (via4 at g_sram[2])
+slack        setup -2.54 ns (258 endpoints), scan_out -1.27 ns, hold
+             -1.28 ns slow, -0.51 ns fast (110 to 213 endpoints)
+clocks       port skew 0.618 ns for 1 of 318 port registers (limit 0.5)
+electrical   5,299 slew misses at the slow corner (worst the tiles' scan
+             enable, 20.4 ns), 52 capacitance misses
+===========  ===============================================================
+
+Passed among others: IR drop 0.81% (14.6 mV, limit 2%) with the supply fed at
+the 225 strap ends, power 151.3 mW (112.2 mW of it in the macros, where each tile
+counts with the 13.71 mW of its own run), clock slew 138 ps, crossings, the bench
+on the final netlist, equivalence and the RTL match.
+
+ECO stage on r1
+---------------
+
+The ECO stage was started on r1 (variant r1e). Its extracted figures before
+repair equalled sign-off's (setup -2.540 ns, hold -1.281 ns, 5,299 slew and 52
+capacitance misses). Repair then gave::
+
+    [INFO RSZ-0039] Resized 374 instances.
+    [INFO RSZ-0038] Inserted 32 buffers in 410 nets.
+        final |       0 |     224 |        0 |      8 |    47 |    +0.0% |   -1.057 | ...
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 159 hold buffers.
+
+so setup stood at -1.057 ns (13 endpoints, the worst into u_tile1/scan_in[0])
+and hold at +0.051 ns at the ECO's own estimate, with 750 cells changed and
+1,794 nets to route again. repair_design found 417 slew misses where sign-off
+counts 5,299, so the scan-enable nets were not among those it repaired. Its
+detailed route and antenna rounds had not ended when this record was written.
 
 Timing at global route
 ----------------------
@@ -120,5 +172,4 @@ Run again on a database made that way from the clock-tree DEF, all four checks
 passed (each then failed only on its own pending row, which says that nothing
 fails under it).
 
-Not run: the ECO stage on the top, the finish stage, GDS and a whole sign-off run
-of the top.
+Not run: an ECO stage on the top to its end, and a sign-off run of a repaired top.

@@ -8,26 +8,26 @@ each event. The design is described in doc/specification.rst, its ports and
 registers in doc/interface.rst, and the review of its plan in
 doc/design_review.rst.
 
-![eg_tile, routed](runs/eg_tile_routed.png)
+![eg_finder, first routed top (route r1, before its ECO stage)](runs/eg_finder_routed.png)
 
 ## Targets and results
 
 The design is **not signed off**. eg_tile gives SIGNOFF PASS at its level on the
 RTL of commit ff187b4 with the flow of commit 507abef (runs/tile_signoff_2.rst;
-sign-off 6 repeated it with the cases of commit 46b2df1). The top's floorplan was
-reworked in the third series (runs/top_trials_3.rst): the global router had
-closed met5 over the macros, and vertical wires exist only in the channels, so
-the channels were widened until the top routed globally (25 single-net
-overflows left after the clock tree), at a top utilization of 22.9% against the
-44% target. Its first detailed route ended at 18 violations, but the antenna
-repair after it (826 nets, 3,156 diodes) left the next route at 1,021
-violations, and it was stopped; a repair at global route stopped on
-congestion (runs/top_route_1.rst). The route stage now writes its database
-before any antenna repair, and an ECO stage repairs the routed top (timing at
-extracted parasitics, the router's leftover violations, antennas). The top has no GDS yet, so its last `signoff run` (on the older
-floorplan) gave SIGNOFF OPEN: 7 checks pass (lock, design, size, bench,
-coverage, mutants, goals) and every other one is listed in signoff/pending.
-Figures below name the run that made them.
+sign-off 6 repeated it with the cases of commit 46b2df1). The top was routed for
+the first time (route r1, runs/top_route_1.rst) on the floorplan of the third
+series (runs/top_trials_3.rst, top utilization 22.9% against 44%), and its
+first whole `signoff run` gave SIGNOFF FAIL: 7 checks passed, 17 more failed
+only on their own pending rows, which said that nothing failed under them (the
+rows are removed; among those checks are the bench on the final netlist,
+equivalence, crossings, power at 151.3 mW and IR drop at 0.81%), and routing,
+antenna, DRC, LVS, slack, clocks and electrical stay open with their figures in
+signoff/pending. r1 is the route stage's output without any repair at routed
+parasitics and without antenna repair: the ECO stage (make top-eco) that
+repairs it was run on r1 only as far as its repair (setup -2.54 to -1.06 ns,
+hold -1.28 to +0.05 ns, by its own estimate) before this landing. The r1
+database was made by calling the flow's stages directly. Figures below name
+the run that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,11 +49,16 @@ Figures below name the run that made them.
 | top global route | no overflow | 25 single-net overflows after the clock tree (118 on the placed check of trial m5h), 31% of the resources used | trial m5i, runs/top_trials_3.rst, open |
 | top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass (stitched and placed top netlists, not a final one) | runs/top_trials_2.rst |
 | top clock tree | built, timing repaired | setup -0.25 ns, hold -0.06 ns at placement parasitics; at global route -1.90 and -0.96 ns by the stage, +0.40 and -0.17 ns read again with the route guides, unrepaired | trial m5i, runs/top_trials_3.rst, runs/top_route_1.rst |
-| top detailed routing | no violation | 18 after 64 rounds; 1,021 after the antenna repair that followed, stopped | route 1, runs/top_route_1.rst, open |
-| top GDS, timing, IR drop | sign-off | not reached | open |
+| top detailed routing | no violation | 18 after 64 rounds (sign-off: 93 rule markers, 5 shorts) | route r1, runs/top_route_1.rst, open |
+| top antennas | none | 826 nets over the rule, no repair yet | route r1 sign-off, open |
+| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | -2.54 ns (258 endpoints), unrepaired | route r1 sign-off, open |
+| top hold | slack at least 0 | -1.28 ns slow, -0.51 ns fast, unrepaired | route r1 sign-off, open |
+| top slew and capacitance | Liberty's and the SDC's | 5,299 slew and 52 capacitance misses (slow corner) | route r1 sign-off, open |
+| top static IR drop | 2% | 0.81% (14.6 mV), fed at the 225 met5 strap ends | route r1 sign-off |
+| top power, sustained workload | (none) | 151.3 mW | route r1 sign-off |
 | flat timing across both levels | own script | not run (needs a routed top) | open |
 | idle power | at most 15% of the workload's | not measured (needs a routed top) | open |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 7 checks pass, the rest in signoff/pending | top sign-off run, open |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 7 checks pass and 17 more failed only on outgrown pending rows (removed), 7 open | route r1 sign-off, open |
 
 ## Closed and open
 
@@ -72,17 +77,17 @@ tests/.
 RTL freeze is declared at commit ff187b4. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit message.
 
-Open: the top's detailed routing (route 1 started with the 25 single-net
-global-route overflows, which the project's own rule would have cleared first),
-its ECO stage (exercised only on a copy of the tile database), GDS, whole
-sign-off run, flat timing, idle power and IR drop; the detailed-route trial of
-an SRAM row's pin access, which the top's detailed route will cover; top
-utilization (22.9% against 44%); the clock tree's spread, whose latency at the
-slow corner ranged from 1.5 to 5.7 ns on the first tree of the new floorplan.
-signoff/pending lists every open sign-off item with its figure. `make signoff`
-is written to rebuild both levels to GDS and run the sign-off and the scripts,
-but it has not been run from a clean checkout as a whole, and the top's routed
-databases so far were made by calling the flow's stages directly.
+Open: the top's ECO stage to its end (timing, the router's leftover
+violations and antennas) and a sign-off run of the repaired top; flat timing,
+idle power and the top scan shift on the final netlist, unless recorded below;
+the 25 single-net global-route overflows, against the project's rule of none
+before detailed routing; the detailed-route trial of an SRAM row's pin access,
+which the top's routing markers at SRAM edges bear on; top utilization (22.9%
+against 44%); the top's clock tree, whose register branch carries ten delay
+buffers (about 2.4 ns at the slow corner) to match the tile's clock-port
+latency. signoff/pending lists every open sign-off item with its figure. `make
+signoff` is written to rebuild both levels to GDS and run the sign-off and the
+scripts, but it has not been run from a clean checkout as a whole.
 
 ## Using the repository
 
