@@ -47,7 +47,7 @@ the run that made them.
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,845 synthesized, 21,472 placed | top trial 4 |
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 22.9%, missed: the channels were widened until the top routed | trial m5i (runs/top_trials_3.rst) |
 | top global route | no overflow | 25 single-net overflows after the clock tree (118 on the placed check of trial m5h), 31% of the resources used | trial m5i, runs/top_trials_3.rst, open |
-| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass (stitched and placed top netlists, not a final one) | runs/top_trials_2.rst |
+| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | route r1, `make scan-shift-top` |
 | top clock tree | built, timing repaired | setup -0.25 ns, hold -0.06 ns at placement parasitics; at global route -1.90 and -0.96 ns by the stage, +0.40 and -0.17 ns read again with the route guides, unrepaired | trial m5i, runs/top_trials_3.rst, runs/top_route_1.rst |
 | top detailed routing | no violation | 18 after 64 rounds (sign-off: 93 rule markers, 5 shorts) | route r1, runs/top_route_1.rst, open |
 | top antennas | none | 826 nets over the rule, no repair yet | route r1 sign-off, open |
@@ -56,8 +56,8 @@ the run that made them.
 | top slew and capacitance | Liberty's and the SDC's | 5,299 slew and 52 capacitance misses (slow corner) | route r1 sign-off, open |
 | top static IR drop | 2% | 0.81% (14.6 mV), fed at the 225 met5 strap ends | route r1 sign-off |
 | top power, sustained workload | (none) | 151.3 mW | route r1 sign-off |
-| flat timing across both levels | own script | not run (needs a routed top) | open |
-| idle power | at most 15% of the workload's | not measured (needs a routed top) | open |
+| flat timing across both levels | slack at least 0, tile port budgets held | setup -2.542 ns, hold -1.284 ns slow and -0.505 ns fast; tile budgets missed on row_* earliest (-0.004 ns against 0.2) and scan_* in func (runs/flat_timing_r1.txt) | route r1, `make flat-timing`, open |
+| idle power | at most 15% of the workload's | not measured: the script's workload run on the final netlist (one unit of delay per cell) mismatched at event 0, cause not established | route r1, `make idle-power`, open |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 7 checks pass and 17 more failed only on outgrown pending rows (removed), 7 open | route r1 sign-off, open |
 
 ## Closed and open
@@ -78,8 +78,8 @@ RTL freeze is declared at commit ff187b4. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit message.
 
 Open: the top's ECO stage to its end (timing, the router's leftover
-violations and antennas) and a sign-off run of the repaired top; flat timing,
-idle power and the top scan shift on the final netlist, unless recorded below;
+violations and antennas) and a sign-off run of the repaired top; flat timing
+(missed on route r1) and idle power (its script failed on route r1's netlist);
 the 25 single-net global-route overflows, against the project's rule of none
 before detailed routing; the detailed-route trial of an SRAM row's pin access,
 which the top's routing markers at SRAM edges bear on; top utilization (22.9%
