@@ -104,7 +104,9 @@ so setup stood at -1.057 ns (13 endpoints, the worst into u_tile1/scan_in[0])
 and hold at +0.051 ns at the ECO's own estimate, with 750 cells changed and
 1,794 nets to route again. repair_design found 417 slew misses where sign-off
 counts 5,299, so the scan-enable nets were not among those it repaired. Its
-detailed route and antenna rounds had not ended when this record was written.
+detailed route of the 1,595 nets whose wires were taken off stood at 2,279
+violations after the first round and at 218 after 15 rounds, about 55 minutes
+in, and its antenna rounds had not started when this record was written.
 
 Timing at global route
 ----------------------
