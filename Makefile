@@ -55,7 +55,7 @@ $(1)-final: $(1)-route
 # timing views, one corner a session, and the abstract LEF
 $(1)-abstract: $(1)-final
 	@$$(stamp) $$($(1)_stamp)-abstract-slow $$($(1)_results)/$(2)_slow.lib \
-	  $$($(1)_stamp)-final $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/$(2)/func.sdc \
+	  $$($(1)_stamp)-final $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/common/abstract_antenna.py $(PROJECT_ROOT)/flow/$(2)/func.sdc \
 	  -- $$($(1)_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_slow \
 	  ABSTRACT_CORNER=slow ABSTRACT_SDC=$(PROJECT_ROOT)/flow/$(2)/func.sdc ABSTRACT_LEF=1
 	@$$(stamp) $$($(1)_stamp)-abstract-fast $$($(1)_results)/$(2)_fast.lib \

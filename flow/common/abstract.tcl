@@ -42,18 +42,9 @@ if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF)} {
   set lef_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 
-  # The abstract carries no gate area, so a long top net into the block could break the
-  # antenna rule in the GDS while the top's check passes. Each input gets the gate area
-  # that the top's repair works against.
-  set stream [open $lef_file r]
-  set lef [read $stream]
-  close $stream
-  set added [regsub -all -line {^(\s*)DIRECTION INPUT ;$} $lef "&\n\\1ANTENNAGATEAREA 0.06 ;" lef]
-  if {!$added} {
-    utl::error FLW 990 "abstract: no input pin in $lef_file"
-  }
-  set stream [open $lef_file w]
-  puts -nonewline $stream $lef
-  close $stream
-  puts "abstract: gate area on $added inputs"
+  # The abstract carries no antenna values, so a long top net into the block could break
+  # the antenna rule in the GDS while the top's check passes. Each pin gets the gate area,
+  # diffusion and wire area that the block's own database hangs on it.
+  set annotate [file join [file dirname [info script]] abstract_antenna.py]
+  puts [exec openroad -python -exit $annotate $::env(RESULTS_DIR)/6_final.odb $lef_file $::env(TECH_LEF) 2>@1]
 }

@@ -22,6 +22,31 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
 }
 
+# The function constraints hold the scan enable at 0, so neither the input buffering of the
+# place stage nor repair_design touched its net: on route r1 the port drove 166 loads, the
+# tiles' scan_en pins among them, at a slew of 20 ns. Here the enable is left free, so that
+# its net gets a port buffer and a buffer tree, and shift paths get hold repair. Their
+# setup is then held to the function period, which is tighter than shift's 40 ns.
+unset_case_analysis [get_ports scan_en]
+set scan_enable [$::eco_block findNet scan_en]
+set loads [llength [$scan_enable getITerms]]
+set buffered 0
+foreach iterm [$scan_enable getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+    set buffered 1
+  }
+}
+if {!$buffered} {
+  set port_box [[$::eco_block findBTerm scan_en] getBBox]
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set core [$::eco_block getCoreArea]
+  set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - 10 * $dbu) / double($dbu)}]
+  insert_buffer -net scan_en -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
+    -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+  puts "eco: scan_en port buffered at $x $y um, $loads loads"
+}
+
 # the nets that the detailed router's last report names, supplies left out
 proc eco_violation_nets {report} {
   if {![file exists $report]} {
@@ -122,6 +147,19 @@ foreach inst [$::eco_block getInsts] {
     }
   }
 }
+# nets named in ECO_NETS_FILE, one a line, are routed again too
+if {[info exists ::env(ECO_NETS_FILE)] && $::env(ECO_NETS_FILE) ne ""} {
+  set stream [open $::env(ECO_NETS_FILE) r]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [$::eco_block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 995 "eco: net $name of $::env(ECO_NETS_FILE) is not in the design"
+    }
+    lappend violation_nets $name
+  }
+  close $stream
+  puts "eco: [llength $violation_nets] nets to route again, with those of $::env(ECO_NETS_FILE)"
+}
 foreach name $violation_nets {
   dict set touched $name 1
 }
@@ -150,12 +188,23 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+detailed_route {*}$route_args -droute_end_iter 64
+
+# the routed database before antenna repair, filled, to fall back on
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+remove_fillers
+
+# Antenna rounds. Repair before this route stopped it: the incremental route of 2,335
+# diodes left congested guides, and the detailed router refuses those (DRT-0352). Each
+# round's route gets 30 iterations, to bound the stage's time.
+set diode sky130_fd_sc_hd__diode_2
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
+while {[check_antennas] && $rounds < 2} {
+  repair_antennas $diode -iterations 1 -allow_congestion
+  detailed_route {*}$route_args -droute_end_iter 30
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

@@ -128,8 +128,13 @@ foreach name [concat $srams $tiles] {
     lassign $rect x0 y0 x1 y1
     lassign [to_block $inst [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}]] ax ay
     lassign [to_block $inst [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]] bx by
-    odb::dbObstruction_create $block $met4 [expr {min($ax, $bx)}] [expr {min($ay, $by)}] \
-      [expr {max($ax, $bx)}] [expr {max($ay, $by)}]
+    set blockage [odb::dbObstruction_create $block $met4 [expr {min($ax, $bx)}] [expr {min($ay, $by)}] \
+      [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+    # Sign-off reads these rectangles merged, as the macro's wide obstruction, and holds
+    # met4 wires 0.4 um from it (the technology's spacing for widths of 3 um and more),
+    # where the router took each thin rectangle at its own width and kept 0.3 um (route
+    # r1: 78 met4 spacing markers at SRAM edges). Each blockage gets the wide width.
+    $blockage setEffectiveWidth [expr {round(3.0 * $dbu)}]
     incr blockages
   }
 }
