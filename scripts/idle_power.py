@@ -17,15 +17,15 @@ ROOT = Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "idle_power.tcl"
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 SRAM_LIBERTY = f"build/flow/kit_views/{SRAM}_TT_1p8V_25C.lib"
+SEQUENTIAL_MODELS = ROOT / "tb/models/sky130_fd_sc_hd_sequential.v"
 PERIOD_NS = 12.5
 TESTS = ("workload", "idle")
 BENCH_TOP = "idle_power_bench"
 SCOPE = f"{BENCH_TOP}/eg_finder_tb/dut"
 
-# The bench's clk rises at 6.25 ns and every 12.5 ns after. Flip-flops change 1 ns after
-# the edge in the functional models, the SRAM model and the link driver act on the falling
-# edge and ctrl_clk toggles at 3.7 ns into every core period, so nothing changes between
-# 3.75 and 6.25 ns after a rising edge. Windows start and end there.
+# The bench's clk rises at 6.25 ns and every 12.5 ns after. The cells have no delay, the SRAM
+# model and the link driver act on the falling edge and ctrl_clk toggles 2.55 ns before a
+# rising edge, so nothing changes in the high half of clk. Windows start and end 3.75 ns into it.
 QUIET_NS = 10.0
 
 # Activity windows. The idle run names its own window. The workload window is its
@@ -111,12 +111,22 @@ def snap_down(time_ns):
     return QUIET_NS + PERIOD_NS * math.floor((time_ns - QUIET_NS) / PERIOD_NS + 1e-9)
 
 
+def cell_models(cells, work):
+    # the PDK's sequential UDPs give way to modules of the same names
+    text = (cells / "primitives.v").read_text()
+    kept = re.sub(r"^primitive sky130_fd_sc_hd__udp_(dff|dlatch)\$.*?^endprimitive\n", "", text, flags=re.S | re.M)
+    primitives = work / "primitives.v"
+    if not primitives.is_file() or primitives.read_text() != kept:
+        primitives.write_text(kept)
+    return [primitives, SEQUENTIAL_MODELS, cells / "sky130_fd_sc_hd.v"]
+
+
 def build(arguments, sources, work, deadline):
     obj = work / "obj"
     binary = obj / BENCH_TOP
     command = [arguments.verilator, "--binary", "--timing", "--trace", "--trace-underscore", "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY=#1",
-               "--top-module", BENCH_TOP, "--Mdir", str(obj), "-o", BENCH_TOP, "-j", "4",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+               "--top-module", BENCH_TOP, "--Mdir", str(obj), "-o", BENCH_TOP, "-j", "3",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1"] + [str(path) for path in sources]
 
     # an unchanged build is reused
@@ -292,8 +302,8 @@ def main():
                 raise PowerError(f"--vcd needs exactly {' and '.join(TESTS)}")
             inputs += list(vcds.values())
         else:
-            cell_models = [arguments.cells / "primitives.v", arguments.cells / "sky130_fd_sc_hd.v"]
-            inputs += cell_models + arguments.model + arguments.bench
+            inputs += [arguments.cells / "primitives.v", arguments.cells / "sky130_fd_sc_hd.v", SEQUENTIAL_MODELS]
+            inputs += arguments.model + arguments.bench
         for path in inputs:
             if not path.is_file():
                 raise PowerError(f"{path} not found")
@@ -308,7 +318,8 @@ def main():
         if not arguments.vcd:
             wrapper = work / f"{BENCH_TOP}.sv"
             wrapper.write_text(WRAPPER)
-            sources = cell_models + arguments.model + arguments.bench[:-1] + netlists + arguments.bench[-1:] + [wrapper]
+            sources = cell_models(arguments.cells, work) + arguments.model + arguments.bench[:-1] + netlists + \
+                arguments.bench[-1:] + [wrapper]
             binary = build(arguments, sources, work, deadline)
             with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
                 texts = dict(zip(TESTS, pool.map(lambda test: simulate(binary, test, work, deadline)[0], TESTS)))

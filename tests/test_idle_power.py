@@ -11,6 +11,10 @@ CASES = ROOT / "tests" / "cases"
 PDK = pathlib.Path(os.environ.get("PDK_ROOT", "/nonexistent"))
 CELLS = PDK / "sky130A/libs.ref/sky130_fd_sc_hd"
 
+sys.path.insert(0, str(ROOT / "scripts"))
+
+from idle_power import cell_models  # noqa: E402
+
 
 @pytest.fixture(scope="module")
 def vcds(tmp_path_factory):
@@ -76,3 +80,25 @@ def test_missing_bench_fails_before_simulation(tmp_path):
     status, lines = idle_power(tmp_path, {}, "--bench", CASES / "idle_absent_bench.sv")
     assert status == 1
     assert lines == [f"idle_power: FAIL, {CASES / 'idle_absent_bench.sv'} not found"]
+
+
+def register_chain(tmp_path, models, unit_delay):
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
+               f"-DUNIT_DELAY={unit_delay}", "--top-module", "register_chain_bench", "--Mdir", str(tmp_path / "obj"),
+               "-j", "3"] + [str(path) for path in models] + [str(CASES / "register_chain_bench.sv")]
+    subprocess.run(command, cwd=tmp_path, check=True, timeout=600, capture_output=True)
+    result = subprocess.run([str(tmp_path / "obj/Vregister_chain_bench")], cwd=tmp_path, capture_output=True,
+                            text=True, timeout=60)
+    print(result.stdout, result.stderr)
+    return result.stdout.splitlines()
+
+
+def test_cell_models_take_one_stage_per_edge(tmp_path):
+    lines = register_chain(tmp_path, cell_models(CELLS / "verilog", tmp_path), "")
+    assert "CHAIN PASS" in lines
+
+
+def test_pdk_udps_race_under_verilator(tmp_path):
+    # the reason for the replacement models, the same chain with the PDK's own primitives
+    lines = register_chain(tmp_path, [CELLS / "verilog/primitives.v", CELLS / "verilog/sky130_fd_sc_hd.v"], "#1")
+    assert "CHAIN FAIL" in lines
