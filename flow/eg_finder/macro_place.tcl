@@ -128,14 +128,60 @@ foreach name [concat $srams $tiles] {
     lassign $rect x0 y0 x1 y1
     lassign [to_block $inst [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}]] ax ay
     lassign [to_block $inst [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]] bx by
-    set blockage [odb::dbObstruction_create $block $met4 [expr {min($ax, $bx)}] [expr {min($ay, $by)}] \
-      [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
-    # Sign-off reads these rectangles merged, as the macro's wide obstruction, and holds
-    # met4 wires 0.4 um from it (the technology's spacing for widths of 3 um and more),
-    # where the router took each thin rectangle at its own width and kept 0.3 um (route
-    # r1: 78 met4 spacing markers at SRAM edges). Each blockage gets the wide width.
-    $blockage setEffectiveWidth [expr {round(3.0 * $dbu)}]
+    odb::dbObstruction_create $block $met4 [expr {min($ax, $bx)}] [expr {min($ay, $by)}] \
+      [expr {max($ax, $bx)}] [expr {max($ay, $by)}]
     incr blockages
   }
 }
 puts "macro_place: $blockages met4 routing blockages laid on the macros"
+
+# met4 blockages over the SRAM supply rings
+# The LEF obstruction leaves the met4 ring free, since it is a pin, and the router then
+# ran met4 wires across the ring of the rotated SRAMs and left shorts with VDD and VSS
+# there (route r1 and the clean rebuild's route). Each side's ring is blocked out to the
+# outline, 0.6 um past its inner edge.
+set margin [expr {round(0.6 * $dbu)}]
+set rings 0
+foreach name $srams {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set sides [dict create]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met4"} {
+          set side [expr {[$box xMin] + [$box xMax] < $width ? "west" : "east"}]
+          dict lappend sides $side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {[lsort [dict keys $sides]] ne {east west}} {
+    utl::error FLW 939 "macro_place: [$master getName] has no met4 ring on both sides"
+  }
+  dict for {side boxes} $sides {
+    set x0s {}; set y0s {}; set x1s {}; set y1s {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      lappend x0s $x0; lappend y0s $y0; lappend x1s $x1; lappend y1s $y1
+    }
+    set y0 [tcl::mathfunc::min {*}$y0s]
+    set y1 [tcl::mathfunc::max {*}$y1s]
+    if {$side eq "west"} {
+      set x0 0
+      set x1 [expr {[tcl::mathfunc::max {*}$x1s] + $margin}]
+    } else {
+      set x0 [expr {[tcl::mathfunc::min {*}$x0s] - $margin}]
+      set x1 $width
+    }
+    lassign [concat [to_block $inst $x0 $y0] [to_block $inst $x1 $y1]] ax ay bx by
+    odb::dbObstruction_create $block $met4 [expr {min($ax, $bx)}] [expr {min($ay, $by)}] \
+      [expr {max($ax, $bx)}] [expr {max($ay, $by)}]
+    incr rings
+  }
+}
+puts "macro_place: $rings met4 blockages laid over the SRAM supply rings"
