@@ -191,27 +191,38 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 detailed_route {*}$route_args -droute_end_iter 64
 
-# the routed database before antenna repair, filled, to fall back on
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
-remove_fillers
-
-# Antenna rounds. Repair before this route stopped it: the incremental route of 2,335
-# diodes left congested guides, and the detailed router refuses those (DRT-0352). Each
-# round's route gets 30 iterations, to bound the stage's time.
-set diode sky130_fd_sc_hd__diode_2
-set rounds 0
-while {[check_antennas] && $rounds < 2} {
-  repair_antennas $diode -iterations 1 -allow_congestion
-  detailed_route {*}$route_args -droute_end_iter 30
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
+# the routed database before antenna repair, which the finish stage reads if a round fails
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+remove_fillers
+
+# Antenna rounds, each with a route of at most 30 iterations. Repair before the route above
+# stopped it: the incremental route of 2,335 diodes left congested guides, which the
+# detailed router refuses (DRT-0352), and on the clean rebuild a repair after the route
+# (3,235 diodes) stopped the next route alike. A round that fails so leaves 5_route.odb as
+# written above, and the log says so.
+set diode sky130_fd_sc_hd__diode_2
+set rounds 0
+set repaired 1
+while {[check_antennas] && $rounds < 2} {
+  repair_antennas $diode -iterations 1 -allow_congestion
+  if {[catch {detailed_route {*}$route_args -droute_end_iter 30} message]} {
+    puts "eco: antenna round [expr {$rounds + 1}] failed ($message); 5_route.odb holds the route before antenna repair"
+    set repaired 0
+    break
+  }
+  incr rounds
+}
+if {$repaired} {
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  puts "eco: $rounds antenna rounds"
+}
+
