@@ -189,7 +189,12 @@ global_route -end_incremental -allow_congestion \
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-detailed_route {*}$route_args -droute_end_iter 64
+# ECO_ROUTE_ITERATIONS bounds the route (default 64) and ECO_ANTENNA_ROUNDS the antenna rounds
+# (default 2), since on the clean rebuild's top the route took 64 iterations (about 50
+# minutes) to go from 9,356 violations to 39
+set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
+detailed_route {*}$route_args -droute_end_iter $route_iterations
 
 # the routed database before antenna repair, which the finish stage reads if a round fails
 filler_placement $::env(FILL_CELLS)
@@ -207,7 +212,7 @@ remove_fillers
 set diode sky130_fd_sc_hd__diode_2
 set rounds 0
 set repaired 1
-while {[check_antennas] && $rounds < 2} {
+while {$rounds < $antenna_rounds && [check_antennas]} {
   repair_antennas $diode -iterations 1 -allow_congestion
   if {[catch {detailed_route {*}$route_args -droute_end_iter 30} message]} {
     puts "eco: antenna round [expr {$rounds + 1}] failed ($message); 5_route.odb holds the route before antenna repair"
