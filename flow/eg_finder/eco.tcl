@@ -190,19 +190,33 @@ global_route -end_incremental -allow_congestion \
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 # ECO_ROUTE_ITERATIONS bounds the route (default 64) and ECO_ANTENNA_ROUNDS the antenna rounds
-# (default 2), since on the clean rebuild's top the route took 64 iterations (about 50
+# (default 2), since on the clean rebuild's top the route took 64 iterations (the stage about 50
 # minutes) to go from 9,356 violations to 39
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
 detailed_route {*}$route_args -droute_end_iter $route_iterations
 
+# A second filler_placement in this session placed no cell at all (ECO trial c2, which
+# lost its fill and then broke the well rules), so fill is counted before it is written.
+proc eco_fill_count {} {
+  set count 0
+  foreach inst [$::eco_block getInsts] {
+    if {[string match *fill* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # the routed database before antenna repair, which the finish stage reads if a round fails
 filler_placement $::env(FILL_CELLS)
+if {[eco_fill_count] == 0} {
+  utl::error FLW 997 "eco: no fill was placed"
+}
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-remove_fillers
 
 # Antenna rounds, each with a route of at most 30 iterations. Repair before the route above
 # stopped it: the incremental route of 2,335 diodes left congested guides, which the
@@ -213,6 +227,9 @@ set diode sky130_fd_sc_hd__diode_2
 set rounds 0
 set repaired 1
 while {$rounds < $antenna_rounds && [check_antennas]} {
+  if {$rounds == 0} {
+    remove_fillers
+  }
   repair_antennas $diode -iterations 1 -allow_congestion
   if {[catch {detailed_route {*}$route_args -droute_end_iter 30} message]} {
     puts "eco: antenna round [expr {$rounds + 1}] failed ($message); 5_route.odb holds the route before antenna repair"
@@ -221,13 +238,17 @@ while {$rounds < $antenna_rounds && [check_antennas]} {
   }
   incr rounds
 }
-if {$repaired} {
+if {$repaired && $rounds > 0} {
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
   filler_placement $::env(FILL_CELLS)
+  if {[eco_fill_count] == 0} {
+    utl::error FLW 996 "eco: no fill after the antenna rounds; 5_route.odb holds the route before them"
+  }
   global_connect
   check_placement
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-  puts "eco: $rounds antenna rounds"
 }
+puts "eco: $rounds antenna rounds"
+
 
