@@ -196,27 +196,28 @@ set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(E
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
 detailed_route {*}$route_args -droute_end_iter $route_iterations
 
-# A second filler_placement in this session placed no cell at all (ECO trial c2, which
-# lost its fill and then broke the well rules), so fill is counted before it is written.
-proc eco_fill_count {} {
-  set count 0
+# Fill, connect and write the routed database. A second filler_placement in this session
+# placed no cell at all (ECO trial c2, which lost its fill and then broke the well rules),
+# so fill is counted before the database is written.
+proc eco_write_routed {} {
+  filler_placement $::env(FILL_CELLS)
+  set fill 0
   foreach inst [$::eco_block getInsts] {
     if {[string match *fill* [[$inst getMaster] getName]]} {
-      incr count
+      incr fill
     }
   }
-  return $count
+  if {!$fill} {
+    utl::error FLW 997 "eco: no fill was placed"
+  }
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 }
 
 # the routed database before antenna repair, which the finish stage reads if a round fails
-filler_placement $::env(FILL_CELLS)
-if {[eco_fill_count] == 0} {
-  utl::error FLW 997 "eco: no fill was placed"
-}
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+eco_write_routed
 
 # Antenna rounds, each with a route of at most 30 iterations. Repair before the route above
 # stopped it: the incremental route of 2,335 diodes left congested guides, which the
@@ -240,14 +241,7 @@ while {$rounds < $antenna_rounds && [check_antennas]} {
 }
 if {$repaired && $rounds > 0} {
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-  filler_placement $::env(FILL_CELLS)
-  if {[eco_fill_count] == 0} {
-    utl::error FLW 996 "eco: no fill after the antenna rounds; 5_route.odb holds the route before them"
-  }
-  global_connect
-  check_placement
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  eco_write_routed
 }
 puts "eco: $rounds antenna rounds"
 
