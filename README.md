@@ -8,26 +8,22 @@ each event. The design is described in doc/specification.rst, its ports and
 registers in doc/interface.rst, and the review of its plan in
 doc/design_review.rst.
 
-![eg_finder, first routed top (route r1, before its ECO stage)](runs/eg_finder_routed.png)
+![eg_finder, routed top of the clean rebuild (variant rel, before its ECO stage)](runs/eg_finder_routed.png)
 
 ## Targets and results
 
 The design is **not signed off**. eg_tile gives SIGNOFF PASS at its level on the
-RTL of commit ff187b4 with the flow of commit 507abef (runs/tile_signoff_2.rst;
-sign-off 6 repeated it with the cases of commit 46b2df1). The top was routed for
-the first time (route r1, runs/top_route_1.rst) on the floorplan of the third
-series (runs/top_trials_3.rst, top utilization 22.9% against 44%), and its
-first whole `signoff run` gave SIGNOFF FAIL: 7 checks passed, 17 more failed
-only on their own pending rows, which said that nothing failed under them (the
-rows are removed; among those checks are the bench on the final netlist,
-equivalence, crossings, power at 151.3 mW and IR drop at 0.81%), and routing,
-antenna, DRC, LVS, slack, clocks and electrical stay open with their figures in
-signoff/pending. r1 is the route stage's output without any repair at routed
-parasitics and without antenna repair: the ECO stage (make top-eco) that
-repairs it was run on r1 only as far as its repair (setup -2.54 to -1.06 ns,
-hold -1.28 to +0.05 ns, by its own estimate) before this landing. The r1
-database was made by calling the flow's stages directly. Figures below name
-the run that made them.
+RTL of commit ff187b4; the flow of commit 123fe44 rebuilt it with the same figures and
+passed again (tile sign-off 7, with the abstract's new antenna values). `make
+signoff` was run in a clean checkout of commit c9cfb91 (runs/top_eco_1.rst): it
+rebuilt the tile (SIGNOFF PASS) and routed the top in about 90 minutes, then
+stopped in the top's ECO stage, whose antenna round left guides that the
+detailed router refused. The routed top of that rebuild (variant rel, route
+stage only, no repair at routed parasitics) is the project's top: its whole
+sign-off run gives SIGNOFF OPEN: 24 checks pass, and routing, antenna, DRC,
+LVS, slack and electrical are open with their figures in signoff/pending. The ECO stage was tried on it (trial c2) and
+made it worse (setup -3.43 ns, no fill); the fault that dropped the fill is
+mended, the others are open. Figures below name the run that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,22 +39,24 @@ the run that made them.
 | tile DRC, LVS, antennas, routing, slew, capacitance | clean | clean (sign-off) | tile sign-off 5 |
 | tile static IR drop | 1% | passes (sign-off, fed over its met4 pins) | tile sign-off 5 |
 | tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | `make scan-shift-tile` on tile sign-off 5's netlist |
-| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.71 mW with the new list-order events) | tile sign-off 6 (same layout as sign-off 5, commit 46b2df1 cases) |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.71 mW with the new list-order events) | tile sign-off 7 (the tile rebuilt by this flow, figures as sign-off 6) |
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,845 synthesized, 21,472 placed | top trial 4 |
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 22.9%, missed: the channels were widened until the top routed | trial m5i (runs/top_trials_3.rst) |
 | top global route | no overflow | 25 single-net overflows after the clock tree (118 on the placed check of trial m5h), 31% of the resources used | trial m5i, runs/top_trials_3.rst, open |
-| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | route r1, `make scan-shift-top` |
-| top clock tree | built, timing repaired | setup -0.25 ns, hold -0.06 ns at placement parasitics; at global route -1.90 and -0.96 ns by the stage, +0.40 and -0.17 ns read again with the route guides, unrepaired | trial m5i, runs/top_trials_3.rst, runs/top_route_1.rst |
-| top detailed routing | no violation | 18 after 64 rounds (sign-off: 93 rule markers, 5 shorts) | route r1, runs/top_route_1.rst, open |
-| top antennas | none | 826 nets over the rule, no repair yet | route r1 sign-off, open |
-| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | -2.54 ns (258 endpoints), unrepaired | route r1 sign-off, open |
-| top hold | slack at least 0 | -1.28 ns slow, -0.51 ns fast, unrepaired | route r1 sign-off, open |
-| top slew and capacitance | Liberty's and the SDC's | 5,299 slew and 52 capacitance misses (slow corner) | route r1 sign-off, open |
-| top static IR drop | 2% | 0.81% (14.6 mV), fed at the 225 met5 strap ends | route r1 sign-off |
-| top power, sustained workload | (none) | 151.3 mW | route r1 sign-off |
-| flat timing across both levels | slack at least 0, tile port budgets held | setup -2.542 ns, hold -1.284 ns slow and -0.505 ns fast; tile budgets missed on row_* earliest (-0.004 ns against 0.2) and scan_* in func (runs/flat_timing_r1.txt) | route r1, `make flat-timing`, open |
-| idle power | at most 15% of the workload's | not measured: the script's workload run on the final netlist (one unit of delay per cell) mismatched at event 0, cause not established | route r1, `make idle-power`, open |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 7 checks pass and 17 more failed only on outgrown pending rows (removed), 7 open | route r1 sign-off, open |
+| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | variant rel, scripts/scan_shift.py |
+| top clock tree | built, timing repaired | setup -0.25 ns, hold -0.06 ns at placement parasitics (trial m5i); port skew 0.355 ns and clock-pin slew 139 ps at sign-off | runs/top_trials_3.rst, variant rel sign-off |
+| top detailed routing | no violation | 8 after 64 rounds (sign-off: 87 rule markers, 80 of them met4 spacing at the SRAM pin rows) | clean rebuild, variant rel, open |
+| top antennas | none | 606 nets over the rule, no repair (repair stopped the next route) | variant rel sign-off, open |
+| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | -1.856 ns (233 endpoints), unrepaired | variant rel sign-off, open |
+| top hold | slack at least 0 | -0.867 ns slow, -0.284 ns fast, unrepaired | variant rel sign-off, open |
+| top slew and capacitance | Liberty's and the SDC's | 5,278 slew and 44 capacitance misses (slow corner) | variant rel sign-off, open |
+| top DRC and LVS | clean | 1 m5.2 marker, 1 LVS short | variant rel sign-off, open |
+| top static IR drop | 2% | 0.81% (14.6 mV), fed at the 225 met5 strap ends | variant rel sign-off |
+| top power, sustained workload | (none) | 151.3 mW | variant rel sign-off |
+| flat timing across both levels | slack at least 0, tile port budgets held | setup -1.856 ns, hold -0.867 ns slow and -0.284 ns fast; tile budgets missed on row_* earliest (-0.062 ns against 0.2) and scan_* in func (runs/flat_timing_rel.txt) | variant rel, scripts/flat_timing.py, open |
+| idle power | at most 15% of the workload's | 18.3% (19.41 mW idle, 106.16 mW workload, standard cells) | variant rel, scripts/idle_power.py, open |
+| all cells of the design | about 80,000 | 88,734 | variant rel sign-off |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, routing, antenna, DRC, LVS, slack and electrical open | variant rel sign-off, open |
 
 ## Closed and open
 
@@ -66,7 +64,8 @@ Closed: the specification, interface and review table (cases R1 to R12 and E1
 to E7); the full-size RTL of both levels; the reference model and the benches;
 coverage and mutants at both levels; the ECO trial (`make eco-trial`); the tile
 from RTL to GDS with scan, clock gating and its power grid, signed off at its
-level, and its hand-off views (GDS, abstract LEF with input gate areas, and
+level, and its hand-off views (GDS, abstract LEF with the antenna values of
+its own database, and
 Liberty at the slow, typical and fast corners, each written in a session of its
 own without port drivers); the project's own scripts for the scan shift
 (scripts/scan_shift.py), the four-state reset simulation (scripts/reset_x.sh),
@@ -77,17 +76,22 @@ tests/.
 RTL freeze is declared at commit ff187b4. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit message.
 
-Open: the top's ECO stage to its end (timing, the router's leftover
-violations and antennas) and a sign-off run of the repaired top; flat timing
-(missed on route r1) and idle power (its script failed on route r1's netlist);
-the 25 single-net global-route overflows, against the project's rule of none
-before detailed routing; the detailed-route trial of an SRAM row's pin access,
-which the top's routing markers at SRAM edges bear on; top utilization (22.9%
+Open: a top whose ECO stage completes and improves it. On the clean rebuild the
+stage's repair estimate (setup -0.98 ns, hold +0.05 ns) did not survive its
+detailed route, which left long detours and 178 markers (trial c2,
+runs/top_eco_1.rst), and antenna repair needs about four diodes a net while
+the SRAM pins carry the kit LEF's placeholder gate area. Also open: the setup
+paths from config_sync to link_align, which miss by 1.86 ns before any repair;
+the met4 spacing that sign-off finds along the SRAM pin rows (the router does
+not flag it against the top's blockages); flat timing and idle power (18.3%
+against 15%), both measured on variant rel; the 25 single-net global-route
+overflows, against the project's rule of none before detailed routing; the
+detailed-route trial of an SRAM row's pin access; top utilization (22.9%
 against 44%); the top's clock tree, whose register branch carries ten delay
 buffers (about 2.4 ns at the slow corner) to match the tile's clock-port
 latency. signoff/pending lists every open sign-off item with its figure. `make
-signoff` is written to rebuild both levels to GDS and run the sign-off and the
-scripts, but it has not been run from a clean checkout as a whole.
+signoff` from a clean checkout reaches the top's ECO stage and stops there
+(commit c9cfb91); it has not run to its end.
 
 ## Using the repository
 
