@@ -75,6 +75,9 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # repair
+# repair_design buffers the scan enable too (scan_enable_free.tcl gives the reason).
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/scan_enable_free.tcl
+export POST_RESIZE_TCL = $(LEVEL_DIR)/scan_enable_held.tcl
 # The design-wide 0.75 ns transition limit of the SDC, set for the SRAM pins, is half the
 # cells' own, so it leaves room for the antenna diodes that routing adds without a further
 # slew margin. A 50% margin on top of it put 34,000 buffers into the first placement.
@@ -96,12 +99,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 # clock leaves), which the detailed router resolves on the real geometry, so the stage
 # goes on with them and the detailed route's violation count is the check.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The repair after global routing reroutes incrementally without -allow_congestion and
-# stopped there (GRT-0232), so the stage repairs nothing: the tree's repair left -0.25 ns
-# of setup and -0.06 ns of hold at placement parasitics, and the ECO stage takes the rest.
-export SKIP_INCREMENTAL_REPAIR = 1
-# Antennas are repaired in the ECO stage (eco.tcl), so that the routed database is written
-# before the diodes go in. Repaired at global route, the diodes' incremental reroute stopped
-# on the 25 overflows (GRT-0232); repaired in the route stage, 3,156 diodes left its next
-# detailed route at 1,021 violations after 12 rounds, and nothing had been written.
+# route_global.tcl repairs timing on the global route's parasitics and lays diodes on the
+# global route, in rounds of repair_antennas given here.
+export ROUTE_ANTENNA_ITERATIONS ?= 3
+# The flow's own repair after the detailed route stays off: repaired in the route stage,
+# 3,156 diodes left its next detailed route at 1,021 violations after 12 rounds, and
+# nothing had been written. The ECO stage checks antennas again after its route.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -22,21 +22,16 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
 }
 
-# The function constraints hold the scan enable at 0, so neither the input buffering of the
-# place stage nor repair_design touched its net: on route r1 the port drove 166 loads, the
-# tiles' scan_en pins among them, at a slew of 20 ns. Here the enable is left free, so that
-# its net gets a port buffer and a buffer tree, and shift paths get hold repair. Their
-# setup is then held to the function period, which is tighter than shift's 40 ns.
+# The function constraints hold the scan enable at 0, and repair_design of the place stage
+# buffers its net only because scan_enable_free.tcl lifts the constant there. Here the
+# enable is left free as well, so that shift paths get hold repair; their setup is then held
+# to the function period, which is tighter than shift's 40 ns. A port net still driving more
+# than a few loads (a database placed before that hook, where the port drove 166 loads at a
+# slew of 20 ns) gets a port buffer, which repair_design then builds into a tree.
 unset_case_analysis [get_ports scan_en]
 set scan_enable [$::eco_block findNet scan_en]
 set loads [llength [$scan_enable getITerms]]
-set buffered 0
-foreach iterm [$scan_enable getITerms] {
-  if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-    set buffered 1
-  }
-}
-if {!$buffered} {
+if {$loads > 4} {
   set port_box [[$::eco_block findBTerm scan_en] getBBox]
   set dbu [$::eco_block getDbUnitsPerMicron]
   set core [$::eco_block getCoreArea]
@@ -45,6 +40,8 @@ if {!$buffered} {
   insert_buffer -net scan_en -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
     -buffer_name scan_en_port_buffer -net_name scan_en_buffered
   puts "eco: scan_en port buffered at $x $y um, $loads loads"
+} else {
+  puts "eco: scan_en port drives $loads loads, no port buffer"
 }
 
 # the nets that the detailed router's last report names, supplies left out

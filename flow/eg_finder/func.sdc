@@ -50,7 +50,11 @@ set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$core -max 10.0 $chain_inputs
 set_input_delay {*}$core -min 0.0 $chain_inputs
-set_output_delay {*}$core -max 10.0 $chain_outputs
+# The tester reads the chain outputs only in shift, whose constraints give them the
+# tester's budget at 40 ns. In function they carry the candidate outputs' budget, since the
+# tester's 10 ns left 2.5 ns of a 12.5 ns period for the tile's and the top's clock latency
+# of about 5 ns (scan_out[0] missed by 1.38 ns on the rebuilt top, where no repair helps).
+set_output_delay {*}$core -max 5.0 $chain_outputs
 set_output_delay {*}$core -min 0.0 $chain_outputs
 
 # ctrl_clk: control port
