@@ -43,17 +43,19 @@ set_case_analysis 0 [get_ports scan_en]
 # held low in function, see above
 set_case_analysis 0 [get_ports scan_mode]
 
-# The chain ports still get the tester's budget, because the tile netlist is a black box
+# The chain ports still get a budget, because the tile netlist is a black box
 # to an early check and its chain inputs would otherwise have no delay.
 # Chain 10 is in the control domain and is constrained with the control port below.
 set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_input_delay {*}$core -max 10.0 $chain_inputs
+# The tester drives and reads the chains only in shift, whose constraints give them the
+# tester's budget at 40 ns. In function they carry 5 ns each way: the tile's own function
+# constraints let its scan_in pins see data up to 6 ns after the edge, which leaves 1 ns
+# for the top's wires from a 5 ns port, and the tester's 10 ns left 2.5 ns of the period for
+# the tiles' and the top's clock latency of about 5 ns (on the rebuilt top scan_out[0]
+# missed by 1.38 ns, and u_tile1/scan_in[0] by 1.06 ns on the global route of trial x3).
+set_input_delay {*}$core -max 5.0 $chain_inputs
 set_input_delay {*}$core -min 0.0 $chain_inputs
-# The tester reads the chain outputs only in shift, whose constraints give them the
-# tester's budget at 40 ns. In function they carry the candidate outputs' budget, since the
-# tester's 10 ns left 2.5 ns of a 12.5 ns period for the tile's and the top's clock latency
-# of about 5 ns (scan_out[0] missed by 1.38 ns on the rebuilt top, where no repair helps).
 set_output_delay {*}$core -max 5.0 $chain_outputs
 set_output_delay {*}$core -min 0.0 $chain_outputs
 
