@@ -186,11 +186,15 @@ global_route -end_incremental -allow_congestion \
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-# ECO_ROUTE_ITERATIONS bounds the route (default 64) and ECO_ANTENNA_ROUNDS the antenna rounds
-# (default 2), since on the clean rebuild's top the route took 64 iterations (the stage about 50
-# minutes) to go from 9,356 violations to 39
-set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
+# ECO_ROUTE_ITERATIONS bounds the route (default 16) and ECO_ANTENNA_ROUNDS the antenna rounds
+# (default 1, each with a route of ECO_ROUTE_ITERATIONS). On the clean rebuild of commit c9cfb91
+# the route took 64 iterations (the stage about 50 minutes) to go from 9,356 violations to 39,
+# after a repair that touched 2,400 nets. Since the route stage repairs on the global route
+# (route_global.tcl), the stage changes few nets, and a stubborn round of the detailed router on
+# the whole top takes one to two minutes, so the rounds are bounded to keep the stage near half
+# an hour.
+set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 16}]
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 detailed_route {*}$route_args -droute_end_iter $route_iterations
 
 # Fill, connect and write the routed database. A second filler_placement in this session
@@ -216,11 +220,11 @@ proc eco_write_routed {} {
 # the routed database before antenna repair, which the finish stage reads if a round fails
 eco_write_routed
 
-# Antenna rounds, each with a route of at most 30 iterations. Repair before the route above
-# stopped it: the incremental route of 2,335 diodes left congested guides, which the
-# detailed router refuses (DRT-0352), and on the clean rebuild a repair after the route
-# (3,235 diodes) stopped the next route alike. A round that fails so leaves 5_route.odb as
-# written above, and the log says so.
+# Antenna rounds, each with a route of at most ECO_ROUTE_ITERATIONS iterations, for the
+# nets still over the rule after the diodes of the route stage. On the clean rebuild of
+# commit c9cfb91, where no diode went in before, a repair after the route (3,235 diodes)
+# left congested guides that the next route refused (DRT-0352). A round that fails so
+# leaves 5_route.odb as written above, and the log says so.
 set diode sky130_fd_sc_hd__diode_2
 set rounds 0
 set repaired 1
@@ -229,7 +233,7 @@ while {$rounds < $antenna_rounds && [check_antennas]} {
     remove_fillers
   }
   repair_antennas $diode -iterations 1 -allow_congestion
-  if {[catch {detailed_route {*}$route_args -droute_end_iter 30} message]} {
+  if {[catch {detailed_route {*}$route_args -droute_end_iter $route_iterations} message]} {
     puts "eco: antenna round [expr {$rounds + 1}] failed ($message); 5_route.odb holds the route before antenna repair"
     set repaired 0
     break
