@@ -39,12 +39,14 @@ lef = "build/flow/results/sky130hd/eg_tile/base/eg_tile.lef"
 gds = "build/flow/results/sky130hd/eg_tile/base/6_final.gds"
 lib = { slow = "build/flow/results/sky130hd/eg_tile/base/eg_tile_slow.lib", typical = "build/flow/results/sky130hd/eg_tile/base/eg_tile_typ.lib", fast = "build/flow/results/sky130hd/eg_tile/base/eg_tile_fast.lib" }
 
-# the tester's budget for the chain ports, also in function mode
+# The chain ports in function mode: the tester drives and reads them only in shift (10 ns
+# at 40 ns, by the limits), and in function they carry 5 ns each way, which the tile's own
+# function budget of 6 ns on its scan_in pins leaves to the top (flow/eg_finder/func.sdc).
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.macro_pin]]
 name = ["u_event_buffer/g_sram*/u_macro/addr0*", "u_event_buffer/g_sram*/u_macro/addr1*", "u_event_buffer/g_sram*/u_macro/wmask0*"]
