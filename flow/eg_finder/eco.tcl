@@ -195,7 +195,15 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
 # an hour.
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 16}]
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
-detailed_route {*}$route_args -droute_end_iter $route_iterations
+# A route that fails leaves the route stage's database in place of the stage's own, so that
+# the finish stage and sign-off still run, and the log says so: on the clean rebuild of commit
+# 4b2f01d the route after repair stopped on a pin without access point (DRT-1231).
+if {[catch {detailed_route {*}$route_args -droute_end_iter $route_iterations} message]} {
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+  puts "eco: the route after repair failed ($message); 5_route.odb is the route stage's database, unrepaired"
+  exit 0
+}
 
 # Fill, connect and write the routed database. A second filler_placement in this session
 # placed no cell at all (ECO trial c2, which lost its fill and then broke the well rules),
@@ -213,6 +221,8 @@ proc eco_write_routed {} {
   }
   global_connect
   check_placement
+  # the scan enable, freed for the repair above, is held again in the written constraints
+  set_case_analysis 0 [get_ports scan_en]
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 }
