@@ -8,7 +8,10 @@ top_results = $(WORK_HOME)/results/$(PLATFORM)/eg_finder/$(FLOW_VARIANT)
 top_reports = $(WORK_HOME)/reports/$(PLATFORM)/eg_finder/$(FLOW_VARIANT)
 top_logs = $(WORK_HOME)/logs/$(PLATFORM)/eg_finder/$(FLOW_VARIANT)
 top_stamp = $(stamps)/eg_finder-$(FLOW_VARIANT)
-top_scripts = $(top_config) $(PROJECT_ROOT)/flow/eg_finder $(PROJECT_ROOT)/flow/common
+# The scripts of the stages after the route are inputs of those stages only, so that a change
+# to the ECO stage does not rebuild the top from its floorplan.
+top_late_scripts = $(addprefix $(PROJECT_ROOT)/flow/eg_finder/,eco.tcl eco_extract.tcl signoff_db.tcl)
+top_scripts = $(top_config) $(filter-out $(top_late_scripts),$(wildcard $(PROJECT_ROOT)/flow/eg_finder/*)) $(PROJECT_ROOT)/flow/common
 
 TILE_ABSTRACT_DIR ?= $(WORK_HOME)/results/$(PLATFORM)/eg_tile/$(FLOW_VARIANT)
 tile_abstract = $(TILE_ABSTRACT_DIR)/eg_tile.lef $(TILE_ABSTRACT_DIR)/eg_tile_slow.lib $(TILE_ABSTRACT_DIR)/eg_tile_fast.lib $(TILE_ABSTRACT_DIR)/eg_tile_typ.lib
@@ -60,21 +63,21 @@ top-route: top-cts
 # the ECO stage on the routed database, with parasitics extracted before and after it
 top-eco: top-route
 	@$(stamp) $(top_stamp)-eco-before $(top_results)/5_4_eco_before_slow.spef \
-	  $(top_stamp)-route $(top_scripts) \
+	  $(top_stamp)-route $(top_scripts) $(top_late_scripts) \
 	  -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before
 	@$(stamp) $(top_stamp)-eco $(top_results)/5_route.odb \
-	  $(top_stamp)-eco-before $(top_scripts) \
+	  $(top_stamp)-eco-before $(top_scripts) $(top_late_scripts) \
 	  -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@$(stamp) $(top_stamp)-eco-after $(top_results)/5_4_eco_after_slow.spef \
-	  $(top_stamp)-eco $(top_scripts) \
+	  $(top_stamp)-eco $(top_scripts) $(top_late_scripts) \
 	  -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after ECO_DB=5_route.odb ECO_SPEF=5_4_eco_after
 	@grep -E "^eco" $(top_logs)/5_4_eco.log
 
 top-final: top-eco
 	@$(stamp) $(top_stamp)-final $(top_results)/6_final.gds \
-	  $(top_stamp)-eco-after $(top_scripts) -- $(top_run) do-finish do-gds
+	  $(top_stamp)-eco-after $(top_scripts) $(top_late_scripts) -- $(top_run) do-finish do-gds
 	@$(stamp) $(top_stamp)-signoff-db $(top_results)/6_signoff.odb \
-	  $(top_stamp)-final $(top_scripts) $(tile_abstract) $(sram_views) \
+	  $(top_stamp)-final $(top_scripts) $(top_late_scripts) $(tile_abstract) $(sram_views) \
 	  -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/signoff_db.tcl RUN_LOG_NAME_STEM=6_signoff_db
 
 # global route of the placed design, which fails on any overflow
