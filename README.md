@@ -8,22 +8,25 @@ each event. The design is described in doc/specification.rst, its ports and
 registers in doc/interface.rst, and the review of its plan in
 doc/design_review.rst.
 
-![eg_finder, routed top of the clean rebuild (variant rel, before its ECO stage)](runs/eg_finder_routed.png)
+![eg_finder, routed top of clean rebuild 2 (route stage, before its ECO stage)](runs/eg_finder_routed.png)
 
 ## Targets and results
 
 The design is **not signed off**. eg_tile gives SIGNOFF PASS at its level on the
-RTL of commit ff187b4; the flow of commit 123fe44 rebuilt it with the same figures and
-passed again (tile sign-off 7, with the abstract's new antenna values). `make
-signoff` was run in a clean checkout of commit c9cfb91 (runs/top_eco_1.rst): it
-rebuilt the tile (SIGNOFF PASS) and routed the top in about 90 minutes, then
-stopped in the top's ECO stage, whose antenna round left guides that the
-detailed router refused. The routed top of that rebuild (variant rel, route
-stage only, no repair at routed parasitics) is the project's top: its whole
-sign-off run gives SIGNOFF OPEN: 24 checks pass, and routing, antenna, DRC,
-LVS, slack and electrical are open with their figures in signoff/pending. The ECO stage was tried on it (trial c2) and
-made it worse (setup -3.43 ns, no fill); the fault that dropped the fill is
-mended, the others are open. Figures below name the run that made them.
+RTL of commit ff187b4, and again in clean rebuild 2 (same figures as tile
+sign-off 7). Clean rebuild 2 (runs/top_route_2.rst) is `make signoff` in a
+fresh clone, started at commit 32f6a7d and brought forward while it ran to
+commit 4b2f01d: it rebuilt the tile and the top through synthesis, placement,
+the clock tree, a route stage that now repairs timing and lays antenna diodes
+on the global route, and the detailed route (13 violations), and stopped in
+the ECO stage, whose route refused a pin without access point (DRT-1231).
+The stage now falls back to the route stage's database (commit 0915f36); with
+it, the ECO, finish, GDS and sign-off database ran by the commands of their
+make recipes, and the whole sign-off run of that top gives SIGNOFF OPEN: 23
+checks pass, and routing, antenna, DRC, LVS, slack and electrical are open
+with their figures in signoff/pending. Setup went from -1.856 to -0.863 ns and
+hold from -0.867 to -0.046 ns against the previous top (variant rel of the
+rebuild of commit c9cfb91). Figures below name the run that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,22 +44,22 @@ mended, the others are open. Figures below name the run that made them.
 | tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | `make scan-shift-tile` on tile sign-off 5's netlist |
 | tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.71 mW with the new list-order events) | tile sign-off 7 (the tile rebuilt by this flow, figures as sign-off 6) |
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,845 synthesized, 21,472 placed | top trial 4 |
-| top utilization of the area left by tiles, SRAMs and halos | 44% | 22.9%, missed: the channels were widened until the top routed | trial m5i (runs/top_trials_3.rst) |
-| top global route | no overflow | 25 single-net overflows after the clock tree (118 on the placed check of trial m5h), 31% of the resources used | trial m5i, runs/top_trials_3.rst, open |
-| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | variant rel, scripts/scan_shift.py |
-| top clock tree | built, timing repaired | setup -0.25 ns, hold -0.06 ns at placement parasitics (trial m5i); port skew 0.355 ns and clock-pin slew 139 ps at sign-off | runs/top_trials_3.rst, variant rel sign-off |
-| top detailed routing | no violation | 8 after 64 rounds (sign-off: 87 rule markers, 80 of them met4 spacing at the SRAM pin rows) | clean rebuild, variant rel, open |
-| top antennas | none | 606 nets over the rule, no repair (repair stopped the next route) | variant rel sign-off, open |
-| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | -1.856 ns (233 endpoints), unrepaired | variant rel sign-off, open |
-| top hold | slack at least 0 | -0.867 ns slow, -0.284 ns fast, unrepaired | variant rel sign-off, open |
-| top slew and capacitance | Liberty's and the SDC's | 5,278 slew and 44 capacitance misses (slow corner) | variant rel sign-off, open |
-| top DRC and LVS | clean | 1 m5.2 marker, 1 LVS short | variant rel sign-off, open |
-| top static IR drop | 2% | 0.81% (14.6 mV), fed at the 225 met5 strap ends | variant rel sign-off |
-| top power, sustained workload | (none) | 151.3 mW | variant rel sign-off |
-| flat timing across both levels | slack at least 0, tile port budgets held | setup -1.856 ns, hold -0.867 ns slow and -0.284 ns fast; tile budgets missed on row_* earliest (-0.062 ns against 0.2) and scan_* in func (runs/flat_timing_rel.txt) | variant rel, scripts/flat_timing.py, open |
-| idle power | at most 15% of the workload's | 18.3% (19.41 mW idle, 106.16 mW workload, standard cells) | variant rel, scripts/idle_power.py, open |
+| top utilization of the area left by tiles, SRAMs and halos | 44% | 23.1%, missed: the channels were widened until the top routed (22.9% on trial m5i) | clean rebuild 2, scripts/top_utilization.py, open |
+| top global route | no overflow | 35 overflows after the route stage's repair (25 on trial m5i and the rebuild of c9cfb91), 31% of the resources used | clean rebuild 2, open |
+| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | clean rebuild 2, `make scan-shift` |
+| top clock tree | built, timing repaired | setup -0.23 ns, hold +0.05 ns at placement parasitics; -0.127 and +0.059 ns on the global route after its repair; port skew 0.334 ns and clock-pin slew 139 ps at sign-off | clean rebuild 2 |
+| top detailed routing | no violation | 13 after 64 rounds (sign-off: 74 met4 spacing markers at the SRAM pin rows, 9 shorts, 1 met5 spacing); the ECO stage's route stopped on DRT-1231 | clean rebuild 2, open |
+| top antennas | none | 165 nets over the rule after 2,611 diodes laid on the global route | clean rebuild 2 sign-off, open |
+| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | -0.863 ns (232 endpoints, link_align FIFO pointers through the alignment decision), repaired on the global route only | clean rebuild 2 sign-off, open |
+| top hold | slack at least 0 | -0.046 ns fast, -0.030 ns typical (4 scan data endpoints) | clean rebuild 2 sign-off, open |
+| top slew and capacitance | Liberty's and the SDC's | 1,428 slew and 7 capacitance misses (slow corner), worst on nets that the detailed route laid far round | clean rebuild 2 sign-off, open |
+| top DRC and LVS | clean | 1 m5.2 marker, 1 LVS short (a clock net with a met5 strap) | clean rebuild 2 sign-off, open |
+| top static IR drop | 2% | 0.81% (14.6 mV), fed at the met5 strap ends | clean rebuild 2 sign-off |
+| top power, sustained workload | (none) | 151.5 mW | clean rebuild 2 sign-off |
+| flat timing across both levels | slack at least 0, tile port budgets held | setup -0.863 ns, hold -0.046 ns fast, as at the top alone; tile budgets missed on cfg_* latest (-0.749 ns, u_tile0), scan_* in func latest (-0.537 ns), row_* earliest (-0.220 ns) (runs/flat_timing_rebuild2.txt) | clean rebuild 2, scripts/flat_timing.py, open |
+| idle power | at most 15% of the workload's | 18.2% (19.38 mW idle, 106.45 mW workload, standard cells) | clean rebuild 2, scripts/idle_power.py, open |
 | all cells of the design | about 80,000 | 88,734 | variant rel sign-off |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, routing, antenna, DRC, LVS, slack and electrical open | variant rel sign-off, open |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, routing, antenna, DRC, LVS, slack and electrical open | clean rebuild 2 sign-off, open |
 
 ## Closed and open
 
@@ -76,22 +79,27 @@ tests/.
 RTL freeze is declared at commit ff187b4. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit message.
 
-Open: a top whose ECO stage completes and improves it. On the clean rebuild the
-stage's repair estimate (setup -0.98 ns, hold +0.05 ns) did not survive its
-detailed route, which left long detours and 178 markers (trial c2,
-runs/top_eco_1.rst), and antenna repair needs about four diodes a net while
-the SRAM pins carry the kit LEF's placeholder gate area. Also open: the setup
-paths from config_sync to link_align, which miss by 1.86 ns before any repair;
-the met4 spacing that sign-off finds along the SRAM pin rows (the router does
-not flag it against the top's blockages); flat timing and idle power (18.3%
-against 15%), both measured on variant rel; the 25 single-net global-route
-overflows, against the project's rule of none before detailed routing; the
-detailed-route trial of an SRAM row's pin access; top utilization (22.9%
-against 44%); the top's clock tree, whose register branch carries ten delay
-buffers (about 2.4 ns at the slow corner) to match the tile's clock-port
-latency. signoff/pending lists every open sign-off item with its figure. `make
-signoff` from a clean checkout reaches the top's ECO stage and stops there
-(commit c9cfb91); it has not run to its end.
+Open: a top whose ECO stage completes and improves it. In clean rebuild 2 the
+stage's route refused a pin without access point (DRT-1231) after a repair of
+258 cells, so the top is the route stage's database, repaired on the global
+route only; between that estimate (-0.127 ns) and the extracted route
+(-0.863 ns) setup lost 0.74 ns, on nets that the detailed route laid far
+round. `make signoff` from a clean checkout has not yet run to its end in one
+go: in rebuild 2 it stopped at that stage, and the stages after it ran by their
+recipes' commands. Also open: the setup paths through link_align's alignment
+decision (12.4 ns of logic across the 20 links at the slow corner), which
+repair does not close; a pipeline stage in that decision would be an RTL change
+after freeze, with this report as its reason, and is not made; 165 antenna nets, with the SRAM pins at the kit LEF's
+placeholder gate area; the met4 spacing that sign-off finds along the SRAM pin
+rows (the router does not flag it against the top's blockages); flat timing
+and idle power (18.2% against 15%); the 35 global-route
+overflows, against the project's rule of none before detailed routing; top
+utilization (23.1% against 44%); the top's clock tree, whose register branch
+carries about ten delay buffers to match the tile's clock-port latency.
+signoff/pending lists every open sign-off item with its figure. The rotated
+SRAMs' pins are reached in every routed top: LVS finds no open and no fault at
+the SRAMs' edges (rebuild 2), which stands in for a detailed-route trial of one
+SRAM row on its own, not run.
 
 ## Using the repository
 
