@@ -177,5 +177,9 @@ The ECO stage run again on rebuild 2's route database in the project's own
 build, with `pin_access` before its detailed route, since a resized cell
 keeps its name and the database keeps the route stage's access points. The
 same DRT-1231 on the same pin followed, so that was not the cause, and the
-change was not kept. Not done: finding which change of the repair leaves the
-pin without access.
+change was not kept. A third run stopped just before that route and listed
+the flip-flop and its neighbours within 3 um: none was resized, moved or
+added by the repair (same masters and places as before it), and the
+flip-flop's reset net (net1987) kept its wires. So the pin's access is lost
+without any change at or beside it; the cause lies in how the detailed router
+takes pin access on a partly routed database, and was not found.
