@@ -180,6 +180,11 @@ same DRT-1231 on the same pin followed, so that was not the cause, and the
 change was not kept. A third run stopped just before that route and listed
 the flip-flop and its neighbours within 3 um: none was resized, moved or
 added by the repair (same masters and places as before it), and the
-flip-flop's reset net (net1987) kept its wires. So the pin's access is lost
-without any change at or beside it; the cause lies in how the detailed router
-takes pin access on a partly routed database, and was not found.
+flip-flop's reset net (net1987) kept its wires. A fourth run left the repair
+out altogether (no cell changed, only the 5 nets that the route stage's
+report names rerouted, 2 route iterations) and stopped on the same pin
+(DRT-1231). So the ECO stage's detailed route fails on this database
+whatever the repair does, where the same stage routed the database of
+variant rel (trials c1 and c2); the cause lies in how the detailed router
+takes pin access on this partly routed database (one difference is the 2,611
+diodes laid on the global route), and was not found.
