@@ -81,7 +81,8 @@ a report, a review or a failing test, written in its commit message.
 
 Open: a top whose ECO stage completes and improves it. In clean rebuild 2 the
 stage's route refused a pin without access point (DRT-1231) after a repair of
-258 cells, so the top is the route stage's database, repaired on the global
+258 cells, and on the same database it refuses that pin with no repair at all
+(runs/top_route_2.rst), so the top is the route stage's database, repaired on the global
 route only; between that estimate (-0.127 ns) and the extracted route
 (-0.863 ns) setup lost 0.74 ns, on nets that the detailed route laid far
 round. `make signoff` from a clean checkout has not yet run to its end in one
