@@ -22,7 +22,8 @@ module link_align
   logic [LINKS-1:0]      pop;
   logic [LINKS-1:0]      flush;
   logic [LINKS-1:0]      not_empty;
-  logic [LINKS-1:0]      overflow;
+  logic [LINKS-1:0]      full;
+  logic [LINKS-1:0]      full_push;
   logic [LINKS-1:0]      head_orbit;
   logic [ROW_BITS-1:0]   head_data;
   logic [ROW_BITS-1:0]   row_data;
@@ -38,6 +39,7 @@ module link_align
   logic                  unmasked;
   logic                  take_row;
   logic                  orbit_error;
+  logic                  overflow_error;
   logic                  error;
   logic                  restart;
   logic                  row_pop;
@@ -58,6 +60,7 @@ module link_align
     assign push[c] = in_valid[c] && active[c];
     assign flush[c] = !active[c] || error || unmasked;
     assign pop[c] = active[c] && not_empty[c] && (take_row || (searching && !head_orbit[c]));
+    assign full_push[c] = active[c] && push[c] && full[c] && !(searching && !head_orbit[c]);
 
     link_fifo u_fifo (
       .clk       (clk),
@@ -68,7 +71,7 @@ module link_align
       .pop       (pop[c]),
       .head_word ({head_orbit[c], head_data[c*TOWER_BITS +: TOWER_BITS]}),
       .not_empty (not_empty[c]),
-      .overflow  (overflow[c])
+      .full      (full[c])
     );
 
     assign row_data[c*TOWER_BITS +: TOWER_BITS] = (take_row && active[c]) ? head_data[c*TOWER_BITS +: TOWER_BITS] : '0;
@@ -85,7 +88,11 @@ module link_align
 
   // row 0 needs all or none of the links marked, every other row none
   assign orbit_error = !searching && take_row && (row_count == 4'd0 ? (any_orbit && !all_orbit) : any_orbit);
-  assign error = orbit_error || |(overflow & active);
+  // A full FIFO is never empty, so its head leaves exactly when a row is taken or the search
+  // drops a word. The take_row term of an overflow is therefore applied after the reduction over
+  // links, which keeps one 20-link reduction off the path from the FIFO heads to their pointers.
+  assign overflow_error = !take_row && |full_push;
+  assign error = orbit_error || overflow_error;
   assign restart = error || unmasked || !any_active;
   assign row_pop = take_row && !restart;
 

@@ -9,7 +9,7 @@ module link_fifo
   input  logic                pop,
   output logic [TOWER_BITS:0] head_word,
   output logic                not_empty,
-  output logic                overflow
+  output logic                full
 );
 
   localparam int DEPTH = 8;
@@ -18,7 +18,6 @@ module link_fifo
   logic [2:0]          write_pointer;
   logic [2:0]          read_pointer;
   logic [3:0]          count;
-  logic                full;
   logic                accept;
 
   assign full = count[3];
@@ -27,12 +26,11 @@ module link_fifo
 
   // a word pushed into a full FIFO is dropped unless the head leaves in the same cycle
   assign accept = push && (!full || pop);
-  assign overflow = push && full && !pop;
 
   // A pushed word is written even when it is dropped or the FIFO is flushed, so that the
   // 2,080 storage enables leave the all-link row decision. Either way the write is dead: a
   // flush clears the pointers in the same edge, and a word dropped at a full FIFO of an
-  // active link raises overflow, which flushes every FIFO in that edge.
+  // active link is an overflow, which flushes every FIFO in that edge.
   always_ff @(posedge clk) begin
     if (push) begin
       storage[write_pointer] <= push_word;
