@@ -1,7 +1,9 @@
 # ECO stage of the top, on the routed and filled database (5_3_fillcell.odb): timing and
 # electrical repair at extracted parasitics, and a fresh route of the nets that the
-# detailed router left with violations. It writes 5_route.odb, which the finish stage reads.
-# The parasitics come from eco_extract.tcl, run before on the same database.
+# detailed router left with violations. This part repairs and lays the guides, and writes
+# 5_4_eco_guided.odb; eco_route.tcl, started from here in a session of its own, routes it
+# and writes 5_route.odb, which the finish stage reads. The parasitics come from
+# eco_extract.tcl, run before on the same database.
 #
 # A round, as it runs here:
 #   1. read the extracted parasitics by corner, so that repair sees the routed wires;
@@ -11,12 +13,16 @@
 #   4. take the wires off every net whose pins were added, moved, resized or swapped, and
 #      off every net that the detailed router's last report names, and mark those nets
 #      for the incremental global route, which lays new guides for them;
-#   5. end the incremental route, route in detail, repair antennas and fill.
+#   5. end the incremental route; then, in eco_route.tcl, route in detail, repair antennas
+#      and fill.
 utl::set_metrics_stage "eco__{}"
+set eco_dir [file dirname [file normalize [info script]]]
+set eco_route_script [file join $eco_dir eco_route.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set ::eco_block [ord::get_db_block]
+file delete $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_access_nets.txt
 
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
@@ -73,6 +79,14 @@ puts "eco before: setup [format %.3f [worst_slack -max]] ns,\
   slew misses [sta::max_slew_violation_count], cap misses [sta::max_capacitance_violation_count]"
 set violation_nets [eco_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 puts "eco: [llength $violation_nets] nets named by the detailed route's report: $violation_nets"
+
+# pin wires along the SRAM edges are routed again across the edge (sram_edges.tcl)
+source [file join $eco_dir sram_edges.tcl]
+foreach name [sram_edge_blockages] {
+  if {[lsearch -exact $violation_nets $name] < 0} {
+    lappend violation_nets $name
+  }
+}
 
 remove_fillers
 # Each cell's master and place, and each net's pins, before the repair. Repair also swaps
@@ -160,6 +174,25 @@ if {[info exists ::env(ECO_NETS_FILE)] && $::env(ECO_NETS_FILE) ne ""} {
 foreach name $violation_nets {
   dict set touched $name 1
 }
+
+# The diodes of a net to be routed again go with its wires, and the antenna round lays those
+# that the new route needs. The route stage puts up to 18 diodes on one SRAM input net, in the
+# gaps between the SRAM rows, and on clean rebuild 2 the new nets of repair buffers on such nets
+# kept 71 met4 shorts there with the SRAM rings after 16 route iterations (ECO trial e5).
+set diodes {}
+foreach name [dict keys $touched] {
+  foreach iterm [[$::eco_block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      lappend diodes $inst
+    }
+  }
+}
+foreach inst [lsort -unique $diodes] {
+  odb::dbInst_destroy $inst
+}
+puts "eco: [llength [lsort -unique $diodes]] diodes taken off the nets to be routed again"
+
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$::eco_block findNet $name]
@@ -184,76 +217,21 @@ puts "eco: $changed cells added, moved or resized; [dict size $touched] nets cha
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-# ECO_ROUTE_ITERATIONS bounds the route (default 16) and ECO_ANTENNA_ROUNDS the antenna rounds
-# (default 1, each with a route of ECO_ROUTE_ITERATIONS). On the clean rebuild of commit c9cfb91
-# the route took 64 iterations (the stage about 50 minutes) to go from 9,356 violations to 39,
-# after a repair that touched 2,400 nets. Since the route stage repairs on the global route
-# (route_global.tcl), the stage changes few nets, and a stubborn round of the detailed router on
-# the whole top takes one to two minutes, so the rounds are bounded to keep the stage near half
-# an hour.
-set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 16}]
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
-# A route that fails leaves the route stage's database in place of the stage's own, so that
-# the finish stage and sign-off still run, and the log says so: on the clean rebuild of commit
-# 4b2f01d the route after repair stopped on a pin without access point (DRT-1231).
-if {[catch {detailed_route {*}$route_args -droute_end_iter $route_iterations} message]} {
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
-  puts "eco: the route after repair failed ($message); 5_route.odb is the route stage's database, unrepaired"
-  exit 0
-}
+# the enable stays free in these constraints, and eco_route.tcl holds it again
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_guided.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_guided.sdc
 
-# Fill, connect and write the routed database. A second filler_placement in this session
-# placed no cell at all (ECO trial c2, which lost its fill and then broke the well rules),
-# so fill is counted before the database is written.
-proc eco_write_routed {} {
-  filler_placement $::env(FILL_CELLS)
-  set fill 0
-  foreach inst [$::eco_block getInsts] {
-    if {[string match *fill* [[$inst getMaster] getName]]} {
-      incr fill
-    }
-  }
-  if {!$fill} {
-    utl::error FLW 997 "eco: no fill was placed"
-  }
-  global_connect
-  check_placement
-  # the scan enable, freed for the repair above, is held again in the written constraints
-  set_case_analysis 0 [get_ports scan_en]
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-}
-
-# the routed database before antenna repair, which the finish stage reads if a round fails
-eco_write_routed
-
-# Antenna rounds, each with a route of at most ECO_ROUTE_ITERATIONS iterations, for the
-# nets still over the rule after the diodes of the route stage. On the clean rebuild of
-# commit c9cfb91, where no diode went in before, a repair after the route (3,235 diodes)
-# left congested guides that the next route refused (DRT-0352). A round that fails so
-# leaves 5_route.odb as written above, and the log says so.
-set diode sky130_fd_sc_hd__diode_2
-set rounds 0
-set repaired 1
-while {$rounds < $antenna_rounds && [check_antennas]} {
-  if {$rounds == 0} {
-    remove_fillers
-  }
-  repair_antennas $diode -iterations 1 -allow_congestion
-  if {[catch {detailed_route {*}$route_args -droute_end_iter $route_iterations} message]} {
-    puts "eco: antenna round [expr {$rounds + 1}] failed ($message); 5_route.odb holds the route before antenna repair"
-    set repaired 0
+# The detailed route runs in sessions of its own, a new one after each stop on pins without
+# access point (eco_route.tcl gives the reason), at most ECO_ROUTE_ATTEMPTS (default 5).
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 5}]
+set ::env(ECO_ROUTE_ATTEMPTS) $attempts
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  set ::env(ECO_ATTEMPT) $attempt
+  exec {*}$::env(OPENROAD_CMD) -no_splash $eco_route_script >@ stdout 2>@ stderr
+  if {[file exists $::env(RESULTS_DIR)/5_route.odb]} {
     break
   }
-  incr rounds
 }
-if {$repaired && $rounds > 0} {
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-  eco_write_routed
+if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
+  utl::error FLW 996 "eco: no route after $attempts attempts"
 }
-puts "eco: $rounds antenna rounds"
-
-
