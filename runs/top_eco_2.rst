@@ -40,7 +40,18 @@ Changes
   rebuild 2's database).
 - The ECO stage takes the diodes off every net that it routes again (930 on
   rebuild 2's database) and leaves the antenna round to lay those that the
-  new route needs.
+  new route needs. The diodes left are numbered again from ANTENNA_1:
+  repair_antennas names a new diode after the count of diodes, and with gaps
+  in the numbers that name was taken and repair_antennas stopped on a
+  segmentation fault (trial e6's antenna round; trial e9 reproduced it in a
+  fresh session after removing 900 diodes, and with the diodes renumbered the
+  same session inserted 1,258 diodes).
+- repair_timing of the ECO stage runs without gate cloning (trial e6 below).
+  The stage lists the new cells that the legalizer put more than 100 um from
+  every cell on their nets.
+- A route session that fails after it wrote 5_route.odb leaves that
+  database (the route before antenna repair); the antenna round writes under
+  a name of its own and renames.
 
 Trials
 ------
@@ -57,8 +68,8 @@ e3        repair (258 cells), same session again     19,710, 9,009, 8,264 after 
 e4        repair, second attempt in a new session    4,852, 1,328, 1,125, 227, 96 after five rounds
                                                      (stopped there)
 e5        e4 and the SRAM edge strips                97 after 16 rounds (71 met4 shorts)
-e6        e5 and the diodes of rerouted nets taken   56 after 16 rounds
-          off
+e6        e5 and the diodes of rerouted nets taken   56 after 16 rounds; the antenna round's
+          off                                        repair_antennas stopped on a segmentation fault
 ========  =========================================  ==============================================
 
 A route called a second time in the session that saw DRT-1231 starts from the
@@ -81,3 +92,13 @@ the SRAM edges are gone (no met4 spacing line), but the route's shorts and
 detours cost more than the repair gained: setup -11.07 ns (u_reset_core/
 stage2 to u_gate_write's enable, a nor2_1 driving 407 fF), 765 slew and 15
 capacitance misses, 47 met4 shorts, 2 LVS shorts, 175 antenna nets.
+
+Sign-off of e6's route before its antenna round (variant e6b, same checks):
+setup -8.81 ns on the same enable path. repair_timing had cloned the nor2
+_13_ (at 202.86, 1,060.80 um, in the link column), and with the unchanged
+cells locked the legalizer put the clones clone4142 and clone4143 on the
+nearest free sites at x = 983 and 1,034 um, so the net _05_ grew from 19 um
+to 1,669 um of wire (321 fF on a nor2_1). Routing: 42 met4, 4 met5 and 4 met3
+shorts, all on u_buffer_write/net1604 and the row_distribution nets at the
+tile row's edge, and no met4 spacing marker; 195 antenna nets, since 930
+diodes went and no antenna round ran.

@@ -112,9 +112,42 @@ foreach net [$::eco_block getNets] {
   }
 }
 
+# ECO_REPAIR chooses the repair: timing (the default) repairs setup by removing buffers,
+# sizing and swapping pins, then hold; all repairs design rules as well and buffers for setup;
+# hold repairs hold only; none leaves the repair out, so that the stage only routes again the
+# nets named above and those along the SRAM edges. On rebuild 2's database the full repair
+# changed 257 cells and 796 nets, and the route after it kept 300 violations after 14
+# rounds (ECO trial e10), against 30 with no repair (e11).
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "timing"}]
+# No gate cloning: with the unchanged cells locked, the legalizer put two clones of a nor2 in
+# the link column 800 um away, on the nearest free sites (ECO trial e6, setup -8.8 ns at
+# sign-off on the net that they then shared).
+set ::env(SKIP_GATE_CLONING) 1
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper
+switch -- $repair {
+  all {
+    repair_design_helper
+    repair_timing_helper
+  }
+  timing {
+    # The route stage repairs hold on the global route, where a detour of a write_clk leaf
+    # read -4.4 ns of hold, and its chains of up to 11 delay cells on the SRAM write paths
+    # (u_buffer_write/hold4864 to hold5178) no longer held once that net was routed again
+    # (rebuild 4, setup -2.16 ns after the route stage's antenna repair).
+    set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap
+    repair_timing_helper -setup
+    repair_timing_helper -hold
+  }
+  hold {
+    repair_timing_helper -hold
+  }
+  none {
+  }
+  default {
+    utl::error FLW 990 "eco: ECO_REPAIR is $repair, not all, hold or none"
+  }
+}
+puts "eco: repair $repair"
 
 # unchanged cells stay where they are
 set locked {}
@@ -132,6 +165,36 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# new cells far from every cell on their nets, which the legalizer put on distant free sites
+set dbu [$::eco_block getDbUnitsPerMicron]
+set far {}
+foreach inst [$::eco_block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lassign [[$other getInst] getLocation] ox oy
+        set distance [expr {(abs($x - $ox) + abs($y - $oy)) / double($dbu)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+  }
+  if {$nearest ne "" && $nearest > 100} {
+    lappend far "[$inst getName] [format %.0f $nearest]"
+  }
+}
+puts "eco: [llength $far] new cells more than 100 um from every cell on their nets: [lrange $far 0 9]"
 
 # nets whose pins changed, were moved or resized lose their wires, and so do the nets
 # with violations
@@ -193,6 +256,25 @@ foreach inst [lsort -unique $diodes] {
 }
 puts "eco: [llength [lsort -unique $diodes]] diodes taken off the nets to be routed again"
 
+# repair_antennas names its next diode ANTENNA_ and the count of diodes plus one, so the
+# diodes left are numbered again from 1; with gaps, the name of a new diode was taken, and
+# repair_antennas stopped on a segmentation fault in the next session (ECO trials e6 and e9)
+set kept {}
+foreach inst [$::eco_block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+    lappend kept $inst
+  }
+}
+foreach prefix {eco_diode_ ANTENNA_} {
+  set index 0
+  foreach inst $kept {
+    incr index
+    if {![$inst rename $prefix$index]} {
+      utl::error FLW 999 "eco: diode [$inst getName] cannot be renamed $prefix$index"
+    }
+  }
+}
+
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$::eco_block findNet $name]
@@ -225,9 +307,16 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_guided.sdc
 # access point (eco_route.tcl gives the reason), at most ECO_ROUTE_ATTEMPTS (default 5).
 set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 5}]
 set ::env(ECO_ROUTE_ATTEMPTS) $attempts
+# A session that fails after it wrote the routed database (repair_antennas stopped on a
+# segmentation fault in trial e6) leaves that database, and the log says so.
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   set ::env(ECO_ATTEMPT) $attempt
-  exec {*}$::env(OPENROAD_CMD) -no_splash $eco_route_script >@ stdout 2>@ stderr
+  if {[catch {exec {*}$::env(OPENROAD_CMD) -no_splash $eco_route_script >@ stdout 2>@ stderr} message]} {
+    if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
+      utl::error FLW 998 "eco: route attempt $attempt failed: $message"
+    }
+    puts "eco: route attempt $attempt failed after writing the routed database ($message); 5_route.odb holds the route before antenna repair"
+  }
   if {[file exists $::env(RESULTS_DIR)/5_route.odb]} {
     break
   }

@@ -96,6 +96,13 @@ set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(E
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 lappend route_args -droute_end_iter $route_iterations
 
+proc eco_route_violations {} {
+  set stream [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt r]
+  set count [regexp -all {violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
 utl::teeStringBegin
 set failed [catch {detailed_route {*}$route_args} message]
 set text [utl::teeStringEnd]
@@ -114,7 +121,7 @@ if {$failed} {
 # Fill, connect and write the routed database. A second filler_placement in this session
 # placed no cell at all (ECO trial c2, which lost its fill and then broke the well rules),
 # so fill is counted before the database is written.
-proc eco_write_routed {} {
+proc eco_write_routed {name} {
   filler_placement $::env(FILL_CELLS)
   set fill 0
   foreach inst [$::eco_block getInsts] {
@@ -129,12 +136,15 @@ proc eco_write_routed {} {
   check_placement
   # the scan enable, freed for the repair in eco.tcl, is held again in the written constraints
   set_case_analysis 0 [get_ports scan_en]
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  orfs_write_sdc $::env(RESULTS_DIR)/$name.sdc
+  orfs_write_db $::env(RESULTS_DIR)/$name.odb
 }
 
 # the routed database before antenna repair, which the finish stage reads if a round fails
-eco_write_routed
+eco_write_routed 5_route
+set routed_violations [eco_route_violations]
+file copy -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc_before_antennas.rpt
+puts "eco: route of attempt $attempt, $routed_violations violations"
 
 # Antenna rounds, each with a route of at most ECO_ROUTE_ITERATIONS iterations, for the
 # nets still over the rule after the diodes of the route stage. On the clean rebuild of
@@ -155,9 +165,23 @@ while {$rounds < $antenna_rounds && [check_antennas]} {
     break
   }
   incr rounds
+  # The diodes go where there is room, often far into the gaps between the SRAM rows, and
+  # the route after them can end with more violations than before (704 diodes and 263
+  # violations after five rounds in ECO trial e11). A route with more shorts is worse than
+  # nets over the antenna rule, so that round is dropped.
+  set violations [eco_route_violations]
+  if {$violations > $routed_violations} {
+    puts "eco: antenna round $rounds left $violations violations against $routed_violations before it; 5_route.odb holds the route before antenna repair"
+    file copy -force $::env(REPORTS_DIR)/5_4_eco_drc_before_antennas.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    set repaired 0
+    break
+  }
 }
+# written under a name of its own first, so that a fault while writing leaves the database above
 if {$repaired && $rounds > 0} {
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-  eco_write_routed
+  eco_write_routed 5_4_eco_antenna
+  file rename -force $::env(RESULTS_DIR)/5_4_eco_antenna.sdc $::env(RESULTS_DIR)/5_route.sdc
+  file rename -force $::env(RESULTS_DIR)/5_4_eco_antenna.odb $::env(RESULTS_DIR)/5_route.odb
 }
 puts "eco: $rounds antenna rounds"
