@@ -112,17 +112,49 @@ foreach net [$::eco_block getNets] {
   }
 }
 
-# ECO_REPAIR chooses the repair: timing (the default) repairs setup by removing buffers,
-# sizing and swapping pins, then hold; all repairs design rules as well and buffers for setup;
-# hold repairs hold only; none leaves the repair out, so that the stage only routes again the
-# nets named above and those along the SRAM edges. On rebuild 2's database the full repair
-# changed 257 cells and 796 nets, and the route after it kept 300 violations after 14
-# rounds (ECO trial e10), against 30 with no repair (e11).
+# ECO_REPAIR chooses the repair. timing (the default) takes the delay cells off the paths that
+# miss setup and then repairs hold; all repairs design rules, setup and hold; hold repairs
+# hold only; none leaves the repair out, so that the stage only routes again the nets named
+# above and those along the SRAM edges. On rebuild 2's database the full repair changed 257
+# cells and 796 nets, and the route after it kept 296 violations after 14 rounds (ECO trial
+# e10), against 30 with no repair (e11); setup repair by sizing alone stopped on RSZ-0074
+# (e13).
+#
+# The route stage repairs hold on the global route, where a detour of a write_clk leaf read
+# -4.4 ns of hold on rebuild 4, and its chains of up to 11 delay cells on the SRAM write paths
+# (u_buffer_write/hold4864 to hold5178) outlived the detour: setup -3.52 ns at placement
+# parasitics on the route stage's database, +0.035 ns with the 204 delay cells on failing
+# paths taken off, and hold +0.043 ns before and after.
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "timing"}]
 # No gate cloning: with the unchanged cells locked, the legalizer put two clones of a nor2 in
 # the link column 800 um away, on the nearest free sites (ECO trial e6, setup -8.8 ns at
 # sign-off on the net that they then shared).
 set ::env(SKIP_GATE_CLONING) 1
+
+proc eco_setup_delay_cells {} {
+  set cells [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$inst ne "" && [string match sky130_fd_sc_hd__dlygate* [get_property $inst ref_name]]} {
+        dict set cells [get_full_name $inst] 1
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+# The delay cells go before the incremental route starts: taken off during it, the global
+# router stopped on the merged nets (GRT-0703, ECO trial e14). Their nets are marked for it
+# below with the rest.
+if {$repair eq "timing"} {
+  set delay_cells [eco_setup_delay_cells]
+  # remove_buffers with no argument would take off every buffer, the clock tree too
+  if {$delay_cells ne ""} {
+    remove_buffers {*}$delay_cells
+  }
+  puts "eco: [llength $delay_cells] delay cells taken off paths that miss setup"
+}
 global_route -start_incremental
 switch -- $repair {
   all {
@@ -130,12 +162,6 @@ switch -- $repair {
     repair_timing_helper
   }
   timing {
-    # The route stage repairs hold on the global route, where a detour of a write_clk leaf
-    # read -4.4 ns of hold, and its chains of up to 11 delay cells on the SRAM write paths
-    # (u_buffer_write/hold4864 to hold5178) no longer held once that net was routed again
-    # (rebuild 4, setup -2.16 ns after the route stage's antenna repair).
-    set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap
-    repair_timing_helper -setup
     repair_timing_helper -hold
   }
   hold {
@@ -144,7 +170,7 @@ switch -- $repair {
   none {
   }
   default {
-    utl::error FLW 990 "eco: ECO_REPAIR is $repair, not all, hold or none"
+    utl::error FLW 990 "eco: ECO_REPAIR is $repair, not timing, all, hold or none"
   }
 }
 puts "eco: repair $repair"
@@ -284,9 +310,9 @@ foreach name [dict keys $touched] {
     incr rerouted
   }
 }
-# A net with violations but unchanged pins is not marked for the incremental global route,
-# so one of its pins is taken off and put back, which marks it.
-foreach name $violation_nets {
+# A net with violations but unchanged pins, or one changed before the incremental route
+# started, is not marked for it, so one of its pins is taken off and put back, which marks it.
+foreach name [dict keys $touched] {
   set net [$::eco_block findNet $name]
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne ""} {
