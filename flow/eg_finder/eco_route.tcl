@@ -86,14 +86,15 @@ proc eco_fall_back {message} {
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 # ECO_ROUTE_ITERATIONS bounds the route (default 16) and ECO_ANTENNA_ROUNDS the antenna rounds
-# (default 1, each with a route of ECO_ROUTE_ITERATIONS). On the clean rebuild of commit c9cfb91
+# (default 0, each with a route of ECO_ROUTE_ITERATIONS). On the clean rebuild of commit c9cfb91
 # the route took 64 iterations (the stage about 50 minutes) to go from 9,356 violations to 39,
 # after a repair that touched 2,400 nets. Since the route stage repairs on the global route
 # (route_global.tcl), the stage changes few nets, and a stubborn round of the detailed router on
 # the whole top takes one to two minutes, so the rounds are bounded to keep the stage near half
-# an hour.
+# an hour. An antenna round laid 704 diodes on rebuild 2's database and its route stood at 154
+# violations after seven rounds, against 30 before it (ECO trial e11), so none runs by default.
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 16}]
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
 lappend route_args -droute_end_iter $route_iterations
 
 proc eco_route_violations {} {
