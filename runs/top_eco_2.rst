@@ -70,6 +70,18 @@ e4        repair, second attempt in a new session    4,852, 1,328, 1,125, 227, 9
 e5        e4 and the SRAM edge strips                97 after 16 rounds (71 met4 shorts)
 e6        e5 and the diodes of rerouted nets taken   56 after 16 rounds; the antenna round's
           off                                        repair_antennas stopped on a segmentation fault
+e10       e6 with the diodes renumbered and no gate  296 after 14 rounds (stopped there)
+          cloning
+e11       e10 with no repair (5 + 168 nets routed    30 after 16 rounds; the antenna round laid 704
+          again, 164 diodes taken off)               diodes, and its route stood at 154 after seven
+                                                     rounds (stopped there)
+e12       e10 with hold repair only (4 cells)        stopped after the first attempt, for e13
+e13       setup repair by unbuffer, sizeup and       repair_timing stopped after 10 rounds on
+          swap, then hold repair                     RSZ-0074 (no tree from the global routes for
+                                                     u_link_align/_0841_)
+e14       delay cells on failing setup paths taken   see below
+          off before the incremental route (1 on
+          this database), then hold repair
 ========  =========================================  ==============================================
 
 A route called a second time in the session that saw DRT-1231 starts from the
@@ -102,3 +114,33 @@ to 1,669 um of wire (321 fF on a nor2_1). Routing: 42 met4, 4 met5 and 4 met3
 shorts, all on u_buffer_write/net1604 and the row_distribution nets at the
 tile row's edge, and no met4 spacing marker; 195 antenna nets, since 930
 diodes went and no antenna round ran.
+
+Trial e14 is the ECO stage as committed (commit 92de401 apart from its
+antenna round, which ran with the earlier default of one round and was
+stopped by hand; the stage then kept the route before it, as it does when a
+route session fails after writing it). It took 1 delay cell off a failing
+setup path, added hold buffers on 5 endpoints, took 164 diodes off the
+rerouted nets, and routed 182 nets again; the second route attempt ended
+with 30 violations after 16 rounds. Sign-off of its route (variant e14,
+`signoff run --only routing,antenna,slack,electrical,lvs`, with the netlist
+of rebuild 2):
+
+==================================  ======================  ======================
+item                                rebuild 2 (no ECO)      e14
+==================================  ======================  ======================
+setup, slow corner                  -0.863 ns               -0.863 ns
+hold, worst corner                  -0.046 ns (fast)        -0.013 ns (typical)
+routing markers                     84 (74 met4 spacing)    25 (no met4 spacing)
+shorts in the routing check         6                       6
+LVS                                 1 short                 1 short
+antenna nets                        165                     171
+slew / capacitance misses, slow     1,428 / 7               1,416 / 7
+==================================  ======================  ======================
+
+The 25 markers left are the route stage's own: u_buffer_write/net1604 across
+the ring of g_sram[2] (met2, met3 and met5 shorts and a via4 spacing),
+cfg_threshold[8], net3264 and row_distribution nets on met4 into the tile
+row's south edge, and clknet_1_1_0_distribution_clk on a met5 strap (the
+LVS short). Setup is unchanged, since the failing paths of this database are
+link_align's own and carry no delay cell; the slew misses are the route
+stage's detours, which the timing repair of the stage does not buffer.

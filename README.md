@@ -12,21 +12,25 @@ doc/design_review.rst.
 
 ## Targets and results
 
-The design is **not signed off**. eg_tile gives SIGNOFF PASS at its level on the
-RTL of commit ff187b4, and again in clean rebuild 2 (same figures as tile
-sign-off 7). Clean rebuild 2 (runs/top_route_2.rst) is `make signoff` in a
-fresh clone, started at commit 32f6a7d and brought forward while it ran to
-commit 4b2f01d: it rebuilt the tile and the top through synthesis, placement,
-the clock tree, a route stage that now repairs timing and lays antenna diodes
-on the global route, and the detailed route (13 violations), and stopped in
-the ECO stage, whose route refused a pin without access point (DRT-1231).
-The stage now falls back to the route stage's database (commit 0915f36); with
-it, the ECO, finish, GDS and sign-off database ran by the commands of their
-make recipes, and the whole sign-off run of that top gives SIGNOFF OPEN: 23
-checks pass, and routing, antenna, DRC, LVS, slack and electrical are open
-with their figures in signoff/pending. Setup went from -1.856 to -0.863 ns and
-hold from -0.867 to -0.046 ns against the previous top (variant rel of the
-rebuild of commit c9cfb91). Figures below name the run that made them.
+The design is **not signed off**. eg_tile gives SIGNOFF PASS at its level, on
+the RTL of commit ff187b4 and again in clean rebuilds 2, 3 and 4. The top's
+sign-off figures below come from clean rebuild 2 (runs/top_route_2.rst), whose
+ECO stage could not route; its whole sign-off run gives SIGNOFF OPEN, 23 checks
+passing, with routing, antenna, DRC, LVS, slack and electrical open and their
+figures in signoff/pending.
+
+Since then (runs/top_eco_2.rst, runs/top_route_3.rst): the ECO stage routes
+in sessions of its own and gets past the pin without access point, keeps its
+route off the SRAM edge strips, and repairs hold; on rebuild 2's route
+database (trial e14) it leaves 25 routing markers against 84, none of them the
+74 met4 spacing markers along the SRAMs, and hold -0.013 against -0.046 ns.
+One RTL change after freeze (commit 4b2b6c4, the overflow term of link_align's
+row decision) took the top after its clock tree from -0.23 to +0.09 ns of setup
+(rebuild 4). Clean rebuild 4 (`make signoff` in a fresh clone of commit
+55c2497, with the ECO stage of commit 92de401) passed the tile's sign-off and
+reached the top's detailed route, whose 13th round alone took more than 20
+minutes, so it had not ended when this was written. Figures below name the run
+that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,11 +51,11 @@ rebuild of commit c9cfb91). Figures below name the run that made them.
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 23.1%, missed: the channels were widened until the top routed (22.9% on trial m5i) | clean rebuild 2, scripts/top_utilization.py, open |
 | top global route | no overflow | 35 overflows after the route stage's repair (25 on trial m5i and the rebuild of c9cfb91), 31% of the resources used | clean rebuild 2, open |
 | top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | clean rebuild 2, `make scan-shift` |
-| top clock tree | built, timing repaired | setup -0.23 ns, hold +0.05 ns at placement parasitics; -0.127 and +0.059 ns on the global route after its repair; port skew 0.334 ns and clock-pin slew 139 ps at sign-off | clean rebuild 2 |
-| top detailed routing | no violation | 13 after 64 rounds (sign-off: 74 met4 spacing markers at the SRAM pin rows, 9 shorts, 1 met5 spacing); the ECO stage's route stopped on DRT-1231 | clean rebuild 2, open |
+| top clock tree | built, timing repaired | setup -0.23 ns, hold +0.05 ns at placement parasitics; -0.127 and +0.059 ns on the global route after its repair; port skew 0.334 ns and clock-pin slew 139 ps at sign-off (rebuild 2). Setup +0.09 ns, hold +0.05 ns after the tree with the RTL of commit 4b2b6c4 (rebuild 4) | clean rebuilds 2 and 4 |
+| top detailed routing | no violation | 13 after 64 rounds (sign-off: 74 met4 spacing markers at the SRAM pin rows, 9 shorts, 1 met5 spacing); the ECO stage's route stopped on DRT-1231 (rebuild 2). The ECO stage of commit 92de401 on the same database: 30 after its route, 25 sign-off markers, no met4 spacing (trial e14) | clean rebuild 2, ECO trial e14, open |
 | top antennas | none | 165 nets over the rule after 2,611 diodes laid on the global route | clean rebuild 2 sign-off, open |
 | top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | -0.863 ns (232 endpoints, link_align FIFO pointers through the alignment decision), repaired on the global route only | clean rebuild 2 sign-off, open |
-| top hold | slack at least 0 | -0.046 ns fast, -0.030 ns typical (4 scan data endpoints) | clean rebuild 2 sign-off, open |
+| top hold | slack at least 0 | -0.046 ns fast, -0.030 ns typical (4 scan data endpoints); -0.013 ns typical after the ECO stage of commit 92de401 (trial e14) | clean rebuild 2 sign-off, open |
 | top slew and capacitance | Liberty's and the SDC's | 1,428 slew and 7 capacitance misses (slow corner), worst on nets that the detailed route laid far round | clean rebuild 2 sign-off, open |
 | top DRC and LVS | clean | 1 m5.2 marker, 1 LVS short (a clock net with a met5 strap) | clean rebuild 2 sign-off, open |
 | top static IR drop | 2% | 0.81% (14.6 mV), fed at the met5 strap ends | clean rebuild 2 sign-off |
@@ -77,26 +81,31 @@ utilization and the floorplan and scan-chain check, each with a failing case in
 tests/.
 
 RTL freeze is declared at commit ff187b4. A later RTL change needs a reason from
-a report, a review or a failing test, written in its commit message.
+a report, a review or a failing test, written in its commit message; the
+specification lists those made (RTL freeze section).
 
-Open: a top whose ECO stage completes and improves it. In clean rebuild 2 the
-stage's route refused a pin without access point (DRT-1231) after a repair of
-258 cells, and on the same database it refuses that pin with no repair at all
-(runs/top_route_2.rst), so the top is the route stage's database, repaired on the global
-route only; between that estimate (-0.127 ns) and the extracted route
-(-0.863 ns) setup lost 0.74 ns, on nets that the detailed route laid far
-round. `make signoff` from a clean checkout has not yet run to its end in one
-go: in rebuild 2 it stopped at that stage, and the stages after it ran by their
-recipes' commands. Also open: the setup paths through link_align's alignment
-decision (12.4 ns of logic across the 20 links at the slow corner), which
-repair does not close; a pipeline stage in that decision would be an RTL change
-after freeze, with this report as its reason, and is not made; 165 antenna nets, with the SRAM pins at the kit LEF's
-placeholder gate area; the met4 spacing that sign-off finds along the SRAM pin
-rows (the router does not flag it against the top's blockages); flat timing
-and idle power (18.2% against 15%); the 35 global-route
-overflows, against the project's rule of none before detailed routing; top
-utilization (23.1% against 44%); the top's clock tree, whose register branch
-carries about ten delay buffers to match the tile's clock-port latency.
+Open: `make signoff` from a clean checkout has not yet run to its end in one
+go. Rebuild 2 stopped in the ECO stage, whose route now gets past that stop
+(trials e4 to e14); rebuild 4 had not finished its detailed route. The top's
+sign-off figures are still those of rebuild 2, from before the RTL change of
+commit 4b2b6c4, so setup there is -0.863 ns on link_align's FIFO pointer
+paths, which that change shortens. Also open: the route stage's repair on the
+global route, which in rebuild 4 read -4.43 ns of hold where a write_clk leaf
+ran far round and put chains of up to 11 delay cells on the SRAM write paths
+(setup -2.16 ns once the nets were routed again; the ECO stage now takes such
+cells off failing setup paths, +0.035 ns at placement parasitics, not yet run
+in a rebuild); the shorts that both routes leave (u_buffer_write/net1604
+across the ring of g_sram[2], row_distribution nets on met4 into the tile
+row's south edge, a distribution clock net on a met5 strap, which is the LVS
+short); 171 antenna nets, with the SRAM pins at the kit LEF's placeholder
+gate area, and the antenna round of the ECO stage off, since its diodes made
+the route worse (trial e11); 1,416 slew misses on the route stage's detours;
+idle power (18.2% against 15%; a clock gate for the FIFO storage broke hold
+balance against write_clk on the global route and was reverted, rebuild 3);
+the 35 global-route overflows, against the project's rule of none before
+detailed routing; top utilization (23.1% against 44%); the top's clock tree,
+whose register branch carries about ten delay buffers to match the tile's
+clock-port latency.
 signoff/pending lists every open sign-off item with its figure. The rotated
 SRAMs' pins are reached in every routed top: LVS finds no open and no fault at
 the SRAMs' edges (rebuild 2), which stands in for a detailed-route trial of one
