@@ -59,7 +59,14 @@ cells on the SRAM write paths (u_buffer_write/hold4864 to hold5178, about
 antenna repair had routed the nets again the clock was no longer late:
 setup -3.52 ns on that path at placement parasitics.
 
-Rebuild 4's detailed route converged more slowly than rebuild 2's (191
-violations after 13 rounds against 40), and its 13th round took more than 20
-minutes on a few regions, with two or three of its eight threads busy. At the
-time of this record the route was still running; nothing after it has run.
+Rebuild 4's detailed route converged more slowly than rebuild 2's (160
+violations after 14 rounds against 40 after 13). Its 13th round spent more
+than 20 minutes on a few regions, with one to three of its eight threads busy,
+and its 14th stood at 70% for ten minutes more, so the run was stopped there
+(09:03). Nothing after the detailed route ran.
+
+The same route stage's database was then routed again by the stage's own
+command with DETAILED_ROUTE_END_ITERATION = 12 (variant r4b), so that the ECO
+stage could take the rest. It followed rebuild 4's route round for round (the
+thread count is pinned) and its last round, too, stood at 70% with 194
+violations for more than ten minutes on one thread.
