@@ -28,9 +28,11 @@ One RTL change after freeze (commit 4b2b6c4, the overflow term of link_align's
 row decision) took the top after its clock tree from -0.23 to +0.09 ns of setup
 (rebuild 4). Clean rebuild 4 (`make signoff` in a fresh clone of commit
 55c2497, with the ECO stage of commit 92de401) passed the tile's sign-off and
-reached the top's detailed route, whose 13th round alone took more than 20
-minutes, so it had not ended when this was written. Figures below name the run
-that made them.
+reached the top's detailed route, whose 13th and 14th rounds each stalled for
+more than ten minutes on one thread; it was stopped there, and a route of the
+same database bounded to 12 rounds stalled alike in its last round. Figures
+below name the run that made them. CI (`bash .ci/run`) passed in a clean
+clone with an empty HOME on commit 91eead0.
 
 | target | limit | measured | run |
 |---|---|---|---|
