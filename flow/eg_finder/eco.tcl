@@ -35,20 +35,6 @@ foreach corner {slow fast} {
 # than a few loads (a database placed before that hook, where the port drove 166 loads at a
 # slew of 20 ns) gets a port buffer, which repair_design then builds into a tree.
 unset_case_analysis [get_ports scan_en]
-set scan_enable [$::eco_block findNet scan_en]
-set loads [llength [$scan_enable getITerms]]
-if {$loads > 4} {
-  set port_box [[$::eco_block findBTerm scan_en] getBBox]
-  set dbu [$::eco_block getDbUnitsPerMicron]
-  set core [$::eco_block getCoreArea]
-  set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
-  set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - 10 * $dbu) / double($dbu)}]
-  insert_buffer -net scan_en -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
-    -buffer_name scan_en_port_buffer -net_name scan_en_buffered
-  puts "eco: scan_en port buffered at $x $y um, $loads loads"
-} else {
-  puts "eco: scan_en port drives $loads loads, no port buffer"
-}
 
 # the nets that the detailed router's last report names, supplies left out
 proc eco_violation_nets {report} {
@@ -110,6 +96,24 @@ foreach net [$::eco_block getNets] {
   if {![$net isSpecial]} {
     dict set pins_before [$net getName] [eco_net_pins $net]
   }
+}
+
+# The scan enable's port buffer goes in after the snapshot, so that it is legalized with the
+# new cells; put in before it, it was locked off the site grid (DPL-0033, rebuild 4's route
+# bounded to 12 rounds).
+set scan_enable [$::eco_block findNet scan_en]
+set loads [llength [$scan_enable getITerms]]
+if {$loads > 4} {
+  set port_box [[$::eco_block findBTerm scan_en] getBBox]
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set core [$::eco_block getCoreArea]
+  set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - 10 * $dbu) / double($dbu)}]
+  insert_buffer -net scan_en -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
+    -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+  puts "eco: scan_en port buffered at $x $y um, $loads loads"
+} else {
+  puts "eco: scan_en port drives $loads loads, no port buffer"
 }
 
 # ECO_REPAIR chooses the repair. timing (the default) takes the delay cells off the paths that
