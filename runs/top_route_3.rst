@@ -70,3 +70,28 @@ command with DETAILED_ROUTE_END_ITERATION = 12 (variant r4b), so that the ECO
 stage could take the rest. It followed rebuild 4's route round for round (the
 thread count is pinned) and its last round, too, stood at 70% with 194
 violations for more than ten minutes on one thread.
+
+The bounded route's last round ended after about 25 minutes (194
+violations), and the ECO stage of commit 4cf087a was run on it by the
+commands of its make recipe. Its log::
+
+  eco before: setup -2.325 ns, hold 0.044 ns, tns -49.196 ns, slew misses 1616, cap misses 4
+  eco: 50 nets named by the detailed route's report
+  sram_edges: 768 met4 blockages along the SRAM edges, 170 nets across them
+  eco: scan_en port buffered at 957.42 1932.08 um, 5 loads
+  eco: 22 delay cells taken off paths that miss setup
+  eco: 405 diodes taken off the nets to be routed again
+  eco: 2 cells added, moved or resized; 243 nets changed or named; wires taken off 241
+
+Setup -2.325 ns on the extracted route confirms the loss that the route
+stage's delay cells cause (on these parasitics 22 of them lay on failing
+paths). The first run of the stage stopped on DPL-0033: the scan enable's
+port buffer was put in before the snapshot of unchanged cells, locked, and
+left off the site grid; commit 4cf087a puts it in after the snapshot. In the
+second run the first route attempt met no pin without access point and went
+from 1,199 violations to 116 in 12 rounds, and its 12th round then stood at
+70% for more than ten minutes, like the route stage's own. It was stopped
+there for lack of time, so no sign-off of rebuild 4's top exists. Which
+regions hold the router in those rounds was not found; that, and the route
+stage's hold repair on a detoured clock, are what the next rebuild must
+settle first.
