@@ -71,7 +71,7 @@ stage could take the rest. It followed rebuild 4's route round for round (the
 thread count is pinned) and its last round, too, stood at 70% with 194
 violations for more than ten minutes on one thread.
 
-The bounded route's last round ended after about 25 minutes (194
+The bounded route's last round ended after 25 to 50 minutes (191
 violations), and the ECO stage of commit 4cf087a was run on it by the
 commands of its make recipe. Its log::
 
