@@ -29,9 +29,12 @@ row decision) took the top after its clock tree from -0.23 to +0.09 ns of setup
 (rebuild 4). Clean rebuild 4 (`make signoff` in a fresh clone of commit
 55c2497, with the ECO stage of commit 92de401) passed the tile's sign-off and
 reached the top's detailed route, whose 13th and 14th rounds each stalled for
-more than ten minutes on one thread; it was stopped there, and a route of the
-same database bounded to 12 rounds stalled alike in its last round. Figures
-below name the run that made them. CI (`bash .ci/run`) passed in a clean
+more than ten minutes on one thread; it was stopped there. A route of the
+same database bounded to 12 rounds went through, and the ECO stage on it read
+setup -2.325 ns before its repair (the route stage's delay cells), repaired as
+intended and routed from 1,199 to 116 violations before its own 12th round
+stalled alike; it was stopped for time, so rebuild 4's top has no sign-off.
+Figures below name the run that made them. CI (`bash .ci/run`) passed in a clean
 clone with an empty HOME on commit 91eead0.
 
 | target | limit | measured | run |
