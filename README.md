@@ -35,7 +35,7 @@ setup -2.325 ns before its repair (the route stage's delay cells), repaired as
 intended and routed from 1,199 to 116 violations before its own 12th round
 stalled alike; it was stopped for time, so rebuild 4's top has no sign-off.
 Figures below name the run that made them. CI (`bash .ci/run`) passed in a clean
-clone with an empty HOME on commit 91eead0.
+clone with an empty HOME on commit 634f637.
 
 | target | limit | measured | run |
 |---|---|---|---|
