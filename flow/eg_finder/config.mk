@@ -106,3 +106,8 @@ export ROUTE_ANTENNA_ITERATIONS ?= 3
 # 3,156 diodes left its next detailed route at 1,021 violations after 12 rounds, and
 # nothing had been written. The ECO stage checks antennas again after its route.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The route stage's detailed route ends after 30 rounds, and the ECO stage's route takes what
+# is left: clean rebuild 2's route stood at 22 violations after round 30 and at 13 after
+# round 64, about 40 minutes later (its route log), and the ECO stage routes every net that
+# the route's report names again in any case.
+export DETAILED_ROUTE_END_ITERATION = 30

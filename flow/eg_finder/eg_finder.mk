@@ -10,7 +10,7 @@ top_logs = $(WORK_HOME)/logs/$(PLATFORM)/eg_finder/$(FLOW_VARIANT)
 top_stamp = $(stamps)/eg_finder-$(FLOW_VARIANT)
 # The scripts of the stages after the route are inputs of those stages only, so that a change
 # to the ECO stage does not rebuild the top from its floorplan.
-top_late_scripts = $(addprefix $(PROJECT_ROOT)/flow/eg_finder/,eco.tcl eco_route.tcl eco_extract.tcl signoff_db.tcl sram_edges.tcl)
+top_late_scripts = $(addprefix $(PROJECT_ROOT)/flow/eg_finder/,eco.tcl eco_route.tcl eco_extract.tcl signoff_db.tcl)
 top_scripts = $(top_config) $(filter-out $(top_late_scripts),$(wildcard $(PROJECT_ROOT)/flow/eg_finder/*)) $(PROJECT_ROOT)/flow/common
 
 TILE_ABSTRACT_DIR ?= $(WORK_HOME)/results/$(PLATFORM)/eg_tile/$(FLOW_VARIANT)

@@ -13,6 +13,10 @@
 # Antennas are repaired here as well, before the detailed route lays a wire (ROUTE_ANTENNA_
 # ITERATIONS rounds, 0 to skip), since repair after the detailed route needed about
 # 2,400 diodes and the route that followed refused its guides (DRT-0352).
+#
+# The met4 strips along the SRAM edges are blocked before the first route (sram_edges.tcl
+# gives the reason), so that no stage lays a wire there; the ECO stage used to block them
+# only for its own route.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 if {![info exists ::env(ROUTE_ANTENNA_ITERATIONS)]} {
@@ -51,6 +55,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 route_global_report "first route"
 
+# Antennas first, then timing. A repair of timing before the antenna repair saw clock nets that
+# the antenna repair's reroute then laid anew: on clean rebuild 4 the first route ran the upper
+# nets of the write_clk register tree far round (0.34 to 0.89 pF each, 10.39 ns of clock
+# latency at u_buffer_write/write_data[240] against 4.88 ns at its launch, hold -4.43 ns),
+# the hold repair put chains of up to 11 delay cells on the SRAM write paths, and after the
+# diodes' reroute that clock was early again and setup read -2.16 ns. Repaired last, timing is repaired on the clock routes that the
+# detailed route follows; the incremental reroute of the repair touches only the nets that
+# it changes.
+if {$antenna_rounds > 0} {
+  set before [route_global_diodes]
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $antenna_rounds -allow_congestion
+  set after [route_global_diodes]
+  check_placement -verbose
+  puts "route_global: [expr {$after - $before}] antenna diodes placed on the global route"
+  estimate_parasitics -global_routing
+  route_global_report "after antenna repair"
+}
+
 # Repair on the global route's parasitics; every net that it changes gets new guides.
 # Each global_route call sets the congestion switch anew, and repair_design reroutes
 # incrementally as it goes, so the start of the incremental route allows congestion too
@@ -63,17 +85,8 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 route_global_report "after repair"
-
-if {$antenna_rounds > 0} {
-  set before [route_global_diodes]
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $antenna_rounds -allow_congestion
-  set after [route_global_diodes]
-  check_placement -verbose
-  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-  puts "route_global: [expr {$after - $before}] antenna diodes placed on the global route"
-  estimate_parasitics -global_routing
-  route_global_report "after antenna repair"
-}
+# the antenna check on the final global route, whose misses the ECO stage's report shows again
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 global_connect
 write_guides $::env(RESULTS_DIR)/route.guide

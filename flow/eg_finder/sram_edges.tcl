@@ -4,8 +4,9 @@
 # them into one wide shape and wants the wide-metal spacing there (74 met4 spacing markers on
 # clean rebuild 2, two for each of 37 nets). This lays met4 blockages in the strips between the
 # pins, each kept sram_edge_margin from a pin, so that a pin is reached across the edge, and
-# returns the SRAM nets whose met4 wires overlap a new blockage.
-set sram_edge_margin 0.5
+# returns the SRAM nets whose met4 wires overlap a blockage. Strips that are there already are
+# not laid again.
+set ::sram_edge_margin 0.5
 
 proc sram_edge_blockages {} {
   set block [ord::get_db_block]
@@ -15,10 +16,12 @@ proc sram_edge_blockages {} {
   set minimum [expr {round(0.5 * $dbu)}]
 
   set obstructions {}
+  set existing [dict create]
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] eq $met4} {
       lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      dict set existing [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
     }
   }
 
@@ -82,8 +85,13 @@ proc sram_edge_blockages {} {
       }
     }
   }
+  # the route stage lays them before its first route, and the ECO stage finds them there
+  set added 0
   foreach strip $strips {
-    odb::dbObstruction_create $block $met4 {*}$strip
+    if {![dict exists $existing $strip]} {
+      odb::dbObstruction_create $block $met4 {*}$strip
+      incr added
+    }
   }
 
   # SRAM nets with a met4 wire across a new blockage
@@ -118,6 +126,6 @@ proc sram_edge_blockages {} {
       lappend nets $name
     }
   }
-  puts "sram_edges: [llength $strips] met4 blockages along the SRAM edges, [llength $nets] nets across them"
+  puts "sram_edges: [llength $strips] met4 blockages along the SRAM edges ($added new), [llength $nets] nets across them"
   return $nets
 }
