@@ -60,9 +60,9 @@ route_global_report "first route"
 # nets of the write_clk register tree far round (0.34 to 0.89 pF each, 10.39 ns of clock
 # latency at u_buffer_write/write_data[240] against 4.88 ns at its launch, hold -4.43 ns),
 # the hold repair put chains of up to 11 delay cells on the SRAM write paths, and after the
-# diodes' reroute that clock was early again and setup read -2.16 ns. Repaired last, timing is repaired on the clock routes that the
-# detailed route follows; the incremental reroute of the repair touches only the nets that
-# it changes.
+# diodes' reroute that clock was early again and setup read -2.16 ns. Repaired last, timing
+# is repaired on the clock routes that the detailed route follows; the incremental reroute
+# of the repair touches only the nets that it changes.
 if {$antenna_rounds > 0} {
   set before [route_global_diodes]
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations $antenna_rounds -allow_congestion
@@ -71,6 +71,12 @@ if {$antenna_rounds > 0} {
   puts "route_global: [expr {$after - $before}] antenna diodes placed on the global route"
   estimate_parasitics -global_routing
   route_global_report "after antenna repair"
+  # The timing repair's incremental route cannot start from the antenna repair's: repair_design
+  # stopped there on EST-0104 (inconsistent parasitics state, clean rebuild 5). The design with
+  # its diodes is routed again from the start instead, as the first route was.
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_diodes.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  route_global_report "second route, with the diodes"
 }
 
 # Repair on the global route's parasitics; every net that it changes gets new guides.
