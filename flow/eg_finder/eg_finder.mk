@@ -55,9 +55,13 @@ top-cts: top-place
 	@$(stamp) $(top_stamp)-cts $(top_results)/4_cts.odb \
 	  $(top_stamp)-place $(top_scripts) -- $(top_run) do-cts
 
+# the first global route and its antenna diodes, then in a session of its own the route with
+# the diodes, the timing repair on it and the detailed route (route_diodes.tcl gives the reason)
 top-route: top-cts
+	@$(stamp) $(top_stamp)-diodes $(top_results)/5_0_grt_diodes.odb \
+	  $(top_stamp)-cts $(top_scripts) -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/route_diodes.tcl RUN_LOG_NAME_STEM=5_0_grt_diodes
 	@$(stamp) $(top_stamp)-route $(top_results)/5_3_fillcell.odb \
-	  $(top_stamp)-cts $(top_scripts) -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt \
+	  $(top_stamp)-diodes $(top_scripts) -- $(top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt \
 	  do-5_2_route do-5_3_fillcell
 
 # the ECO stage on the routed database, with parasitics extracted before and after it
