@@ -45,7 +45,8 @@ proc sram_edge_blockages {} {
     set east $x0
     foreach box $obstructions {
       lassign $box bx0 by0 bx1 by1
-      if {$bx0 >= $x0 && $bx1 <= $x1 && $by0 >= $y0 && $by1 <= $y1} {
+      # a strip laid before starts or ends at the macro edge, the macro's own obstruction never
+      if {$bx0 >= $x0 && $bx1 <= $x1 && $by0 >= $y0 && $by1 <= $y1 && $bx0 != $x0 && $bx1 != $x1} {
         set west [expr {min($west, $bx0)}]
         set east [expr {max($east, $bx1)}]
       }
