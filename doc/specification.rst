@@ -179,11 +179,14 @@ buffer write                   an aligned row is being written
 SRAM read clock, read register a read is issued or in the read register
 distribution and merge         a row or a list word is in flight
 core configuration registers   a configuration transfer or status snapshot
+alignment FIFO storage         any unmasked link delivers a word
 =============================  ===================================================
 
-The link input registers, the alignment FIFOs and the alignment control stay
-ungated. With all links idle no slot is written, no read is issued and every gate
-is off. All four tiles see the same rows, so their gates open and close together
+The link input registers, the FIFO pointers and the alignment control stay
+ungated. The FIFO storage (2,080 flip-flops) has a gate of its own, because
+ungated it took most of the standard-cell power with all links idle. With all
+links idle no word is stored, no slot is written, no read is issued and every
+gate is off. All four tiles see the same rows, so their gates open and close together
 and the exchange never crosses a stopped clock.
 
 Resets
@@ -506,4 +509,9 @@ commit   change and reason
 4b2b6c4  the overflow term of the row decision applied after the reduction over links,
          so that one 20-link reduction leaves the path from the FIFO heads to their
          pointers (top sign-off setup, -0.863 ns); the same function
+fa7c80c  the alignment FIFO storage on a clock gate of its own, enabled while any
+         link pushes (idle power 18.2% against 15%); the same function. Taken back in
+         129b94d after the global route of its rebuild read hold -3.93 ns, and applied
+         again once the route stage repaired timing after the antenna diodes and the
+         distribution strip was widened
 =======  ============================================================================

@@ -34,6 +34,7 @@ module eg_finder
   logic                              read_clk;
   logic                              distribution_clk;
   logic                              config_clk;
+  logic                              storage_clk;
   logic                              write_activity;
   logic                              read_activity;
   logic                              distribution_activity;
@@ -44,6 +45,7 @@ module eg_finder
   logic [ROW_BITS-1:0]               in_data;
   logic [LINKS-1:0]                  in_valid;
   logic [LINKS-1:0]                  in_orbit;
+  logic                              link_pushing;
   logic                              row_request;
   logic                              aligned_valid;
   logic [3:0]                        aligned_row;
@@ -165,6 +167,13 @@ module eg_finder
     .gated_clk (config_clk)
   );
 
+  clock_gate u_gate_storage (
+    .clk       (clk),
+    .enable    (link_pushing || !core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (storage_clk)
+  );
+
   assign write_activity = row_request || aligned_valid || write_valid;
 
   // link front end
@@ -182,12 +191,14 @@ module eg_finder
   link_align u_link_align (
     .clk           (clk),
     .write_clk     (write_clk),
+    .storage_clk   (storage_clk),
     .rst_n         (core_rst_n),
     .configured    (configured),
     .link_mask     (link_mask),
     .in_data       (in_data),
     .in_valid      (in_valid),
     .in_orbit      (in_orbit),
+    .pushing       (link_pushing),
     .row_request   (row_request),
     .aligned_valid (aligned_valid),
     .aligned_row   (aligned_row),

@@ -3,12 +3,14 @@ module link_align
 (
   input  logic                clk,
   input  logic                write_clk,
+  input  logic                storage_clk,
   input  logic                rst_n,
   input  logic                configured,
   input  logic [LINKS-1:0]    link_mask,
   input  logic [ROW_BITS-1:0] in_data,
   input  logic [LINKS-1:0]    in_valid,
   input  logic [LINKS-1:0]    in_orbit,
+  output logic                pushing,
   output logic                row_request,
   output logic                aligned_valid,
   output logic [3:0]          aligned_row,
@@ -63,19 +65,23 @@ module link_align
     assign full_push[c] = active[c] && push[c] && full[c] && !(searching && !head_orbit[c]);
 
     link_fifo u_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .flush     (flush[c]),
-      .push      (push[c]),
-      .push_word ({in_orbit[c], in_data[c*TOWER_BITS +: TOWER_BITS]}),
-      .pop       (pop[c]),
-      .head_word ({head_orbit[c], head_data[c*TOWER_BITS +: TOWER_BITS]}),
-      .not_empty (not_empty[c]),
-      .full      (full[c])
+      .clk         (clk),
+      .storage_clk (storage_clk),
+      .rst_n       (rst_n),
+      .flush       (flush[c]),
+      .push        (push[c]),
+      .push_word   ({in_orbit[c], in_data[c*TOWER_BITS +: TOWER_BITS]}),
+      .pop         (pop[c]),
+      .head_word   ({head_orbit[c], head_data[c*TOWER_BITS +: TOWER_BITS]}),
+      .not_empty   (not_empty[c]),
+      .full        (full[c])
     );
 
     assign row_data[c*TOWER_BITS +: TOWER_BITS] = (take_row && active[c]) ? head_data[c*TOWER_BITS +: TOWER_BITS] : '0;
   end
+
+  // the FIFO storage clock runs while any link pushes
+  assign pushing = |push;
 
   // row decision
   assign any_active = |active;

@@ -2,6 +2,7 @@ module link_fifo
   import eg_pkg::*;
 (
   input  logic                clk,
+  input  logic                storage_clk,
   input  logic                rst_n,
   input  logic                flush,
   input  logic                push,
@@ -31,7 +32,7 @@ module link_fifo
   // 2,080 storage enables leave the all-link row decision. Either way the write is dead: a
   // flush clears the pointers in the same edge, and a word dropped at a full FIFO of an
   // active link is an overflow, which flushes every FIFO in that edge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge storage_clk) begin
     if (push) begin
       storage[write_pointer] <= push_word;
     end
