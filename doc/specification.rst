@@ -460,11 +460,19 @@ read channel (2)            100        read registers, read data of four SRAMs
 write channel               30         write registers of two SRAMs
 east margin                 14         write pins of the two east SRAMs
 row gap                     44.62      SRAM address pins, write data heading east
-distribution strip          110        row_distribution, config_sync, buffer_read
+distribution strip          151.4      row_distribution, config_sync, buffer_read
 tile channel (3)            40         exchange wires, tile supply
 north strip                 110        merge_sort, ctrl_port, tile list wires
 south margin                10.88      address pins on the south row's south faces
 ==========================  =========  ==============================================
+
+The distribution strip was first 110 um high. Its global route then needed more
+met1 to met3 tracks above the two west SRAMs than it had, and the router took
+trunk nets of the write_clk tree round through the tile row and the north strip,
+which put over 4 ns of clock skew between the write registers and their
+neighbours at the slow corner.
+It is six 6.9 um routing cells higher now, so the tile row keeps its offset to
+the routing grid.
 
 The south margin and the row gap put the top edge of each SRAM row 0.76 um above
 a multiple of the 6.9 um routing grid, which gave the SRAM pins access in global

@@ -33,7 +33,13 @@ set tile_channel_limit 40.0
 # pin access in global routing.
 set south_margin 10.88
 set row_gap 44.62
-set distribution_strip 110.0
+# The distribution strip was 110 um. There the global route's demand on met1 to met3 over
+# the two west SRAMs stood above capacity, and trunk nets of the write_clk tree that run
+# along the strip went round through the tile row and the north strip (one had 2,580 um of
+# wire for 442 um between its pins in rebuild 4's detailed route; hold -4.2 ns at the first
+# global route of clean rebuild 5). Six more 6.9 um gcells keep the tile row on the same
+# routing grid offset; at 151.4 um the first route read hold -0.02 ns (trial t6a).
+set distribution_strip 151.4
 set north_strip 110.0
 set edge_margin 2.76
 
