@@ -36,6 +36,23 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 route_global_report "after repair"
+
+# The new full route does not lay every net as the first did, and it drops the first route's
+# jumpers: trial t6b had 379 nets over the antenna rule here. Diodes and jumpers are added
+# once more on this route, and the timing after them is reported. On trial t6b this round
+# added 1,945 diodes to the first session's 2,687 and left 50 nets over the rule, with setup
+# +0.001 ns and hold +0.041 ns after it (0.000 and +0.047 ns before it). A route read back
+# from the first session's guides gives no parasitics for the repair (GRT-0008), and
+# repair_design then stopped on RSZ-0074.
+if {$::env(ROUTE_ANTENNA_ITERATIONS) > 0} {
+  set before [route_global_diodes]
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(ROUTE_ANTENNA_ITERATIONS) -allow_congestion
+  set after [route_global_diodes]
+  check_placement -verbose
+  puts "route_global: [expr {$after - $before}] antenna diodes placed on the route with the diodes"
+  estimate_parasitics -global_routing
+  route_global_report "after the last antenna repair"
+}
 # the antenna check on the final global route, whose misses the ECO stage's report shows again
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
