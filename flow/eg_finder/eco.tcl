@@ -160,6 +160,37 @@ if {$repair eq "timing"} {
   puts "eco: [llength $delay_cells] delay cells taken off paths that miss setup"
 }
 global_route -start_incremental
+# A register clock pin over the clock slew limit (150 ps at the typical corner) gets a clock
+# buffer of its own beside it. On rebuild 6 four were over, each at the end of a long tree
+# net (u_buffer_read/sram_valid: 0.50 ns, on clknet_2_1_0_read_clk_regs with 1,375 um of
+# wire). This session has the slow and fast corners, and over every register clock pin of
+# rebuild 6 the slow corner's slew was 1.49 to 1.63 times the typical one's, so the limit
+# here is 0.22 ns at the slow corner. ECO_CLOCK_PIN_SLEW sets it, 0 leaves this out.
+# The buffers go in ahead of the repair, so that its hold repair sees their delay.
+set clock_pin_slew [expr {[info exists ::env(ECO_CLOCK_PIN_SLEW)] ? $::env(ECO_CLOCK_PIN_SLEW) : 0.22}]
+if {$clock_pin_slew > 0} {
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9}]
+    if {$slew > $clock_pin_slew} {
+      lassign [$iterm getAvgXY] found x y
+      # without names of its own the command crashed (signal 11 in makeNewInstName, trial e6b)
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [list $pin] \
+        -buffer_name eco_clock_buffer_$count -net_name eco_clock_net_$count \
+        -location [list [expr {double($x) / [$::eco_block getDbUnitsPerMicron]}] \
+                        [expr {double($y) / [$::eco_block getDbUnitsPerMicron]}]]
+      puts [format "eco: clock buffer for %s (%.3f ns at the slow corner)" [get_full_name $pin] $slew]
+      incr count
+    }
+  }
+  puts "eco: $count register clock pins over [format %.2f $clock_pin_slew] ns of slew buffered"
+}
+
 switch -- $repair {
   all {
     repair_design_helper
