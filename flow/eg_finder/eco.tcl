@@ -116,20 +116,25 @@ if {$loads > 4} {
   puts "eco: scan_en port drives $loads loads, no port buffer"
 }
 
-# ECO_REPAIR chooses the repair. timing (the default) takes the delay cells off the paths that
-# miss setup and then repairs hold; all repairs design rules, setup and hold; hold repairs
-# hold only; none leaves the repair out, so that the stage only routes again the nets named
-# above and those along the SRAM edges. On rebuild 2's database the full repair changed 257
-# cells and 796 nets, and the route after it kept 296 violations after 14 rounds (ECO trial
-# e10), against 30 with no repair (e11); setup repair by sizing alone stopped on RSZ-0074
-# (e13).
+# ECO_REPAIR chooses the repair. all (the default) repairs design rules, setup and hold;
+# timing takes the delay cells off the paths that miss setup and then repairs hold; hold
+# repairs hold only; none leaves the repair out, so that the stage only routes again the nets
+# named above and those along the SRAM edges.
 #
-# The route stage repairs hold on the global route, where a detour of a write_clk leaf read
-# -4.4 ns of hold on rebuild 4, and its chains of up to 11 delay cells on the SRAM write paths
+# On rebuild 2's database the full repair changed 257 cells and 796 nets, and the route after
+# it kept 296 violations after 14 rounds (ECO trial e10), against 30 with no repair (e11);
+# setup repair by sizing alone stopped on RSZ-0074 (e13). So timing was the default until
+# rebuild 6, whose route stage repairs after its antenna diodes on a route without the write_clk
+# detour. On rebuild 6's route database the full repair changed 214 cells and 630 nets, its
+# route ended with 11 violations as timing's did, and sign-off read no setup miss (timing:
+# -0.292 ns) and 252 slew misses at the slow corner (timing: 1,052; trials e6a and e6b).
+#
+# The route stage of rebuild 4 repaired hold on a global route where the write_clk tree went
+# far round (-4.4 ns), and its chains of up to 11 delay cells on the SRAM write paths
 # (u_buffer_write/hold4864 to hold5178) outlived the detour: setup -3.52 ns at placement
 # parasitics on the route stage's database, +0.035 ns with the 204 delay cells on failing
-# paths taken off, and hold +0.043 ns before and after.
-set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "timing"}]
+# paths taken off, and hold +0.043 ns before and after. timing takes such cells off.
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "all"}]
 # No gate cloning: with the unchanged cells locked, the legalizer put two clones of a nor2 in
 # the link column 800 um away, on the nearest free sites (ECO trial e6, setup -8.8 ns at
 # sign-off on the net that they then shared).
