@@ -8,34 +8,26 @@ each event. The design is described in doc/specification.rst, its ports and
 registers in doc/interface.rst, and the review of its plan in
 doc/design_review.rst.
 
-![eg_finder, routed top of clean rebuild 2 (route stage, before its ECO stage)](runs/eg_finder_routed.png)
+![eg_finder, routed top of clean rebuild 6 (final GDS)](runs/eg_finder_routed.png)
 
 ## Targets and results
 
 The design is **not signed off**. eg_tile gives SIGNOFF PASS at its level, on
-the RTL of commit ff187b4 and again in clean rebuilds 2, 3 and 4. The top's
-sign-off figures below come from clean rebuild 2 (runs/top_route_2.rst), whose
-ECO stage could not route; its whole sign-off run gives SIGNOFF OPEN, 23 checks
-passing, with routing, antenna, DRC, LVS, slack and electrical open and their
-figures in signoff/pending.
-
-Since then (runs/top_eco_2.rst, runs/top_route_3.rst): the ECO stage routes
-in sessions of its own and gets past the pin without access point, keeps its
-route off the SRAM edge strips, and repairs hold; on rebuild 2's route
-database (trial e14) it leaves 25 routing markers against 84, none of them the
-74 met4 spacing markers along the SRAMs, and hold -0.013 against -0.046 ns.
-One RTL change after freeze (commit 4b2b6c4, the overflow term of link_align's
-row decision) took the top after its clock tree from -0.23 to +0.09 ns of setup
-(rebuild 4). Clean rebuild 4 (`make signoff` in a fresh clone of commit
-55c2497, with the ECO stage of commit 92de401) passed the tile's sign-off and
-reached the top's detailed route, whose 13th and 14th rounds each stalled for
-more than ten minutes on one thread; it was stopped there. A route of the
-same database bounded to 12 rounds went through, and the ECO stage on it read
-setup -2.325 ns before its repair (the route stage's delay cells), repaired as
-intended and routed from 1,199 to 116 violations before its own 12th round
-stalled alike; it was stopped for time, so rebuild 4's top has no sign-off.
-Figures below name the run that made them. CI (`bash .ci/run`) passed in a clean
-clone with an empty HOME on commit 634f637.
+the RTL of commit ff187b4 and again in clean rebuilds 2 to 6. The top's
+figures below come from clean rebuild 6 (runs/top_route_4.rst): `make signoff`
+in a fresh clone of commit 1968b8b, brought forward to the route stage of
+commit 61eb7d5 before that stage started. It ran from RTL to the top's
+sign-off, whose verdict is SIGNOFF FAIL with 22 checks passing: drc failed
+only because its pending row had nothing left under it (DRC is clean), clocks
+failed on port skew and four clock pins, and routing, antenna, LVS, slack and
+electrical are open with their figures in signoff/pending. The project's own
+checks were then run by their make targets in the same clone. Since rebuild
+6 the ECO stage buffers register clock pins over the clock slew limit (commit
+7c73505, trial e6b) and repairs design rules and setup as well as hold by
+default (commit fb9ea1f, trial e6a: setup +0.025 ns, 252 slew misses); both
+ran on rebuild 6's route database only, not yet in a clean rebuild. Figures
+below name the run that made them. CI (`bash .ci/run`) passed in a clean
+clone with an empty HOME on commit 61eb7d5.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,7 +35,7 @@ clone with an empty HOME on commit 634f637.
 | fixed latency, SRAM read of row 15 to first candidate | at most 14 cycles | 13 | bench workload |
 | bench runs | all pass | 10 of 10 top, 5 of 5 tile, also from random starts 1 to 30 (top) and 1 to 300 (tile) | `make ci-function`, runs/tile_signoff_2.rst |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels; tile 27 of 30 and 19 of 20 | `make ci-function`, runs/tile_mutants.rst |
-| four-state reset simulation | no control output unknown after reset | pass, 1,079 clk and 269 ctrl_clk cycles checked | `make reset-x` |
+| four-state reset simulation | no control output unknown after reset | pass, 1,079 clk and 269 ctrl_clk cycles checked | clean rebuild 6, `make reset-x` |
 | tile cells (planned 17,000) | at most 1.5 x 34,000 | 18,562 | tile sign-off 5 |
 | tile outline | 1:2, 50% utilization, met1 to met4 | 353.06 x 706.11 um | runs/tile_first_trials.rst |
 | tile setup, ss 1.60 V 100 C, 12.5 ns, 5% OCV, 0.4 ns uncertainty | slack at least 0 | +0.616 ns (sign-off) | tile sign-off 5 |
@@ -52,23 +44,23 @@ clone with an empty HOME on commit 634f637.
 | tile static IR drop | 1% | passes (sign-off, fed over its met4 pins) | tile sign-off 5 |
 | tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | `make scan-shift-tile` on tile sign-off 5's netlist |
 | tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.71 mW with the new list-order events) | tile sign-off 7 (the tile rebuilt by this flow, figures as sign-off 6) |
-| top cells (planned 12,000) | at most 1.5 x 24,000 | 17,845 synthesized, 21,472 placed | top trial 4 |
-| top utilization of the area left by tiles, SRAMs and halos | 44% | 23.1%, missed: the channels were widened until the top routed (22.9% on trial m5i) | clean rebuild 2, scripts/top_utilization.py, open |
-| top global route | no overflow | 35 overflows after the route stage's repair (25 on trial m5i and the rebuild of c9cfb91), 31% of the resources used | clean rebuild 2, open |
-| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | clean rebuild 2, `make scan-shift` |
-| top clock tree | built, timing repaired | setup -0.23 ns, hold +0.05 ns at placement parasitics; -0.127 and +0.059 ns on the global route after its repair; port skew 0.334 ns and clock-pin slew 139 ps at sign-off (rebuild 2). Setup +0.09 ns, hold +0.05 ns after the tree with the RTL of commit 4b2b6c4 (rebuild 4) | clean rebuilds 2 and 4 |
-| top detailed routing | no violation | 13 after 64 rounds (sign-off: 74 met4 spacing markers at the SRAM pin rows, 9 shorts, 1 met5 spacing); the ECO stage's route stopped on DRT-1231 (rebuild 2). The ECO stage of commit 92de401 on the same database: 30 after its route, 25 sign-off markers, no met4 spacing (trial e14) | clean rebuild 2, ECO trial e14, open |
-| top antennas | none | 165 nets over the rule after 2,611 diodes laid on the global route | clean rebuild 2 sign-off, open |
-| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | -0.863 ns (232 endpoints, link_align FIFO pointers through the alignment decision), repaired on the global route only | clean rebuild 2 sign-off, open |
-| top hold | slack at least 0 | -0.046 ns fast, -0.030 ns typical (4 scan data endpoints); -0.013 ns typical after the ECO stage of commit 92de401 (trial e14) | clean rebuild 2 sign-off, open |
-| top slew and capacitance | Liberty's and the SDC's | 1,428 slew and 7 capacitance misses (slow corner), worst on nets that the detailed route laid far round | clean rebuild 2 sign-off, open |
-| top DRC and LVS | clean | 1 m5.2 marker, 1 LVS short (a clock net with a met5 strap) | clean rebuild 2 sign-off, open |
-| top static IR drop | 2% | 0.81% (14.6 mV), fed at the met5 strap ends | clean rebuild 2 sign-off |
-| top power, sustained workload | (none) | 151.5 mW | clean rebuild 2 sign-off |
-| flat timing across both levels | slack at least 0, tile port budgets held | setup -0.863 ns, hold -0.046 ns fast, as at the top alone; tile budgets missed on cfg_* latest (-0.749 ns, u_tile0), scan_* in func latest (-0.537 ns), row_* earliest (-0.220 ns) (runs/flat_timing_rebuild2.txt) | clean rebuild 2, scripts/flat_timing.py, open |
-| idle power | at most 15% of the workload's | 18.2% (19.38 mW idle, 106.45 mW workload, standard cells) | clean rebuild 2, scripts/idle_power.py, open |
-| all cells of the design | about 80,000 | 88,734 | variant rel sign-off |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, routing, antenna, DRC, LVS, slack and electrical open | clean rebuild 2 sign-off, open |
+| top cells (planned 12,000) | at most 1.5 x 24,000 | 17,775 synthesized, 27,921 placed | clean rebuild 6 sign-off |
+| top utilization of the area left by tiles, SRAMs and halos | 44% | 22.0%, missed: the channels and strips were widened until the top routed | clean rebuild 6, scripts/top_utilization.py, open |
+| top global route | no overflow | 31 overflows on the route stage's second full route (28 on its first), 29% of the resources used; the detailed route resolves them | clean rebuild 6, open |
+| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | clean rebuild 6, `make scan-shift` |
+| top clock tree | built, timing repaired | setup -0.34 ns (the enable of the write clock gate), hold +0.05 ns at placement parasitics; +0.001 and +0.041 ns on the global route after repair and diodes; port skew 0.621 ns (limit 0.5) and clock-pin slew 501 ps on 4 pins (limit 150) at sign-off | clean rebuild 6, open |
+| top detailed routing | no violation | 37 after the route stage's 30 rounds, 11 after the ECO stage's route; sign-off: 10 markers on 3 nets (u_buffer_write/net1102 into g_sram[0]'s pin geometry, a tile input net against the tile's VDD pin, a net against a VSS met5 strap) | clean rebuild 6, open |
+| top antennas | none | 160 nets over the rule after 4,632 diodes laid on the global route | clean rebuild 6 sign-off, open |
+| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | -0.283 ns (4 endpoints, the enable of u_gate_write from link_align's FIFO pointers); +0.025 ns with the full ECO repair (trial e6a) | clean rebuild 6 sign-off, open |
+| top hold | slack at least 0 | +0.048 ns (fast corner) | clean rebuild 6 sign-off |
+| top slew and capacitance | Liberty's and the SDC's | 1,055 slew and 1 capacitance misses at the slow corner (worst the write-data pins of the east SRAMs, 2.71 ns); 252 slew misses with the full ECO repair (trial e6a) | clean rebuild 6 sign-off, open |
+| top DRC and LVS | clean | DRC clean; LVS: 2 shorts (the routing markers' supply shorts) and 1 wire touching an SRAM's inner met2 | clean rebuild 6 sign-off, LVS open |
+| top static IR drop | 2% | 0.79% (14.2 mV), fed at the met5 strap ends | clean rebuild 6 sign-off |
+| top power, sustained workload | (none) | 147.4 mW (112.2 mW of it in the SRAMs) | clean rebuild 6 sign-off |
+| flat timing across both levels | slack at least 0, tile port budgets held | setup -0.283 ns, as at the top alone, no hold miss; tile budgets missed on row_* earliest (0.017 ns against 0.2, u_tile1, fast), rst_n latest (5.459 ns against 5.0), scan_* in func (runs/flat_timing_rebuild6.txt) | clean rebuild 6, scripts/flat_timing.py, open |
+| idle power | at most 15% of the workload's | 5.5% (5.891 mW idle, 106.186 mW workload, standard cells), with the FIFO storage clock gate | clean rebuild 6, scripts/idle_power.py |
+| all cells of the design | about 80,000 | 88,724 | clean rebuild 6 sign-off |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; drc failed on a stale pending row (DRC clean), clocks failed; routing, antenna, LVS, slack and electrical open | clean rebuild 6 sign-off, open |
 
 ## Closed and open
 
@@ -89,31 +81,34 @@ RTL freeze is declared at commit ff187b4. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit message; the
 specification lists those made (RTL freeze section).
 
-Open: `make signoff` from a clean checkout has not yet run to its end in one
-go. Rebuild 2 stopped in the ECO stage, whose route now gets past that stop
-(trials e4 to e14); rebuild 4 had not finished its detailed route. The top's
-sign-off figures are still those of rebuild 2, from before the RTL change of
-commit 4b2b6c4, so setup there is -0.863 ns on link_align's FIFO pointer
-paths, which that change shortens. Also open: the route stage's repair on the
-global route, which in rebuild 4 read -4.43 ns of hold where a write_clk leaf
-ran far round and put chains of up to 11 delay cells on the SRAM write paths
-(setup -2.16 ns once the nets were routed again; the ECO stage now takes such
-cells off failing setup paths, +0.035 ns at placement parasitics, not yet run
-in a rebuild); the shorts that both routes leave (u_buffer_write/net1604
-across the ring of g_sram[2], row_distribution nets on met4 into the tile
-row's south edge, a distribution clock net on a met5 strap, which is the LVS
-short); 171 antenna nets, with the SRAM pins at the kit LEF's placeholder
-gate area, and the antenna round of the ECO stage off, since its diodes made
-the route worse (trial e11); 1,416 slew misses on the route stage's detours;
-idle power (18.2% against 15%; a clock gate for the FIFO storage broke hold
-balance against write_clk on the global route and was reverted, rebuild 3);
-the 35 global-route overflows, against the project's rule of none before
-detailed routing; top utilization (23.1% against 44%); the top's clock tree,
+Closed since rebuild 2: idle power (5.5% against 15%, with the alignment FIFO
+storage behind its own clock gate, re-applied in commit 5af6e8e once the
+route stage no longer repaired hold on a detoured write_clk tree); top DRC;
+top hold.
+
+Open: `make signoff` from a clean checkout ran from RTL through the top's
+sign-off in rebuild 6 and stopped there, since the top's verdict was FAIL
+(clocks had no pending row, and the drc row had nothing left under it; both
+are settled in signoff/pending now); the project's checks after it were run
+by their own make targets. Still open at the top: setup -0.283 ns on the
+enable of the write clock gate, which takes its clock near the root while its
+enable leaves link_align's registers behind the register tree's delay buffers
+(the full ECO repair of commit fb9ea1f met it on trial e6a); 1,055 slew misses
+at the slow corner (252 on e6a), mostly long write-data nets to the SRAMs; port
+skew 0.621 ns against 0.5 (the cand_data registers of merge_sort 0.3 to 0.5
+ns later than the link input registers) and four clock pins over 150 ps (the
+ECO stage of commit 7c73505 buffers them, trial e6b); 10 routing markers on
+three nets (u_buffer_write/net1102 into the pin geometry of g_sram[0], a net
+to u_tile2/cfg_fraction[1] against the tile's VDD pin at its south edge, a net
+against a VSS met5 strap), which are also LVS's two shorts and one SRAM-edge
+fault; 160 antenna nets, with the antenna round of the ECO stage off; 31
+global-route overflows, against the project's rule of none before detailed
+routing; top utilization (22.0% against 44%); the tile port budgets that flat
+timing misses (row_* earliest, rst_n and scan_* latest); the top's clock tree,
 whose register branch carries about ten delay buffers to match the tile's
-clock-port latency.
-signoff/pending lists every open sign-off item with its figure. The rotated
-SRAMs' pins are reached in every routed top: LVS finds no open and no fault at
-the SRAMs' edges (rebuild 2), which stands in for a detailed-route trial of one
+clock-port latency. signoff/pending lists every open sign-off item with its
+figure. The rotated SRAMs' pins are reached in every routed top: LVS finds no
+open at the SRAMs' edges, which stands in for a detailed-route trial of one
 SRAM row on its own, not run.
 
 ## Using the repository
