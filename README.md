@@ -27,7 +27,7 @@ checks were then run by their make targets in the same clone. Since rebuild
 default (commit fb9ea1f, trial e6a: setup +0.025 ns, 252 slew misses); both
 ran on rebuild 6's route database only, not yet in a clean rebuild. Figures
 below name the run that made them. CI (`bash .ci/run`) passed in a clean
-clone with an empty HOME on commit 61eb7d5.
+clone with an empty HOME on commit 0040a3c.
 
 | target | limit | measured | run |
 |---|---|---|---|
