@@ -171,3 +171,52 @@ slow corner as the ECO session read them (sign-off: 0.7509, 0.4344, 0.3163
 and 0.3214 ns). e6a's repair became the ECO stage's default in commit fb9ea1f.
 The first e6b run crashed in insert_buffer without names for the buffer and
 its net (signal 11 in makeNewInstName).
+
+Rebuild 7 (commit 7c73505, ECO stage of fb9ea1f)
+------------------------------------------------
+
+`make signoff` in a fresh clone of commit 7c73505 (the ECO stage's clock-pin
+buffers), brought forward to commit fb9ea1f (the full ECO repair as default)
+during its tile route and to commit 8c91694 (pending rows) before the top's
+sign-off; the commits between change only the ECO stage and the records.
+Everything up to the top's detailed route came out as in rebuild 6 (tile
+SIGNOFF PASS, 26 checks; the same figures after the tree, on the global route
+and after the detailed route's 30 rounds, 37 violations).
+
+The ECO stage::
+
+  eco before: setup -0.277 ns, hold -0.006 ns, tns -0.653 ns, slew misses 1052, cap misses 1
+  eco: 4 register clock pins over 0.22 ns of slew buffered
+  eco: repair all
+  eco: 216 cells added, moved or resized; 633 nets changed or named; wires taken off 572
+  eco: route of attempt 1, 11 violations
+
+and its extraction after the route read setup +0.020 ns, hold +0.050 ns.
+
+The top's sign-off run::
+
+  SIGNOFF FAIL eg_finder (not signed off): 23 passed; failed: slack; open: routing, antenna, lvs, clocks, electrical
+
+slack failed only on its pending row, which the clone read before commit
+8c91694 removed it (that commit reached the clone while its sign-off
+database was being written, and the run had already read the old rows):
+setup +0.018 ns at the slow corner and hold +0.050 ns, every timing item
+passes. DRC is clean. Open:
+
+- clocks: port skew 0.621 ns (the cand_data registers, as in rebuild 6); the
+  clock-pin slew item passes with the four buffers.
+- electrical: 246 pins over the slew limit at the slow corner (1,055 in
+  rebuild 6), 70 at the typical and 40 at the fast corner; the worst is a
+  buffer that the repair put on the write data of u_buffer_write
+  (load_slew4379, 2.99 ns at u_buffer_write/_1559_/A and 163 fF against 81 fF).
+- routing: 10 markers on the same 3 nets as rebuild 6; lvs: one short that
+  joins VSS, u_buffer_write/net856 and net2406, and the fault at the edge of
+  g_sram[0].
+- antenna: 163 nets.
+
+Top power 147.4 mW (112.2 mW in the SRAMs), IR drop 0.79% (14.2 mV), 27,780
+placed cells at the top, 88,724 in all levels.
+
+`make signoff` was then called again in the clone with the pending rows of
+commit 8c91694: every stage was kept, both levels were signed off again and
+the project's checks ran. REBUILD7B

@@ -13,21 +13,19 @@ doc/design_review.rst.
 ## Targets and results
 
 The design is **not signed off**. eg_tile gives SIGNOFF PASS at its level, on
-the RTL of commit ff187b4 and again in clean rebuilds 2 to 6. The top's
-figures below come from clean rebuild 6 (runs/top_route_4.rst): `make signoff`
-in a fresh clone of commit 1968b8b, brought forward to the route stage of
-commit 61eb7d5 before that stage started. It ran from RTL to the top's
-sign-off, whose verdict is SIGNOFF FAIL with 22 checks passing: drc failed
-only because its pending row had nothing left under it (DRC is clean), clocks
-failed on port skew and four clock pins, and routing, antenna, LVS, slack and
-electrical are open with their figures in signoff/pending. The project's own
-checks were then run by their make targets in the same clone. Since rebuild
-6 the ECO stage buffers register clock pins over the clock slew limit (commit
-7c73505, trial e6b) and repairs design rules and setup as well as hold by
-default (commit fb9ea1f, trial e6a: setup +0.025 ns, 252 slew misses); both
-ran on rebuild 6's route database only, not yet in a clean rebuild. Figures
-below name the run that made them. CI (`bash .ci/run`) passed in a clean
-clone with an empty HOME on commit 0040a3c.
+the RTL of commit ff187b4 and again in clean rebuilds 2 to 7. The top's
+figures below come from clean rebuild 7 (runs/top_route_4.rst): `make signoff`
+in a fresh clone of commit 7c73505, brought forward to the ECO stage of commit
+fb9ea1f during its tile route and to the pending rows of commit 8c91694. Its
+first call ran from RTL through the top's sign-off and stopped there: the
+verdict was SIGNOFF FAIL only because the run had read a pending row for
+slack that the repair had made void (setup +0.018 ns, hold +0.050 ns). Called
+again in the same clone, `make signoff` kept every stage and ran to its end:
+SIGNOFF OPEN with 24 checks passing, and routing, antenna, LVS, clocks (port
+skew) and electrical (slew) open, with their figures in signoff/pending. Rebuild 6, without the ECO
+stage's full repair and clock-pin buffers, read setup -0.283 ns and 1,055 slew
+misses. Figures below name the run that made them. CI (`bash .ci/run`) passed
+in a clean clone with an empty HOME on commit 0040a3c.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,23 +42,23 @@ clone with an empty HOME on commit 0040a3c.
 | tile static IR drop | 1% | passes (sign-off, fed over its met4 pins) | tile sign-off 5 |
 | tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | `make scan-shift-tile` on tile sign-off 5's netlist |
 | tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.71 mW with the new list-order events) | tile sign-off 7 (the tile rebuilt by this flow, figures as sign-off 6) |
-| top cells (planned 12,000) | at most 1.5 x 24,000 | 17,775 synthesized, 27,921 placed | clean rebuild 6 sign-off |
+| top cells (planned 12,000) | at most 1.5 x 24,000 | 17,775 synthesized, 27,780 placed | clean rebuild 7 sign-off |
 | top utilization of the area left by tiles, SRAMs and halos | 44% | 22.0%, missed: the channels and strips were widened until the top routed | clean rebuild 6, scripts/top_utilization.py, open |
 | top global route | no overflow | 31 overflows on the route stage's second full route (28 on its first), 29% of the resources used; the detailed route resolves them | clean rebuild 6, open |
 | top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | clean rebuild 6, `make scan-shift` |
-| top clock tree | built, timing repaired | setup -0.34 ns (the enable of the write clock gate), hold +0.05 ns at placement parasitics; +0.001 and +0.041 ns on the global route after repair and diodes; port skew 0.621 ns (limit 0.5) and clock-pin slew 501 ps on 4 pins (limit 150) at sign-off | clean rebuild 6, open |
-| top detailed routing | no violation | 37 after the route stage's 30 rounds, 11 after the ECO stage's route; sign-off: 10 markers on 3 nets (u_buffer_write/net1102 into g_sram[0]'s pin geometry, a tile input net against the tile's VDD pin, a net against a VSS met5 strap) | clean rebuild 6, open |
-| top antennas | none | 160 nets over the rule after 4,632 diodes laid on the global route | clean rebuild 6 sign-off, open |
-| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | -0.283 ns (4 endpoints, the enable of u_gate_write from link_align's FIFO pointers); +0.025 ns with the full ECO repair (trial e6a) | clean rebuild 6 sign-off, open |
-| top hold | slack at least 0 | +0.048 ns (fast corner) | clean rebuild 6 sign-off |
-| top slew and capacitance | Liberty's and the SDC's | 1,055 slew and 1 capacitance misses at the slow corner (worst the write-data pins of the east SRAMs, 2.71 ns); 252 slew misses with the full ECO repair (trial e6a) | clean rebuild 6 sign-off, open |
-| top DRC and LVS | clean | DRC clean; LVS: 2 shorts (the routing markers' supply shorts) and 1 wire touching an SRAM's inner met2 | clean rebuild 6 sign-off, LVS open |
-| top static IR drop | 2% | 0.79% (14.2 mV), fed at the met5 strap ends | clean rebuild 6 sign-off |
-| top power, sustained workload | (none) | 147.4 mW (112.2 mW of it in the SRAMs) | clean rebuild 6 sign-off |
+| top clock tree | built, timing repaired | setup -0.34 ns (the enable of the write clock gate), hold +0.05 ns at placement parasitics; +0.001 and +0.041 ns on the global route after repair and diodes; at sign-off port skew 0.621 ns (limit 0.5, the cand_data registers on the distribution and merge gate's tree), clock-pin slew within 150 ps with the ECO stage's four clock buffers | clean rebuild 7, port skew open |
+| top detailed routing | no violation | 37 after the route stage's 30 rounds, 11 after the ECO stage's route; sign-off: 10 markers on 3 nets (u_buffer_write/net1102 into g_sram[0]'s pin geometry, a tile input net against the tile's supply pins, a net against the end of a VSS met5 strap) | clean rebuilds 6 and 7, open |
+| top antennas | none | 163 nets over the rule after 4,632 diodes laid on the global route | clean rebuild 7 sign-off, open |
+| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | +0.018 ns (-0.283 ns on rebuild 6, whose ECO stage repaired hold only) | clean rebuild 7 sign-off |
+| top hold | slack at least 0 | +0.050 ns (fast corner) | clean rebuild 7 sign-off |
+| top slew and capacitance | Liberty's and the SDC's | 246 slew misses at the slow corner, 70 at the typical, 40 at the fast; one capacitance miss (a repair buffer on write data, 163 fF against 81 fF); 1,055 slew misses on rebuild 6 | clean rebuild 7 sign-off, open |
+| top DRC and LVS | clean | DRC clean; LVS: one short (VSS with two signal nets, the routing markers' supply shorts) and one wire touching an SRAM's inner met2 | clean rebuild 7 sign-off, LVS open |
+| top static IR drop | 2% | 0.79% (14.2 mV), fed at the met5 strap ends | clean rebuild 7 sign-off |
+| top power, sustained workload | (none) | 147.4 mW (112.2 mW of it in the SRAMs) | clean rebuild 7 sign-off |
 | flat timing across both levels | slack at least 0, tile port budgets held | setup -0.283 ns, as at the top alone, no hold miss; tile budgets missed on row_* earliest (0.017 ns against 0.2, u_tile1, fast), rst_n latest (5.459 ns against 5.0), scan_* in func (runs/flat_timing_rebuild6.txt) | clean rebuild 6, scripts/flat_timing.py, open |
 | idle power | at most 15% of the workload's | 5.5% (5.891 mW idle, 106.186 mW workload, standard cells), with the FIFO storage clock gate | clean rebuild 6, scripts/idle_power.py |
-| all cells of the design | about 80,000 | 88,724 | clean rebuild 6 sign-off |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; drc failed on a stale pending row (DRC clean), clocks failed; routing, antenna, LVS, slack and electrical open | clean rebuild 6 sign-off, open |
+| all cells of the design | about 80,000 | 88,724 | clean rebuild 7 sign-off |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass; routing, antenna, LVS, clocks and electrical open | clean rebuild 7 sign-off, open |
 
 ## Closed and open
 
@@ -81,35 +79,30 @@ RTL freeze is declared at commit ff187b4. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit message; the
 specification lists those made (RTL freeze section).
 
-Closed since rebuild 2: idle power (5.5% against 15%, with the alignment FIFO
-storage behind its own clock gate, re-applied in commit 5af6e8e once the
-route stage no longer repaired hold on a detoured write_clk tree); top DRC;
-top hold.
+Closed since rebuild 2: top setup and hold (+0.018 and +0.050 ns, rebuild
+7); top DRC; clock-pin slew; idle power (5.5% against 15% on rebuild 6, with
+the alignment FIFO storage behind its own clock gate, re-applied in commit
+5af6e8e once the route stage no longer repaired hold on a detoured write_clk
+tree); `make signoff` from a clean checkout to its end (rebuild 7, in two
+calls, the first stopped by a void pending row).
 
-Open: `make signoff` from a clean checkout ran from RTL through the top's
-sign-off in rebuild 6 and stopped there, since the top's verdict was FAIL
-(clocks had no pending row, and the drc row had nothing left under it; both
-are settled in signoff/pending now); the project's checks after it were run
-by their own make targets. Still open at the top: setup -0.283 ns on the
-enable of the write clock gate, which takes its clock near the root while its
-enable leaves link_align's registers behind the register tree's delay buffers
-(the full ECO repair of commit fb9ea1f met it on trial e6a); 1,055 slew misses
-at the slow corner (252 on e6a), mostly long write-data nets to the SRAMs; port
-skew 0.621 ns against 0.5 (the cand_data registers of merge_sort 0.3 to 0.5
-ns later than the link input registers) and four clock pins over 150 ps (the
-ECO stage of commit 7c73505 buffers them, trial e6b); 10 routing markers on
-three nets (u_buffer_write/net1102 into the pin geometry of g_sram[0], a net
-to u_tile2/cfg_fraction[1] against the tile's VDD pin at its south edge, a net
-against a VSS met5 strap), which are also LVS's two shorts and one SRAM-edge
-fault; 160 antenna nets, with the antenna round of the ECO stage off; 31
-global-route overflows, against the project's rule of none before detailed
-routing; top utilization (22.0% against 44%); the tile port budgets that flat
-timing misses (row_* earliest, rst_n and scan_* latest); the top's clock tree,
-whose register branch carries about ten delay buffers to match the tile's
-clock-port latency. signoff/pending lists every open sign-off item with its
-figure. The rotated SRAMs' pins are reached in every routed top: LVS finds no
-open at the SRAMs' edges, which stands in for a detailed-route trial of one
-SRAM row on its own, not run.
+Open at the top: 246 slew misses at the slow corner and one capacitance miss,
+mostly long write-data nets to the SRAMs and a repair buffer on one of them;
+port skew 0.621 ns against 0.5 (the cand_data registers of merge_sort, on the
+distribution and merge gate's tree, 0.3 to 0.5 ns later than the link input
+registers); 10 routing markers on three nets (u_buffer_write/net1102 into the
+pin geometry of g_sram[0], a net to u_tile2/cfg_fraction[1] against the
+tile's supply pins at its south edge, a net against the end of a VSS met5
+strap), which are also LVS's short and SRAM-edge fault; 163 antenna nets,
+with the antenna round of the ECO stage off; 31 global-route overflows,
+against the project's rule of none before detailed routing; top utilization
+(22.0% against 44%); the tile port budgets that flat timing misses (row_*
+earliest, rst_n and scan_* latest); the top's clock tree, whose register
+branch carries about ten delay buffers to match the tile's clock-port
+latency. signoff/pending lists every open sign-off item with its figure. The
+rotated SRAMs' pins are reached in every routed top: LVS finds no open at the
+SRAMs' edges, which stands in for a detailed-route trial of one SRAM row on
+its own, not run.
 
 ## Using the repository
 
