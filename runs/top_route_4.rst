@@ -219,4 +219,19 @@ placed cells at the top, 88,724 in all levels.
 
 `make signoff` was then called again in the clone with the pending rows of
 commit 8c91694: every stage was kept, both levels were signed off again and
-the project's checks ran. REBUILD7B
+the project's checks ran, and it ended without error::
+
+  SIGNOFF PASS eg_tile: 26 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults, record
+  SIGNOFF OPEN eg_finder (not signed off): 24 passed; open: routing, antenna, lvs, clocks, electrical; not applicable: lock, frozen, rebuilt, faults, record
+  scan_shift: PASS, eg_tile, 2 chains, 1832 of 1832 scan flip-flops, 980 cycles at 40 ns, 15 s
+  scan_shift: PASS, eg_finder, 11 chains, 12481 of 12481 scan flip-flops, 3058 cycles at 40 ns, 354 s
+  reset_x: PASS, 1079 clk and 269 ctrl_clk cycles checked, 4 candidates
+  top utilization          22.0 %
+  flat_timing: setup and hold met in every session
+  idle_power: standard-cell power idle 5.903 mW, workload 106.228 mW, ratio 5.6%, within the 15% limit
+
+Flat timing (runs/flat_timing_rebuild7.txt) meets setup (+0.018 ns) and hold
+(+0.050 ns) in both modes at both corners; its tile port budgets are still
+missed as on rebuild 6 (row_* earliest 0.017 ns against 0.2 ns at the fast
+corner, rst_n latest 5.453 ns against 5.0 ns, scan_* in func). The sign-off
+excerpt of this second call is runs/top_signoff_rebuild7.txt.

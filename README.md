@@ -8,7 +8,7 @@ each event. The design is described in doc/specification.rst, its ports and
 registers in doc/interface.rst, and the review of its plan in
 doc/design_review.rst.
 
-![eg_finder, routed top of clean rebuild 6 (final GDS)](runs/eg_finder_routed.png)
+![eg_finder, routed top of clean rebuild 7 (final GDS)](runs/eg_finder_routed.png)
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ in a clean clone with an empty HOME on commit 0040a3c.
 | fixed latency, SRAM read of row 15 to first candidate | at most 14 cycles | 13 | bench workload |
 | bench runs | all pass | 10 of 10 top, 5 of 5 tile, also from random starts 1 to 30 (top) and 1 to 300 (tile) | `make ci-function`, runs/tile_signoff_2.rst |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels; tile 27 of 30 and 19 of 20 | `make ci-function`, runs/tile_mutants.rst |
-| four-state reset simulation | no control output unknown after reset | pass, 1,079 clk and 269 ctrl_clk cycles checked | clean rebuild 6, `make reset-x` |
+| four-state reset simulation | no control output unknown after reset | pass, 1,079 clk and 269 ctrl_clk cycles checked | clean rebuild 7, `make reset-x` |
 | tile cells (planned 17,000) | at most 1.5 x 34,000 | 18,562 | tile sign-off 5 |
 | tile outline | 1:2, 50% utilization, met1 to met4 | 353.06 x 706.11 um | runs/tile_first_trials.rst |
 | tile setup, ss 1.60 V 100 C, 12.5 ns, 5% OCV, 0.4 ns uncertainty | slack at least 0 | +0.616 ns (sign-off) | tile sign-off 5 |
@@ -43,9 +43,9 @@ in a clean clone with an empty HOME on commit 0040a3c.
 | tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | `make scan-shift-tile` on tile sign-off 5's netlist |
 | tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks, 13.71 mW with the new list-order events) | tile sign-off 7 (the tile rebuilt by this flow, figures as sign-off 6) |
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,775 synthesized, 27,780 placed | clean rebuild 7 sign-off |
-| top utilization of the area left by tiles, SRAMs and halos | 44% | 22.0%, missed: the channels and strips were widened until the top routed | clean rebuild 6, scripts/top_utilization.py, open |
-| top global route | no overflow | 31 overflows on the route stage's second full route (28 on its first), 29% of the resources used; the detailed route resolves them | clean rebuild 6, open |
-| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | clean rebuild 6, `make scan-shift` |
+| top utilization of the area left by tiles, SRAMs and halos | 44% | 22.0%, missed: the channels and strips were widened until the top routed | clean rebuilds 6 and 7, scripts/top_utilization.py, open |
+| top global route | no overflow | 31 overflows on the route stage's second full route (28 on its first), 29% of the resources used; the detailed route resolves them | clean rebuilds 6 and 7, open |
+| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | clean rebuild 7, `make scan-shift` |
 | top clock tree | built, timing repaired | setup -0.34 ns (the enable of the write clock gate), hold +0.05 ns at placement parasitics; +0.001 and +0.041 ns on the global route after repair and diodes; at sign-off port skew 0.621 ns (limit 0.5, the cand_data registers on the distribution and merge gate's tree), clock-pin slew within 150 ps with the ECO stage's four clock buffers | clean rebuild 7, port skew open |
 | top detailed routing | no violation | 37 after the route stage's 30 rounds, 11 after the ECO stage's route; sign-off: 10 markers on 3 nets (u_buffer_write/net1102 into g_sram[0]'s pin geometry, a tile input net against the tile's supply pins, a net against the end of a VSS met5 strap) | clean rebuilds 6 and 7, open |
 | top antennas | none | 163 nets over the rule after 4,632 diodes laid on the global route | clean rebuild 7 sign-off, open |
@@ -55,8 +55,8 @@ in a clean clone with an empty HOME on commit 0040a3c.
 | top DRC and LVS | clean | DRC clean; LVS: one short (VSS with two signal nets, the routing markers' supply shorts) and one wire touching an SRAM's inner met2 | clean rebuild 7 sign-off, LVS open |
 | top static IR drop | 2% | 0.79% (14.2 mV), fed at the met5 strap ends | clean rebuild 7 sign-off |
 | top power, sustained workload | (none) | 147.4 mW (112.2 mW of it in the SRAMs) | clean rebuild 7 sign-off |
-| flat timing across both levels | slack at least 0, tile port budgets held | setup -0.283 ns, as at the top alone, no hold miss; tile budgets missed on row_* earliest (0.017 ns against 0.2, u_tile1, fast), rst_n latest (5.459 ns against 5.0), scan_* in func (runs/flat_timing_rebuild6.txt) | clean rebuild 6, scripts/flat_timing.py, open |
-| idle power | at most 15% of the workload's | 5.5% (5.891 mW idle, 106.186 mW workload, standard cells), with the FIFO storage clock gate | clean rebuild 6, scripts/idle_power.py |
+| flat timing across both levels | slack at least 0, tile port budgets held | setup +0.018 ns, hold +0.050 ns, met in every mode and corner; tile budgets missed on row_* earliest (0.017 ns against 0.2, u_tile1, fast), rst_n latest (5.453 ns against 5.0), scan_* in func (runs/flat_timing_rebuild7.txt) | clean rebuild 7, scripts/flat_timing.py, budgets open |
+| idle power | at most 15% of the workload's | 5.6% (5.903 mW idle, 106.228 mW workload, standard cells), with the FIFO storage clock gate; 18.2% on rebuild 2, without it | clean rebuild 7, scripts/idle_power.py |
 | all cells of the design | about 80,000 | 88,724 | clean rebuild 7 sign-off |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass; routing, antenna, LVS, clocks and electrical open | clean rebuild 7 sign-off, open |
 
@@ -80,7 +80,7 @@ a report, a review or a failing test, written in its commit message; the
 specification lists those made (RTL freeze section).
 
 Closed since rebuild 2: top setup and hold (+0.018 and +0.050 ns, rebuild
-7); top DRC; clock-pin slew; idle power (5.5% against 15% on rebuild 6, with
+7); top DRC; clock-pin slew; idle power (5.6% against 15% on rebuild 7, with
 the alignment FIFO storage behind its own clock gate, re-applied in commit
 5af6e8e once the route stage no longer repaired hold on a detoured write_clk
 tree); `make signoff` from a clean checkout to its end (rebuild 7, in two
