@@ -49,7 +49,7 @@ top rebuild 6 route         detailed route      +0.001    0.0      +0.041   31  
 top rebuild 6 sign-off      sign-off (FAIL)     -0.283    -0.670   +0.048   31         0 (DRC)    331,100 um2
 top ECO e6a (partial)       ECO, sign-off parts +0.025    0        +0.047   .          11 (route) .
 top ECO e6b (partial)       ECO, sign-off parts -0.292    -0.673   +0.050   .          11 (route) .
-top rebuild 7 sign-off      sign-off (FAIL)     +0.018    0        +0.050   31         0 (DRC)    331,344 um2
+top rebuild 7 sign-off      sign-off (OPEN)     +0.018    0        +0.050   31         0 (DRC)    331,344 um2
 ==========================  ==================  ========  =======  =======  =========  =========  ===========
 
 Records: tile_first_trials.rst, tile_signoff_1.rst, tile_signoff_2.rst,
@@ -62,7 +62,9 @@ route they stand on. The rebuild 6 sign-off row is the whole sign-off run of
 that rebuild (DRC clean; hold at the fast corner); e6a and e6b are ECO trials
 on its route database, judged by the routing, antenna, slack, electrical,
 lvs and clocks checks of sign-off only. Rebuild 7 is `make signoff` with the ECO
-stage of commit fb9ea1f (full repair, clock-pin buffers); its verdict is FAIL
-only on a pending row that the run read before it was removed (runs/top_route_4.rst).
+stage of commit fb9ea1f (full repair, clock-pin buffers); its row is the
+sign-off of its second call, which ran to its end (the first call's verdict
+was FAIL only on a pending row that it read before it was removed;
+runs/top_route_4.rst).
 Overflow of the second top series is the
 sum over the 20,000 gcells that the congestion report lists.

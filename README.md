@@ -22,9 +22,9 @@ verdict was SIGNOFF FAIL only because the run had read a pending row for
 slack that the repair had made void (setup +0.018 ns, hold +0.050 ns). Called
 again in the same clone, `make signoff` kept every stage and ran to its end:
 SIGNOFF OPEN with 24 checks passing, and routing, antenna, LVS, clocks (port
-skew) and electrical (slew) open, with their figures in signoff/pending. Rebuild 6, without the ECO
-stage's full repair and clock-pin buffers, read setup -0.283 ns and 1,055 slew
-misses. Figures below name the run that made them. CI (`bash .ci/run`) passed
+skew) and electrical (slew) open, with their figures in signoff/pending.
+Rebuild 6, without the ECO stage's full repair and clock-pin buffers, read
+setup -0.283 ns and 1,055 slew misses. Figures below name the run that made them. CI (`bash .ci/run`) passed
 in a clean clone with an empty HOME on commit 0040a3c.
 
 | target | limit | measured | run |
