@@ -25,7 +25,7 @@ SIGNOFF OPEN with 24 checks passing, and routing, antenna, LVS, clocks (port
 skew) and electrical (slew) open, with their figures in signoff/pending.
 Rebuild 6, without the ECO stage's full repair and clock-pin buffers, read
 setup -0.283 ns and 1,055 slew misses. Figures below name the run that made them. CI (`bash .ci/run`) passed
-in a clean clone with an empty HOME on commit 0040a3c.
+in a clean clone with an empty HOME on commit 25b8ec9.
 
 | target | limit | measured | run |
 |---|---|---|---|
