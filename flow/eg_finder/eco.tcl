@@ -24,6 +24,10 @@ set_propagated_clock [all_clocks]
 set ::eco_block [ord::get_db_block]
 file delete $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_access_nets.txt
 
+# The extracted parasitics only. Read over placement estimates (ECO trial e7h), the repair's
+# new nets had wires and the buf_1 at 2.99 ns of slew on rebuild 7 went away, but every net of
+# a resized cell lost its extracted wires for estimates too, and sign-off then read setup
+# -0.095 ns at the write clock gate's enable (+0.010 ns without them, trial e7f).
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
 }
@@ -35,6 +39,25 @@ foreach corner {slow fast} {
 # than a few loads (a database placed before that hook, where the port drove 166 loads at a
 # slew of 20 ns) gets a port buffer, which repair_design then builds into a tree.
 unset_case_analysis [get_ports scan_en]
+
+# the markers of the detailed router's last report: layer and box in database units, and
+# their sources
+proc eco_markers {report} {
+  set stream [open $report r]
+  set text [read $stream]
+  close $stream
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set markers {}
+  foreach {match sources x0 y0 x1 y1 layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    lappend markers [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [string trim $sources]]
+  }
+  if {[regexp -all {violation type:} $text] != [llength $markers]} {
+    utl::error FLW 989 "eco: [regexp -all {violation type:} $text] markers in $report, [llength $markers] read"
+  }
+  return $markers
+}
 
 # the nets that the detailed router's last report names, supplies left out
 proc eco_violation_nets {report} {
@@ -64,6 +87,7 @@ puts "eco before: setup [format %.3f [worst_slack -max]] ns,\
   hold [format %.3f [worst_slack -min]] ns, tns [format %.3f [total_negative_slack -max]] ns,\
   slew misses [sta::max_slew_violation_count], cap misses [sta::max_capacitance_violation_count]"
 set violation_nets [eco_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+set route_markers [eco_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
 puts "eco: [llength $violation_nets] nets named by the detailed route's report: $violation_nets"
 
 # pin wires along the SRAM edges are routed again across the edge (sram_edges.tcl)
@@ -170,9 +194,11 @@ global_route -start_incremental
 # net (u_buffer_read/sram_valid: 0.50 ns, on clknet_2_1_0_read_clk_regs with 1,375 um of
 # wire). This session has the slow and fast corners, and over every register clock pin of
 # rebuild 6 the slow corner's slew was 1.49 to 1.63 times the typical one's, so the limit
-# here is 0.22 ns at the slow corner. ECO_CLOCK_PIN_SLEW sets it, 0 leaves this out.
+# here is 0.20 ns at the slow corner, 150 ps over 1.5 with a margin: at 0.22 ns a pin read
+# 0.220 ns in ECO trial e7h was left, and sign-off read it at 152 ps at the typical corner.
+# ECO_CLOCK_PIN_SLEW sets it, 0 leaves this out.
 # The buffers go in ahead of the repair, so that its hold repair sees their delay.
-set clock_pin_slew [expr {[info exists ::env(ECO_CLOCK_PIN_SLEW)] ? $::env(ECO_CLOCK_PIN_SLEW) : 0.22}]
+set clock_pin_slew [expr {[info exists ::env(ECO_CLOCK_PIN_SLEW)] ? $::env(ECO_CLOCK_PIN_SLEW) : 0.20}]
 if {$clock_pin_slew > 0} {
   set count 0
   foreach pin [all_registers -clock_pins] {
@@ -196,6 +222,387 @@ if {$clock_pin_slew > 0} {
   puts "eco: $count register clock pins over [format %.2f $clock_pin_slew] ns of slew buffered"
 }
 
+# Constants at macro inputs. Synthesis drives bit 30 of every SRAM word, the word's valid
+# bit and a constant 1, from one tie cell and a buf_4 of the write unit, in the link column,
+# so the nets to the east SRAMs ran up to 1.8 mm (2.70 ns of slew at din0[30] of g_sram[5]
+# at the slow corner on rebuild 7). repair_design leaves such a net alone, since a constant
+# has no timing. Each SRAM input whose net is driven by a tie cell through buffers, or by a
+# tie cell more than 50 um away, gets a tie cell of its own beside the pin; buffers and tie
+# cells left without loads go. The tiles' tied inputs are left as they are: tie cells for
+# them, laid at their pins inside the tile row, were legalized over 1,000 um away (ECO trial
+# e7c).
+proc eco_tie_value {net depth} {
+  if {$net eq "NULL" || $depth > 4} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sky130_fd_sc_hd__conb_1"} {
+      return [list [[$iterm getMTerm] getName] $inst $depth]
+    }
+    if {[string match sky130_fd_sc_hd__buf_* $master] || [string match sky130_fd_sc_hd__clkbuf_* $master]} {
+      return [eco_tie_value [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return ""
+}
+proc eco_is_diode {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"}]
+}
+# deletes the driver of a net whose loads are all gone (diodes aside), and so on upstream
+proc eco_drop_unloaded {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {![eco_is_diode [$iterm getInst]]} {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq ""} {
+      return
+    }
+    # a driver with another output in use (a tie cell's other value) stays
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        return
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[eco_is_diode [$iterm getInst]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    set master [[$driver getMaster] getName]
+    set upstream "NULL"
+    if {$master ne "sky130_fd_sc_hd__conb_1"} {
+      set upstream [[$driver findITerm A] getNet]
+    }
+    puts "eco: [$driver getName] ($master) has no loads left and goes, with net [$net getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+set dbu [$::eco_block getDbUnitsPerMicron]
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set ties 0
+set left_nets {}
+foreach inst [$::eco_block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set tie [eco_tie_value $net 0]
+    if {$tie eq ""} {
+      continue
+    }
+    lassign $tie value tie_inst depth
+    lassign [$iterm getAvgXY] found x y
+    lassign [$tie_inst getLocation] tx ty
+    if {$depth == 0 && abs($x - $tx) + abs($y - $ty) <= 50 * $dbu} {
+      continue
+    }
+    set new_tie [odb::dbInst_create $::eco_block $tie_master eco_tie_$ties]
+    set new_net [odb::dbNet_create $::eco_block eco_tie_net_$ties]
+    $new_tie setLocation $x $y
+    $new_tie setPlacementStatus PLACED
+    [$new_tie findITerm $value] connect $new_net
+    $iterm disconnect
+    $iterm connect $new_net
+    lappend left_nets [$net getName]
+    puts "eco: tie cell eco_tie_$ties ($value) for [$inst getName]/[[$iterm getMTerm] getName], which [$net getName] drove through $depth buffers"
+    incr ties
+  }
+}
+foreach name [lsort -unique $left_nets] {
+  eco_drop_unloaded [$::eco_block findNet $name]
+}
+puts "eco: $ties macro inputs given a tie cell of their own"
+
+# Clock nets over the slew limit. The tree's nets that cross the SRAM rows are long: at the
+# slow corner on rebuild 7 the four clk0 pins on each write_clk net of the level below the root
+# read 0.90 and 0.94 ns, and the leaf drivers on three nets of the register trees 0.75 to
+# 0.81 ns, against 0.75, with the drivers' own output at 0.58 to 0.70 ns: the wire is the load.
+# repair_design does not touch clock nets. Here the sinks over ECO_CLOCK_NET_SLEW (0.70 ns at
+# the slow corner, default) of a clock net are split into groups no wider than 300 um, and each
+# group more than 150 um from the driver gets a clkbuf_16 beside the driver, which then drives
+# short stubs while each new buffer drives one group's wire. Placed half way instead, in ECO
+# trial e7a, the buffers fell inside SRAMs, the legalizer put them up to 380 um off, and the
+# route kept 570 violations, most of them met5 shorts over the SRAM rows. Beside the drivers
+# (trial e7c, 0.70 ns, 20 buffers) the hold repair then needed 174 buffers against 38, and the
+# route stood at 651 violations after nine rounds against 149 without the split (e7d). So the
+# default is 0, which leaves this out, and the clock nets' slew stays a listed miss.
+proc eco_pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9}]
+}
+# splits a list of {iterm x y} into groups no wider than span (database units)
+proc eco_groups {sinks span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || max($width, $height) <= $span} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [eco_groups [lrange $sorted $half end] $span]]
+}
+proc eco_split_net {net limit count_var} {
+  upvar $count_var count
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[eco_is_diode [$iterm getInst]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || [eco_pin_slew $pin] <= $limit} {
+      continue
+    }
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$driver eq "" || $sinks eq ""} {
+    return 0
+  }
+  lassign $driver dx dy
+  set added 0
+  foreach group [eco_groups $sinks [expr {300 * $dbu}]] {
+    set cx 0.0
+    set cy 0.0
+    set pins {}
+    foreach sink $group {
+      lassign $sink iterm x y
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    if {abs($cx - $dx) + abs($cy - $dy) < 150 * $dbu} {
+      continue
+    }
+    set bx [expr {double($dx) / $dbu}]
+    set by [expr {double($dy) / $dbu}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
+      -buffer_name eco_split_buffer_$count -net_name eco_split_net_$count -location [list $bx $by]
+    puts [format "eco: clkbuf_16 eco_split_buffer_%d at (%.0f, %.0f) um on %s for %d sinks" \
+      $count $bx $by [$net getName] [llength $group]]
+    incr count
+    incr added
+  }
+  return $added
+}
+set clock_net_slew [expr {[info exists ::env(ECO_CLOCK_NET_SLEW)] ? $::env(ECO_CLOCK_NET_SLEW) : 0}]
+set split_count 0
+if {$clock_net_slew > 0} {
+  set clock_nets {}
+  foreach inst [$::eco_block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sky130_fd_sc_hd__clkbuf_* $master]} {
+      continue
+    }
+    set out [$inst findITerm X]
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+      set out_pin [get_pins -quiet "[$inst getName]/X"]
+      if {$out_pin ne "" && [sta::is_clock $out_pin]} {
+        lappend clock_nets [$out getNet]
+      }
+    }
+  }
+  foreach net $clock_nets {
+    eco_split_net $net $clock_net_slew split_count
+  }
+  puts "eco: $split_count clock buffers added on [llength $clock_nets] clock nets checked against [format %.2f $clock_net_slew] ns"
+}
+
+# Port registers clocked late. The specification holds the registers at the ports of a
+# clock within 0.3 ns of their mean clock arrival, 0.5 ns with macros on the clock. On
+# rebuild 7 the 34 cand_data registers of merge_sort, at the far end of the tree behind the
+# distribution and merge gate, were clocked 0.62 ns after the mean at the slow corner. Here
+# a port register more than ECO_PORT_CLOCK_SKEW (0.3 ns, default) after the mean of its
+# clock's port registers moves to a clkbuf_16 of its own, fed from the net higher up the
+# same branch (below the same clock gate, through buffers only) whose arrival plus one buffer
+# stage comes nearest the mean. ECO_PORT_CLOCK_SKEW 0 leaves this out. An earlier clock
+# tightens the setup of the paths into such a register (3.2 ns of slack at cand_data[27] on
+# rebuild 7) and the hold of the paths that it launches, which the repair below sees.
+proc eco_is_buffer {master} {
+  return [expr {[string match sky130_fd_sc_hd__buf_* $master] || [string match sky130_fd_sc_hd__clkbuf_* $master]}]
+}
+proc eco_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return ""
+  }
+  return [get_property $pin arrival_max_rise]
+}
+# registers reached from a port net through buffers and delay cells only
+proc eco_port_registers {net direction depth} {
+  set found {}
+  if {$net eq "NULL" || $depth > 4} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend found $inst
+    } elseif {[eco_is_buffer [$master getName]] || [string match sky130_fd_sc_hd__dly* [$master getName]] ||
+              [string match sky130_fd_sc_hd__clkdlybuf* [$master getName]]} {
+      set next [$inst findITerm [expr {$direction eq "in" ? "X" : "A"}]]
+      lappend found {*}[eco_port_registers [$next getNet] $direction [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+set port_skew_limit [expr {[info exists ::env(ECO_PORT_CLOCK_SKEW)] ? $::env(ECO_PORT_CLOCK_SKEW) : 0.3}]
+set port_buffers 0
+if {$port_skew_limit > 0} {
+  set registers {}
+  foreach bterm [$::eco_block getBTerms] {
+    set name [$bterm getName]
+    if {[lsearch -exact {clk ctrl_clk rst_n ctrl_rst_n scan_en scan_mode} $name] >= 0} {
+      continue
+    }
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+    lappend registers {*}[eco_port_registers [$bterm getNet] $direction 0]
+  }
+  # clock pin, arrival and clock of each port register
+  set by_clock [dict create]
+  foreach inst [lsort -unique $registers] {
+    set clock_iterm ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "POWER" && [[$iterm getMTerm] getSigType] ne "GROUND" &&
+          [[$iterm getMTerm] getName] eq "CLK"} {
+        set clock_iterm $iterm
+      }
+    }
+    if {$clock_iterm eq ""} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/CLK"]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    dict lappend by_clock [get_name $clocks] [list $clock_iterm [eco_arrival $clock_iterm]]
+  }
+  dict for {clock entries} $by_clock {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $entries]}]
+    set groups [dict create]
+    foreach entry $entries {
+      lassign $entry clock_iterm arrival
+      if {$arrival <= $mean + $port_skew_limit} {
+        continue
+      }
+      # the buffers above the register, up to a clock gate, an inverter or a port
+      set leaf_net [$clock_iterm getNet]
+      set candidates {}
+      set net $leaf_net
+      set stage ""
+      for {set level 1} {$level <= 5} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![eco_is_buffer [[$driver getMaster] getName]]} {
+          break
+        }
+        set input [$driver findITerm A]
+        set input_arrival [eco_arrival $input]
+        if {$level == 1} {
+          set stage [expr {$arrival - $input_arrival}]
+        } else {
+          lappend candidates [list [$input getNet] [expr {$input_arrival + $stage}]]
+        }
+        set net [$input getNet]
+      }
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net predicted
+        if {$best eq "" || abs($predicted - $mean) < abs([lindex $best 1] - $mean)} {
+          set best $candidate
+        }
+      }
+      if {$best eq "" || [lindex $best 1] > $arrival - 0.1} {
+        puts "eco: [[$clock_iterm getInst] getName] clocked at [format %.3f $arrival] ns, no earlier net on its branch"
+        continue
+      }
+      dict lappend groups [[lindex $best 0] getName] [list $clock_iterm $arrival [lindex $best 1]]
+    }
+    set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    dict for {source members} $groups {
+      set cx 0.0
+      set cy 0.0
+      foreach member $members {
+        lassign [[lindex $member 0] getAvgXY] found x y
+        set cx [expr {$cx + $x}]
+        set cy [expr {$cy + $y}]
+      }
+      set cx [expr {round($cx / [llength $members])}]
+      set cy [expr {round($cy / [llength $members])}]
+      set buffer [odb::dbInst_create $::eco_block $buffer_master eco_port_clock_buffer_$port_buffers]
+      set new_net [odb::dbNet_create $::eco_block eco_port_clock_net_$port_buffers]
+      $new_net setSigType CLOCK
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [$::eco_block findNet $source]
+      [$buffer findITerm X] connect $new_net
+      set leaf_nets {}
+      foreach member $members {
+        set clock_iterm [lindex $member 0]
+        lappend leaf_nets [[$clock_iterm getNet] getName]
+        $clock_iterm disconnect
+        $clock_iterm connect $new_net
+      }
+      puts [format "eco: %d %s port registers more than %.3f ns after the mean of %.3f ns on eco_port_clock_buffer_%d, fed from %s: %.3f to %.3f ns predicted" \
+        [llength $members] $clock $port_skew_limit $mean $port_buffers $source \
+        [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]] [lindex [lindex $members 0] 2]]
+      incr port_buffers
+      foreach name [lsort -unique $leaf_nets] {
+        eco_drop_unloaded [$::eco_block findNet $name]
+      }
+    }
+  }
+  puts "eco: $port_buffers clock buffers for late port registers"
+}
+
 switch -- $repair {
   all {
     repair_design_helper
@@ -215,12 +622,69 @@ switch -- $repair {
 }
 puts "eco: repair $repair"
 
-# unchanged cells stay where they are
+# Cells beside a macro, on a net that the last route left shorted against that macro, move
+# ECO_EDGE_CLEARANCE um (default 12) away from its edge. On rebuilds 6 and 7 and in ECO trials
+# e7e and e7f, u_buffer_write/net1102 came down from met5 inside g_sram[0] to reach
+# u_buffer_write/wire1105, 4.4 um above the SRAM's north edge, where the met4 stripes of the
+# channel begin; with met5 kept out of a 10 um band there (e7e) it came down 13 um inside.
+proc eco_edge_moves {markers clearance} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set clearance [expr {round($clearance * $dbu)}]
+  set moved {}
+  foreach marker $markers {
+    set sources [lindex $marker 5]
+    if {![regexp {inst:(\S+)} $sources match macro_name] || ![regexp {net:(\S+)} $sources match net_name]} {
+      continue
+    }
+    set macro [$::eco_block findInst $macro_name]
+    if {$macro eq "NULL"} {
+      set macro [$::eco_block findInst [string map {"\\" ""} $macro_name]]
+    }
+    set net [$::eco_block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$::eco_block findNet [string map {"\\" ""} $net_name]]
+    }
+    if {$macro eq "NULL" || $net eq "NULL" || ![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isFixed] || [lsearch -exact $moved [$inst getName]] >= 0} {
+        continue
+      }
+      set cell [$inst getBBox]
+      lassign [$inst getLocation] x y
+      if {[$cell yMin] >= [$box yMax] && [$cell yMin] - [$box yMax] < $clearance} {
+        set y [expr {[$box yMax] + $clearance}]
+      } elseif {[$cell yMax] <= [$box yMin] && [$box yMin] - [$cell yMax] < $clearance} {
+        set y [expr {[$box yMin] - $clearance - ([$cell yMax] - [$cell yMin])}]
+      } elseif {[$cell xMin] >= [$box xMax] && [$cell xMin] - [$box xMax] < $clearance} {
+        set x [expr {[$box xMax] + $clearance}]
+      } elseif {[$cell xMax] <= [$box xMin] && [$box xMin] - [$cell xMax] < $clearance} {
+        set x [expr {[$box xMin] - $clearance - ([$cell xMax] - [$cell xMin])}]
+      } else {
+        continue
+      }
+      $inst setLocation $x $y
+      lappend moved [$inst getName]
+      puts [format "eco: %s moved to (%.2f, %.2f) um, %d um clear of %s" [$inst getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$clearance / $dbu}] [$macro getName]]
+    }
+  }
+  return $moved
+}
+set edge_clearance [expr {[info exists ::env(ECO_EDGE_CLEARANCE)] ? $::env(ECO_EDGE_CLEARANCE) : 12}]
+if {$edge_clearance > 0} {
+  puts "eco: [llength [eco_edge_moves $route_markers $edge_clearance]] cells moved off macro edges"
+}
+
+# unchanged cells stay where they are; moved ones are legalized with the new ones
 set locked {}
 foreach inst [$::eco_block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -310,6 +774,9 @@ foreach name $violation_nets {
 # kept 71 met4 shorts there with the SRAM rings after 16 route iterations (ECO trial e5).
 set diodes {}
 foreach name [dict keys $touched] {
+  if {[$::eco_block findNet $name] eq "NULL"} {
+    continue
+  }
   foreach iterm [[$::eco_block findNet $name] getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
@@ -341,9 +808,147 @@ foreach prefix {eco_diode_ ANTENNA_} {
   }
 }
 
+# met5 keep-outs for the nets routed again. The route stage and the ECO stage's route both
+# left the same two nets shorted where met5 meets a macro or a supply stripe (rebuilds 6 and 7):
+# net2406 came down from a met5 wire 4.8 um inside the south edge of u_tile2, and
+# u_buffer_write/net1102 from one 9.5 um inside the north edge of g_sram[0], through the
+# macro's met4 and met2; u_buffer_write/net856 put a met4-to-met5 via on the track of a VSS
+# stripe of the top grid, against the stripe's end. So met5 is blocked in a band
+# ECO_MET5_EDGE um deep (default 10) inside the north and south edges of every macro, and
+# 3 um past each end of a met5 supply stripe inside the core that lies within 5 um of a
+# marker of the last route, as wide as the stripe. At every stripe end (ECO trial e7e) the
+# keep-outs along the west edge of the SRAM rows, where the stripes of the link column end,
+# left two new met5 shorts between signal nets there. Nets with
+# a met5 wire less than 2.5 um from a keep-out (half the wire's width and the spacing) are
+# routed again. The final stage deletes every routing blockage before it writes the DEF.
+proc eco_met5_keepouts {depth markers} {
+  set block $::eco_block
+  set dbu [$block getDbUnitsPerMicron]
+  set met5 [[$block getTech] findLayer met5]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set band [expr {round($depth * $dbu)}]
+    lappend boxes [list [$box xMin] [expr {[$box yMax] - $band}] [$box xMax] [$box yMax]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $band}]]
+  }
+  set core [$block getCoreArea]
+  set reach [expr {round(3.0 * $dbu)}]
+  set near [expr {round(5.0 * $dbu)}]
+  # whether a stripe's end box lies within 5 um of a marker of the last route
+  proc eco_near_marker {box markers near} {
+    lassign $box x0 y0 x1 y1
+    foreach marker $markers {
+      lassign $marker layer mx0 my0 mx1 my1
+      if {$mx0 < $x1 + $near && $mx1 > $x0 - $near && $my0 < $y1 + $near && $my1 > $y0 - $near} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set side 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $met5} {
+          continue
+        }
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        set ends {}
+        if {$x1 - $x0 >= $y1 - $y0} {
+          if {$x0 > [$core xMin]} {
+            lappend ends [list [expr {$x0 - $reach}] [expr {$y0 - $side}] $x0 [expr {$y1 + $side}]]
+          }
+          if {$x1 < [$core xMax]} {
+            lappend ends [list $x1 [expr {$y0 - $side}] [expr {$x1 + $reach}] [expr {$y1 + $side}]]
+          }
+        } else {
+          if {$y0 > [$core yMin]} {
+            lappend ends [list [expr {$x0 - $side}] [expr {$y0 - $reach}] [expr {$x1 + $side}] $y0]
+          }
+          if {$y1 < [$core yMax]} {
+            lappend ends [list [expr {$x0 - $side}] $y1 [expr {$x1 + $side}] [expr {$y1 + $reach}]]
+          }
+        }
+        foreach end $ends {
+          if {[eco_near_marker $end $markers $near]} {
+            lappend boxes $end
+          }
+        }
+      }
+    }
+  }
+  foreach box $boxes {
+    odb::dbObstruction_create $block $met5 {*}$box
+  }
+  return $boxes
+}
+# whether a net has a met5 wire over one of the boxes
+proc eco_met5_over {net boxes} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+      set previous ""
+      continue
+    }
+    if {[[$decoder getLayer] getName] ne "met5"} {
+      set previous ""
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {$previous eq ""} {
+      set previous [list $x $y]
+    }
+    lassign $previous px py
+    set lx [expr {min($x, $px) - 2500}]
+    set hx [expr {max($x, $px) + 2500}]
+    set ly [expr {min($y, $py) - 2500}]
+    set hy [expr {max($y, $py) + 2500}]
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$lx < $bx1 && $hx > $bx0 && $ly < $by1 && $hy > $by0} {
+        return 1
+      }
+    }
+    set previous [list $x $y]
+  }
+  return 0
+}
+set met5_edge [expr {[info exists ::env(ECO_MET5_EDGE)] ? $::env(ECO_MET5_EDGE) : 10}]
+if {$met5_edge > 0} {
+  set keepouts [eco_met5_keepouts $met5_edge $route_markers]
+  set crossing {}
+  foreach net [$::eco_block getNets] {
+    if {![$net isSpecial] && [eco_met5_over $net $keepouts]} {
+      lappend crossing [$net getName]
+      dict set touched [$net getName] 1
+    }
+  }
+  puts "eco: [llength $keepouts] met5 keep-outs; [llength $crossing] nets with met5 wires over them routed again: [lrange $crossing 0 19]"
+}
+
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$::eco_block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -354,6 +959,9 @@ foreach name [dict keys $touched] {
 # started, is not marked for it, so one of its pins is taken off and put back, which marks it.
 foreach name [dict keys $touched] {
   set net [$::eco_block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne ""} {
     $iterm disconnect

@@ -1,0 +1,104 @@
+ECO stage: tie cells at the SRAMs, port-register clock, met5 keep-outs (trials e7a to e7j, rebuild 8)
+=====================================================================================================
+
+Clean rebuild 8
+---------------
+
+`make signoff` in a fresh clone of commit 3ce3687, one call, nothing brought
+into the clone while it ran (build under /var/cache, 1 h 50 min). Exit 0: tile
+SIGNOFF PASS (26 checks), top SIGNOFF OPEN with 24 checks passing and the same
+figures as rebuild 7 to the last digit (setup +0.018 ns, hold +0.050 ns,
+10 router markers, 27,780 placed cells, 2,067,036 um of wire), then scan shift,
+the four-state reset simulation, flat timing (setup and hold met in every
+session) and idle power (5.903 against 106.228 mW, 5.6%). This is the single
+call from a clean checkout that rebuild 7 lacked.
+
+Causes read on rebuild 7's sign-off
+-----------------------------------
+
+* Slew. Of the 246 pins over 0.75 ns at the slow corner, 66 (most of them
+  antenna diodes) are on the six nets that drive din0[30] of an SRAM. That
+  bit is the word's valid bit, a constant 1: synthesis drives it from one tie cell and a buf_4 of
+  the write unit in the link column (u_buffer_write/_1689_ to _1701_), so the
+  net to g_sram[5] runs 1.8 mm (2.70 ns at din0[30], 2.04 ns at its 34
+  diodes). repair_design leaves a constant alone (report_checks finds no path
+  through _1697_/X). 50 are on six clock nets, which repair_design does not
+  touch: the clk0 pins of the SRAMs (0.99 to 1.09 ns) on the two write_clk
+  nets below the root, whose drivers' own output is at 0.68 and 0.70 ns (the
+  wire is the load), and leaf drivers of three register trees (0.75 to
+  0.81 ns). 36 are on the net to din0[31] of g_sram[5] (1.44 ns), and 94 on
+  nineteen more data nets: four link input registers (sdfxtp_1) with ten
+  loads each, a buf_1 that the ECO repair laid 690 um from its load
+  (u_buffer_write/load_slew4379, 2.99 ns, 163 fF) and the scan-enable tree
+  below wire3463 (1.37 ns) among them.
+* Port skew. The 34 cand_data registers (and cand_valid, cand_first) are
+  clocked at the end of the distribution and merge gate's tree: 6.13 ns in the
+  ECO session, against a mean of 5.76 ns over the 317 port registers of clk.
+* Routing. All three nets come down from met5 where met5 meets a macro or a
+  supply stripe: net2406 from a met5 wire 4.8 um inside u_tile2's south edge;
+  u_buffer_write/net1102 from one 9.5 um inside g_sram[0]'s north edge, to
+  reach u_buffer_write/wire1105, which stands 4.4 um above that edge where
+  the channel's met4 stripes begin; u_buffer_write/net856 puts a met4-to-met5
+  via on the track of a VSS stripe of the top grid, against the stripe's end
+  at x 201.16 um.
+
+Trials
+------
+
+Each trial is the ECO stage on rebuild 7's route database (at 4 threads;
+the flow's ECO runs at 8), then extraction, the finish stage, GDS, the
+sign-off database and `signoff run --only
+routing,antenna,slack,electrical,lvs,clocks`. Trials stopped before their
+sign-off give the route's violation count after the rounds named.
+
+=====  =========================================================  ==================================
+trial  change                                                     result
+=====  =========================================================  ==================================
+e7a    tie cell beside each SRAM or tile input on a constant;      hold repair 172 buffers (38
+       clkbuf_16 half way to each group of clock sinks over        without the split); route 649
+       0.62 ns; port-register clock (found no registers: delay     after 13 rounds, mostly met5
+       cells were not walked through)                              shorts; stopped
+e7b    e7a as a second round on rebuild 7's ECO output             route 439 after 10 rounds; stopped
+e7c    split buffers beside the driver, 0.70 ns; port-register     20 split buffers, 174 hold
+       clock; met5 keep-outs: 10 um bands inside every macro's     buffers; route 651 after 9
+       north and south edges, 3 um past every stripe end, 0.5 um   rounds; tie cells of the tiles
+       wider than the stripe                                       legalized over 1,000 um away;
+                                                                   stopped
+e7d    e7c without the split                                       38 hold buffers; route 149 after
+                                                                   9 rounds; stopped
+e7e    ties at SRAM inputs only; no split; keep-outs as wide as    route 9: net2406 and net856
+       the stripe                                                  clean; net1102 now down 13 um
+                                                                   inside g_sram[0]; two met5
+                                                                   shorts between signal nets by
+                                                                   the stripe ends at x 201 um
+e7f    e7e without keep-outs                                       route 12 (the three nets, and
+                                                                   the port clock's source net
+                                                                   against VSS at u_tile2's north
+                                                                   edge); sign-off: port skew
+                                                                   0.413 ns (pass), setup
+                                                                   +0.010 ns, hold +0.050 ns,
+                                                                   slew 170 / 7 / 2 pins (slow /
+                                                                   typical / fast), 160 antenna
+                                                                   nets
+e7g    e7e with one antenna round after the route                  9 before the round, 24 after
+                                                                   it; the stage keeps the route
+                                                                   before it
+e7h    stripe-end keep-outs only within 5 um of a marker of the    route 2 (one met5 short,
+       last route; cells of a net shorted against a macro moved    u_buffer_write/net922 with
+       12 um off its edge (wire1105, wire1077); placement          net954, at x 202 to 205 um);
+       estimates under the extracted parasitics                    sign-off: setup -0.095 ns (the
+                                                                   write gate's enable), hold
+                                                                   +0.008 ns, port skew 0.410 ns,
+                                                                   one clock pin at 152 ps
+                                                                   (typical), slew 164 / 5 / 0
+e7j    e7h with a clean-up round (the report's signal nets         2 before the round, 19 to 21
+       routed again after an incremental global route)             in it; stopped
+=====  =========================================================  ==================================
+
+Kept in the ECO stage (flow/eg_finder/eco.tcl): tie cells of their own for
+SRAM inputs on constants, the port-register clock, the met5 keep-outs of
+e7h and the edge moves. Left out: the clock-net split (code kept, off by
+default, ECO_CLOCK_NET_SLEW), the placement estimates (setup miss in e7h),
+the clean-up round and the antenna round (both raised the route's count).
+The clock-pin rule's threshold went from 0.22 to 0.20 ns at the slow corner,
+since e7h left a pin read at 0.220 ns that sign-off put at 152 ps typical.
