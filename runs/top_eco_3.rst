@@ -102,3 +102,31 @@ default, ECO_CLOCK_NET_SLEW), the placement estimates (setup miss in e7h),
 the clean-up round and the antenna round (both raised the route's count).
 The clock-pin rule's threshold went from 0.22 to 0.20 ns at the slow corner,
 since e7h left a pin read at 0.220 ns that sign-off put at 152 ps typical.
+
+Rebuild 8 with the ECO stage of commit ecbd443
+----------------------------------------------
+
+The ECO stage and everything after it again in rebuild 8's clone, at the
+flow's 8 threads, with flow/eg_finder/eco.tcl of commit ecbd443 (the route
+stage's database unchanged; the stages before the ECO kept by their stamps).
+The stage printed::
+
+  eco: 6 register clock pins over 0.20 ns of slew buffered
+  eco: 34 clk port registers more than 0.300 ns after the mean of 5.761 ns on eco_port_clock_buffer_0, fed from clknet_1_1_0_distribution_clk: 6.132 to 5.374 ns predicted
+  eco: u_buffer_write/wire1105 moved to (408.48, 502.66) um, 12 um clear of u_event_buffer/g_sram\[0\].u_sram/u_macro
+  eco: 25 met5 keep-outs; 11 nets with met5 wires over them routed again: ...
+  eco: 261 cells added, moved or resized; 694 nets changed or named; wires taken off 590
+
+and its route went 4,063, 708, 579, 36, 16, 16, 12, 12, 12, 2, then 2 to
+the end. Sign-off (SIGNOFF OPEN, 24 checks passing, read with the clocks row
+still in signoff/pending): setup +0.012 ns, hold +0.048 ns; port skew
+0.410 ns (pass); clock-pin slew 150.09 ps at the typical corner at
+u_merge_sort/cand_data[4] (15 pins over 150 ps, all on the one new port
+clock buffer); routing 2 markers, one met5 short between
+u_buffer_write/net922 and net954 at (202.3 to 203.8, 729.3) um, which is
+LVS's only short; no SRAM-edge fault; slew 181 / 7 / 2 pins over (slow /
+typical / fast), the worst again a repair buffer laid as a buf_1 690 um from
+its load (u_buffer_write/load_slew4381, 2.98 ns, 163 fF); 163 antenna nets.
+The two write-unit nets are long-wire nets from the link column across
+g_sram[2] on met5; both come up to met5 within 2 um west of the SRAM's edge,
+where the met4 strip along the edge is blocked.

@@ -486,6 +486,7 @@ proc eco_port_registers {net direction depth} {
   return $found
 }
 set port_skew_limit [expr {[info exists ::env(ECO_PORT_CLOCK_SKEW)] ? $::env(ECO_PORT_CLOCK_SKEW) : 0.3}]
+set port_clock_fanout [expr {[info exists ::env(ECO_PORT_CLOCK_FANOUT)] ? $::env(ECO_PORT_CLOCK_FANOUT) : 18}]
 set port_buffers 0
 if {$port_skew_limit > 0} {
   set registers {}
@@ -567,45 +568,98 @@ if {$port_skew_limit > 0} {
       dict lappend groups [[lindex $best 0] getName] [list $clock_iterm $arrival [lindex $best 1]]
     }
     set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-    dict for {source members} $groups {
-      set cx 0.0
-      set cy 0.0
-      foreach member $members {
+    dict for {source all_members} $groups {
+      # one buffer for at most ECO_PORT_CLOCK_FANOUT registers (18, default), taken in order of x:
+      # one clkbuf_16 for all 36 (rebuild 8's ECO stage of commit ecbd443) gave 150.09 ps of slew
+      # at the typical corner at cand_data[4], against 150
+      set sorted {}
+      foreach member $all_members {
         lassign [[lindex $member 0] getAvgXY] found x y
-        set cx [expr {$cx + $x}]
-        set cy [expr {$cy + $y}]
+        lappend sorted [list $x $member]
       }
-      set cx [expr {round($cx / [llength $members])}]
-      set cy [expr {round($cy / [llength $members])}]
-      set buffer [odb::dbInst_create $::eco_block $buffer_master eco_port_clock_buffer_$port_buffers]
-      set new_net [odb::dbNet_create $::eco_block eco_port_clock_net_$port_buffers]
-      $new_net setSigType CLOCK
-      $buffer setLocation $cx $cy
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect [$::eco_block findNet $source]
-      [$buffer findITerm X] connect $new_net
-      set leaf_nets {}
-      foreach member $members {
-        set clock_iterm [lindex $member 0]
-        lappend leaf_nets [[$clock_iterm getNet] getName]
-        $clock_iterm disconnect
-        $clock_iterm connect $new_net
-      }
-      puts [format "eco: %d %s port registers more than %.3f ns after the mean of %.3f ns on eco_port_clock_buffer_%d, fed from %s: %.3f to %.3f ns predicted" \
-        [llength $members] $clock $port_skew_limit $mean $port_buffers $source \
-        [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]] [lindex [lindex $members 0] 2]]
-      incr port_buffers
-      foreach name [lsort -unique $leaf_nets] {
-        eco_drop_unloaded [$::eco_block findNet $name]
+      set sorted [lmap item [lsort -integer -index 0 $sorted] {lindex $item 1}]
+      set chunks [expr {int(ceil(double([llength $sorted]) / $port_clock_fanout))}]
+      set size [expr {int(ceil(double([llength $sorted]) / $chunks))}]
+      for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        set members [lrange $sorted $first [expr {$first + $size - 1}]]
+        set cx 0.0
+        set cy 0.0
+        foreach member $members {
+          lassign [[lindex $member 0] getAvgXY] found x y
+          set cx [expr {$cx + $x}]
+          set cy [expr {$cy + $y}]
+        }
+        set cx [expr {round($cx / [llength $members])}]
+        set cy [expr {round($cy / [llength $members])}]
+        set buffer [odb::dbInst_create $::eco_block $buffer_master eco_port_clock_buffer_$port_buffers]
+        set new_net [odb::dbNet_create $::eco_block eco_port_clock_net_$port_buffers]
+        $new_net setSigType CLOCK
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [$::eco_block findNet $source]
+        [$buffer findITerm X] connect $new_net
+        set leaf_nets {}
+        foreach member $members {
+          set clock_iterm [lindex $member 0]
+          lappend leaf_nets [[$clock_iterm getNet] getName]
+          $clock_iterm disconnect
+          $clock_iterm connect $new_net
+        }
+        puts [format "eco: %d %s port registers more than %.3f ns after the mean of %.3f ns on eco_port_clock_buffer_%d, fed from %s: %.3f to %.3f ns predicted" \
+          [llength $members] $clock $port_skew_limit $mean $port_buffers $source \
+          [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]] [lindex [lindex $members 0] 2]]
+        incr port_buffers
+        foreach name [lsort -unique $leaf_nets] {
+          eco_drop_unloaded [$::eco_block findNet $name]
+        }
       }
     }
   }
   puts "eco: $port_buffers clock buffers for late port registers"
 }
 
+# The repair's new buffers, sized for their wires. The repair sees the wires of the nets that
+# it adds or changes only as pins (EST-0027: the extracted parasitics cover the old nets, and
+# placement estimates under them cost setup, trial e7h), so it sized a buffer 690 um from its
+# load as a buf_1: 2.98 ns of slew and 163 fF at sign-off on rebuild 7 and again on rebuild 8's
+# ECO stage of commit ecbd443 (u_buffer_write/load_slew4379, load_slew4381). Each buffer that the
+# repair added is sized up, before the timing repair, by the half-perimeter of its output
+# net's pins: to buf_4 over 100 um, buf_8 over 300 um, buf_16 over 700 um.
+proc eco_size_new_buffers {before} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set sized 0
+  foreach inst [$::eco_block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before [$inst getName]] || ![regexp {^sky130_fd_sc_hd__buf_(\d+)$} $master match size]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) +
+                     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    set want [expr {$span > 700 ? 16 : ($span > 300 ? 8 : ($span > 100 ? 4 : 0))}]
+    if {$want > $size} {
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$want]
+      puts [format "eco: %s from buf_%d to buf_%d for %.0f um of net" [$inst getName] $size $want $span]
+      incr sized
+    }
+  }
+  return $sized
+}
+
 switch -- $repair {
   all {
     repair_design_helper
+    puts "eco: [eco_size_new_buffers $before] new buffers sized for their wires"
     repair_timing_helper
   }
   timing {
