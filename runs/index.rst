@@ -50,12 +50,16 @@ top rebuild 6 sign-off      sign-off (FAIL)     -0.283    -0.670   +0.048   31  
 top ECO e6a (partial)       ECO, sign-off parts +0.025    0        +0.047   .          11 (route) .
 top ECO e6b (partial)       ECO, sign-off parts -0.292    -0.673   +0.050   .          11 (route) .
 top rebuild 7 sign-off      sign-off (OPEN)     +0.018    0        +0.050   31         0 (DRC)    331,344 um2
+top rebuild 8 sign-off      sign-off (OPEN)     +0.018    0        +0.050   31         0 (DRC)    331,344 um2
+top ECO e7f (partial)       ECO, sign-off parts +0.010    0        +0.050   .          12 (route) .
+top ECO e7h (partial)       ECO, sign-off parts -0.095    -0.095   +0.008   .          2 (route)  .
+top rebuild 8, ECO 1617121  sign-off (OPEN)     +0.021    0        +0.050   31         0 (DRC)    331,190 um2
 ==========================  ==================  ========  =======  =======  =========  =========  ===========
 
 Records: tile_first_trials.rst, tile_signoff_1.rst, tile_signoff_2.rst,
 top_first_trials.rst, top_trials_2.rst,
 top_trials_3.rst, top_route_1.rst, top_eco_1.rst, top_route_2.rst, top_eco_2.rst,
-top_route_3.rst, top_route_4.rst, tile_mutants.rst. The WNS of m5c is at placement, that of m5i at global route as the stage reported it. Route 1 gives the violations after its 64 rounds and after the antenna repair that followed, when it was stopped. The r1 sign-off row is a whole sign-off run of the unrepaired first routed top (hold -1.284 ns at the slow corner). Tile sign-off 7 is the tile rebuilt by the flow of commit 123fe44 (abstract with the tile's own antenna values), with the same sign-off figures as sign-off 6. The rebuild rows come from `make signoff` in a clean checkout of commit c9cfb91 (route stage, 8 router violations) and the sign-off run of that route (variant rel, hold -0.867 ns at the slow corner); the c2 row is the ECO stage's trial on it (hold at the fast corner, the worst -0.046 ns at the typical one). The rebuild 2 rows come from `make signoff` in a clean checkout (runs/top_route_2.rst): the route row gives the route stage's figures on the global route after repair and antenna diodes, and its detailed route's violations after 64 rounds; the sign-off row is the whole sign-off run of that route (the ECO stage's route stopped and left it unchanged). Rebuild 3 (runs/top_route_3.rst) carried the FIFO storage clock gate and was stopped in its detailed route; its row and rebuild 4's give the route stage's figures after its antenna diodes. The e14 row is the ECO stage of commit 92de401 on rebuild 2's route database, judged by the routing, antenna, slack, electrical and LVS checks of sign-off only (hold at the typical corner; runs/top_eco_2.rst). Rebuild 5 and the t6 trials (runs/top_route_4.rst) give the route stage's
+top_route_3.rst, top_route_4.rst, top_eco_3.rst, tile_mutants.rst. The WNS of m5c is at placement, that of m5i at global route as the stage reported it. Route 1 gives the violations after its 64 rounds and after the antenna repair that followed, when it was stopped. The r1 sign-off row is a whole sign-off run of the unrepaired first routed top (hold -1.284 ns at the slow corner). Tile sign-off 7 is the tile rebuilt by the flow of commit 123fe44 (abstract with the tile's own antenna values), with the same sign-off figures as sign-off 6. The rebuild rows come from `make signoff` in a clean checkout of commit c9cfb91 (route stage, 8 router violations) and the sign-off run of that route (variant rel, hold -0.867 ns at the slow corner); the c2 row is the ECO stage's trial on it (hold at the fast corner, the worst -0.046 ns at the typical one). The rebuild 2 rows come from `make signoff` in a clean checkout (runs/top_route_2.rst): the route row gives the route stage's figures on the global route after repair and antenna diodes, and its detailed route's violations after 64 rounds; the sign-off row is the whole sign-off run of that route (the ECO stage's route stopped and left it unchanged). Rebuild 3 (runs/top_route_3.rst) carried the FIFO storage clock gate and was stopped in its detailed route; its row and rebuild 4's give the route stage's figures after its antenna diodes. The e14 row is the ECO stage of commit 92de401 on rebuild 2's route database, judged by the routing, antenna, slack, electrical and LVS checks of sign-off only (hold at the typical corner; runs/top_eco_2.rst). Rebuild 5 and the t6 trials (runs/top_route_4.rst) give the route stage's
 figures after the antenna diodes of its first session (rebuild 5, t6a) or
 after its last antenna round (t6b, rebuild 6), with the overflow of the
 route they stand on. The rebuild 6 sign-off row is the whole sign-off run of
@@ -65,6 +69,10 @@ lvs and clocks checks of sign-off only. Rebuild 7 is `make signoff` with the ECO
 stage of commit fb9ea1f (full repair, clock-pin buffers); its row is the
 sign-off of its second call, which ran to its end (the first call's verdict
 was FAIL only on a pending row that it read before it was removed;
-runs/top_route_4.rst).
+runs/top_route_4.rst). Rebuild 8 is one `make signoff` call in a fresh clone
+of commit 3ce3687; its last row is the ECO stage of commit 1617121 and the
+stages after it run again in that clone. e7f and e7h are ECO trials on
+rebuild 7's route database (runs/top_eco_3.rst), with the route's count
+after the ECO stage.
 Overflow of the second top series is the
 sum over the 20,000 gcells that the congestion report lists.

@@ -130,3 +130,25 @@ its load (u_buffer_write/load_slew4381, 2.98 ns, 163 fF); 163 antenna nets.
 The two write-unit nets are long-wire nets from the link column across
 g_sram[2] on met5; both come up to met5 within 2 um west of the SRAM's edge,
 where the met4 strip along the edge is blocked.
+
+Rebuild 8 with the ECO stage of commit 1617121
+----------------------------------------------
+
+The same again with the port-register clock split into buffers of at most
+18 registers and the repair's new buffers sized for their wires (11 sized,
+among them u_buffer_write/load_slew4381 from buf_1 to buf_8 for 696 um of
+net). The route went 4,060, 695, 580, 30, 14, 13, 13, 12, 12, 12, then 2 to
+the end. `make signoff` ran to its end (exit 0; the tile's sign-off again
+PASS):
+
+* top SIGNOFF OPEN, 25 checks passing; open: routing, antenna, LVS,
+  electrical. Setup +0.021 ns (the write clock gate's enable), hold
+  +0.050 ns (fast corner); port skew 0.408 ns against 0.5; clock-pin slew
+  127.7 ps; slew 166 / 5 / 0 pins over, no capacitance miss; routing and
+  LVS: the met5 short between u_buffer_write/net922 and net954 only; 161
+  antenna nets; IR drop 0.79%; 147.5 mW on the workload; 27,644 placed
+  cells.
+* scan shift: 11 chains, 12,481 flip-flops, pass; four-state reset
+  simulation: pass; flat timing: setup and hold met in every session, tile
+  budgets missed as before (runs/flat_timing_rebuild8.txt); idle power
+  5.899 against 106.284 mW, 5.6%.
