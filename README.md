@@ -19,8 +19,9 @@ in a fresh clone of commit 3ce3687, one call from RTL to its end (exit 0:
 tile SIGNOFF PASS, top SIGNOFF OPEN with 24 checks passing, figures equal to
 rebuild 7's), after which the ECO stage of commit 1617121 and everything
 after it ran again in the same clone, the stages before it kept by their
-stamps. With that stage the top gives SIGNOFF OPEN with 25 checks passing:
-clocks now pass (port skew 0.408 ns against 0.5), and routing (one met5 short
+stamps. With that stage the top gives SIGNOFF OPEN with 25 checks passing
+(26 in a second sign-off run of the same layout at commit 2aafaaa, whose
+pending rows it read, where the record check applies too): clocks now pass (port skew 0.408 ns against 0.5), and routing (one met5 short
 between two signal nets), LVS (that short), antenna (161 nets) and
 electrical (166 slew misses at the slow corner) stay open, with their
 figures in signoff/pending. Figures below name the run that made them. CI
