@@ -152,3 +152,27 @@ PASS):
   simulation: pass; flat timing: setup and hold met in every session, tile
   budgets missed as before (runs/flat_timing_rebuild8.txt); idle power
   5.899 against 106.284 mW, 5.6%.
+
+Trial t9: antenna repair with a ratio margin in the route stage
+----------------------------------------------------------------
+
+`make signoff` in a fresh clone of commit ecbd443 with `-ratio_margin 30`
+added to both repair_antennas calls of the route stage
+(flow/eg_finder/route_diodes.tcl and route_global.tcl, not committed), so
+that the diodes on the global route aim at 70% of the antenna rule. The
+route stage laid 5,324 and 2,614 diodes (2,687 and 1,945 without the
+margin) and printed::
+
+  route_global after repair: setup 0.009 ns, hold 0.055 ns, setup tns 0.0 ns, slew misses 318, cap misses 0
+  route_global after the last antenna repair: setup -0.354 ns, hold 0.054 ns, setup tns -0.4 ns, slew misses 727, cap misses 2
+
+Its detailed route ended with 11 violations (37 without the margin) and
+113 nets over the antenna rule (160); the ECO stage of ecbd443 started at
+setup -0.997 ns (-0.277). Sign-off: SIGNOFF FAIL, 22 checks passing; 126
+antenna nets (161), but setup -0.231 ns at the write clock gate's enable,
+port skew 0.564 ns (one clock buffer for the cand_data registers), 275
+slew misses at the slow corner (the worst at u_tile3/clk and the diodes on
+its net, 1.35 ns), three met5 shorts between write-unit nets beside the
+SRAM column's west edge and two met5 spacing markers that DRC reads too.
+The margin is not taken: the antennas it removes come back as setup, slew
+and routing misses.

@@ -26,7 +26,7 @@ between two signal nets), LVS (that short), antenna (161 nets) and
 electrical (166 slew misses at the slow corner) stay open, with their
 figures in signoff/pending. Figures below name the run that made them. CI
 (`bash .ci/run`) passed in a clean clone with an empty HOME on commit
-25b8ec9.
+82c98af.
 
 | target | limit | measured | run |
 |---|---|---|---|
