@@ -170,8 +170,8 @@ Its detailed route ended with 11 violations (37 without the margin) and
 113 nets over the antenna rule (160); the ECO stage of ecbd443 started at
 setup -0.997 ns (-0.277). Sign-off: SIGNOFF FAIL, 22 checks passing; 126
 antenna nets (161), but setup -0.231 ns at the write clock gate's enable,
-port skew 0.564 ns (one clock buffer for the cand_data registers), 275
-slew misses at the slow corner (the worst at u_tile3/clk and the diodes on
+port skew 0.564 ns (cand_data[11] at 5.872 ns against a mean of
+5.308 ns), 275 slew misses at the slow corner (the worst at u_tile3/clk and the diodes on
 its net, 1.35 ns), three met5 shorts between write-unit nets beside the
 SRAM column's west edge and two met5 spacing markers that DRC reads too.
 The margin is not taken: the antennas it removes come back as setup, slew
