@@ -429,13 +429,15 @@ full west edge holds link_input, link_align and the write logic of buffer_write.
 East of it, from south to north, are two rows of four SRAMs rotated by 90
 degrees with a gap between them, the distribution strip, the tile row (u_tile0
 to u_tile3 with plain channels of 40 um) and the north strip. The SRAM order in
-each row is R270, read channel, R90, write channel, R270, read channel, R90, so
-each pair of SRAMs shares one read channel, and the SRAM write and read
-registers are placed beside the SRAM pins that they drive or take. Each rotated
+each row is R270, read channel, R90, write channel, R270, read channel, R90,
+east write channel, so each pair of SRAMs shares one read channel, every write
+face looks into a channel with rows, and the SRAM write and read registers are
+placed beside the SRAM pins that they drive or take. Each rotated
 SRAM gets its own grid of met5 straps over its met4 supply bars.
 
 The tile row is narrower than the SRAM rows, so it stands flush with the east
-core edge and the width left over widens the link column above the SRAM rows.
+face of the east SRAMs and the width left over widens the link column above the
+SRAM rows.
 The FIFOs of the links written to the north SRAM row are placed there. The
 distribution strip holds row_distribution, config_sync and the control of
 buffer_read, and the north strip holds merge_sort, whose list inputs come from
@@ -458,7 +460,7 @@ region                      size (um)  main load
 link column                 200        link_input, link_align, buffer_write
 read channel (2)            100        read registers, read data of four SRAMs
 write channel               30         write registers of two SRAMs
-east margin                 14         write pins of the two east SRAMs
+east write channel          40         write registers of the two east SRAMs
 row gap                     44.62      SRAM address pins, write data heading east
 distribution strip          151.4      row_distribution, config_sync, buffer_read
 tile channel (3)            40         exchange wires, tile supply

@@ -76,7 +76,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # repair
 # repair_design buffers the scan enable too (scan_enable_free.tcl gives the reason).
-export PRE_RESIZE_TCL = $(LEVEL_DIR)/scan_enable_free.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(LEVEL_DIR)/scan_enable_held.tcl
 # The design-wide 0.75 ns transition limit of the SDC, set for the SRAM pins, is half the
 # cells' own, so it leaves room for the antenna diodes that routing adds without a further

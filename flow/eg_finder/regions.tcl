@@ -16,13 +16,21 @@ set sram_height [expr {double([$sram_master getWidth]) / $dbu}]
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
 
+# die margin beyond the core on the west, east and north
+set edge_margin 2.76
+
 # west to east
-# The east SRAMs stand flush with the east core edge, and the die margin beyond it is
-# their write channel, which carries only routing to the write-face pins.
+# The write faces of the east SRAMs look east, into a write channel inside the core with
+# rows of its own, so that their write registers and the cells on their write nets stand
+# beside the pins as those of the other SRAMs do. Until rebuild 8 that channel was a 14 um
+# die margin without rows: the write registers of SRAMs 5 and 7 stood in read channel B,
+# their din0 nets crossed the SRAM on met5 to pins on the far face, and 48 of the 161 nets
+# over the antenna rule at sign-off were those nets, with up to 56 diodes each.
 set link_column 200.0
 set read_channel 100.0
 set write_channel 30.0
-set east_channel 14.0
+set east_write_channel 40.0
+set east_channel $edge_margin
 set tile_channel_limit 40.0
 
 # south to north
@@ -41,7 +49,6 @@ set row_gap 44.62
 # routing grid offset; at 151.4 um the first route read hold -0.02 ns (trial t6a).
 set distribution_strip 151.4
 set north_strip 110.0
-set edge_margin 2.76
 
 # halos, on every macro side for pin access
 set sram_halo 2.0
@@ -56,7 +63,7 @@ set tile_row_width [expr {4 * $tile_width + 3 * $tile_channel}]
 
 set core_x0 $edge_margin
 set core_y0 $south_margin
-set core_width [expr {$link_column + max($sram_row_width, $tile_row_width)}]
+set core_width [expr {$link_column + max($sram_row_width + $east_write_channel, $tile_row_width)}]
 set core_height [expr {2 * $sram_height + $row_gap + $distribution_strip + $tile_height + $north_strip}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
@@ -74,8 +81,8 @@ set sram_row_y [list $core_y0 [expr {$core_y0 + $sram_height + $row_gap}]]
 set distribution_y0 [expr {[lindex $sram_row_y 1] + $sram_height}]
 set tile_y0 [expr {$distribution_y0 + $distribution_strip}]
 set tile_y1 [expr {$tile_y0 + $tile_height}]
-# The tile row is narrower than the SRAM rows. It stands flush with the east core edge,
-# so that the width left over widens the link column above the SRAM rows. Its halo stays
-# inside the core.
+# The tile row is narrower than the SRAM rows. It stands flush with the east face of the
+# east SRAMs, so that the width left over widens the link column above the SRAM rows. Its
+# halo stays inside the core.
 set link_extension [expr {max(0.0, $sram_row_width - $tile_row_width - $tile_halo)}]
 set tile_x0 [expr {$core_x0 + $link_column + $link_extension}]

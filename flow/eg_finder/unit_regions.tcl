@@ -61,9 +61,8 @@ foreach {name box} $fences {
 
 # SRAM port registers
 # Write register bit b of SRAM k drives din0[b], and read register bit b takes dout1[b].
-# Each is placed in the channel beside its pin and held there through global placement.
-# The east SRAMs write through the die margin, which has no rows, so their write
-# registers sit in the read channel on the macro's other side.
+# Each is placed in the channel beside its pin and held there through global placement;
+# the east SRAMs' write registers stand in the east write channel.
 proc sram_pin {index pin} {
   set inst [[ord::get_db_block] findInst "u_event_buffer/g_sram\\\[$index\\\].u_sram/u_macro"]
   if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
@@ -93,8 +92,8 @@ foreach inst [$block getInsts] {
   set west [expr {[$macro xMin] - $gap - $width}]
   set east [expr {[$macro xMax] + $gap}]
   set x [expr {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax] ? $west : $east}]
-  if {$x + $width > round($core_x1 * $dbu)} {
-    set x $west
+  if {$x < round($core_x0 * $dbu) || $x + $width > round($core_x1 * $dbu)} {
+    utl::error FLW 984 "unit_regions: $name would stand outside the core beside its pin"
   }
   set x [expr {$origin_x + (($x - $origin_x) / $site_width) * $site_width}]
   set y [expr {$origin_y + round((([$pin yMin] + [$pin yMax]) / 2.0 - $origin_y) / $row_height) * $row_height}]
