@@ -102,6 +102,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # route_global.tcl repairs timing on the global route's parasitics and lays diodes on the
 # global route, in rounds of repair_antennas given here.
 export ROUTE_ANTENNA_ITERATIONS ?= 3
+# route_global.tcl's repair_design splits wires longer than this (um), for the antenna rule
+export ROUTE_MAX_WIRE_LENGTH ?= 600
 # The flow's own repair after the detailed route stays off: repaired in the route stage,
 # 3,156 diodes left its next detailed route at 1,021 violations after 12 rounds, and
 # nothing had been written. The ECO stage checks antennas again after its route.

@@ -313,6 +313,21 @@ foreach inst [$::eco_block getInsts] {
     if {$depth == 0 && abs($x - $tx) + abs($y - $ty) <= 50 * $dbu} {
       continue
     }
+    # The tie goes just outside the macro's halo on the pin's face. Laid on the pin itself,
+    # inside the macro, the legalizer put the ties of the east SRAMs 370 to 680 um away
+    # (trial t10), and on rebuild 8 six of their nets were over the antenna rule.
+    set box [$inst getBBox]
+    set gap [expr {round(4.0 * $dbu)}]
+    set faces [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch -exact $faces [tcl::mathfunc::min {*}$faces]] {
+      0 { set x [expr {[$box xMin] - $gap - [$tie_master getWidth]}] }
+      1 { set x [expr {[$box xMax] + $gap}] }
+      2 { set y [expr {[$box yMin] - $gap - [$tie_master getHeight]}] }
+      3 { set y [expr {[$box yMax] + $gap}] }
+    }
+    set core [$::eco_block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$tie_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$tie_master getHeight])}]
     set new_tie [odb::dbInst_create $::eco_block $tie_master eco_tie_$ties]
     set new_net [odb::dbNet_create $::eco_block eco_tie_net_$ties]
     $new_tie setLocation $x $y

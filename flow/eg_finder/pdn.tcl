@@ -54,7 +54,12 @@ foreach row_y $sram_row_y {
 # the router and not two. Over the SRAM rows they would join nothing, since the SRAM bars
 # have straps of their own, and they would take a quarter of the tracks on which the write
 # data crosses the rows: a routing blockage between the bar straps of each row keeps them
-# off while the grid is built, and check_floorplan.tcl removes it again.
+# off while the grid is built, and check_floorplan.tcl removes it again. The blockage
+# reaches strap_clearance um past the rows at both ends, so that the straps end that far
+# from the SRAM faces: ended at the faces, the write data that runs over the rows on their
+# tracks came down onto the strap ends (trial t10: two met5 shorts and a spacing marker with
+# VDD and VSS at x 200.8 to 201.6 um, beside the west face of g_sram[2]).
+set strap_clearance 12.0
 set met5 [[ord::get_db_tech] findLayer met5]
 set met5_grid [$block findTrackGrid $met5]
 lassign [$met5_grid getGridPatternY 0] track_origin track_count track_step
@@ -65,8 +70,8 @@ set ::pdn_strap_blockages {}
 set bar_clearance [expr {$power + 0.8 + 3.0}]
 foreach row_y $sram_row_y {
   lappend ::pdn_strap_blockages [odb::dbObstruction_create $block $met5 \
-    [expr {round($sram_x0 * $dbu)}] [expr {round(($row_y + $bar_clearance) * $dbu)}] \
-    [expr {round(([lindex $sram_columns 3 0] + $sram_width) * $dbu)}] \
+    [expr {round(($sram_x0 - $strap_clearance) * $dbu)}] [expr {round(($row_y + $bar_clearance) * $dbu)}] \
+    [expr {round(([lindex $sram_columns 3 0] + $sram_width + $strap_clearance) * $dbu)}] \
     [expr {round(($row_y + $sram_height - $bar_clearance) * $dbu)}]]
 }
 add_pdn_stripe -grid top -layer met5 -width 1.6 -pitch 27.2 -offset $strap_offset

@@ -28,8 +28,17 @@ route_global_report "route with the diodes"
 # Each global_route call sets the congestion switch anew, and repair_design reroutes
 # incrementally as it goes, so the start of the incremental route allows congestion too
 # (without it repair_design stopped on GRT-0232).
+# repair_design gets the arguments of the flow's repair_design_helper and a wire length
+# limit, ROUTE_MAX_WIRE_LENGTH um: without one, trial t10's repair left buf_16 and
+# buf_12 drivers on up to 1,370 um of wire, and 16 of the 67 nets over the antenna rule
+# after its detailed route were such wires into a buf_6 input (0.495 um2 of gate, about
+# 800 um of met3 or met4 with one diode).
+set repair_args [list -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)]
+if {[info exists ::env(ROUTE_MAX_WIRE_LENGTH)] && $::env(ROUTE_MAX_WIRE_LENGTH) > 0} {
+  lappend repair_args -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH)
+}
 global_route -start_incremental -allow_congestion
-repair_design_helper
+repair_design {*}$repair_args
 repair_timing_helper
 detailed_placement
 global_route -end_incremental -allow_congestion \

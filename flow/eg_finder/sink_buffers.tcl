@@ -11,7 +11,9 @@
 # diodes at the far end, where the diodes also made up most of the slew misses.
 #
 # So a sink more than SINK_BUFFER_DISTANCE um (default 250) from its driver, on a net of at
-# most four sinks, gets a buffer of its own beside it. The long wire then ends at the
+# most four sinks, or an SRAM input on a net of at most 16 (the address nets reach four
+# SRAMs; on trial t10 their repair buffers stood up to 900 um from the pins and 31 address
+# pins were over the rule after the route stage), gets a buffer of its own beside it. The long wire then ends at the
 # buffer's input (0.495 um2 for a buf_6, about 800 um of met4 with one diode) and the wire
 # to the sink is short. The repair that follows buffers and sizes the long part as before.
 # Sinks within SINK_BUFFER_GROUP um (default 40) of one another share a buffer. Clock nets,
@@ -46,9 +48,10 @@ proc sink_buffers {distance group_distance cell} {
         lappend sinks $iterm
       }
     }
-    if {$skip || [llength $sinks] == 0 || [llength $sinks] > 4} {
+    if {$skip || [llength $sinks] == 0 || [llength $sinks] > 16} {
       continue
     }
+    set few [expr {[llength $sinks] <= 4}]
     if {$driver ne ""} {
       if {[string match *conb* [[[$driver getInst] getMaster] getName]]} {
         continue
@@ -68,7 +71,8 @@ proc sink_buffers {distance group_distance cell} {
     set groups {}
     foreach sink $sinks {
       set inst [$sink getInst]
-      if {[[$inst getMaster] getName] eq "eg_tile"} {
+      set sink_master [[$inst getMaster] getName]
+      if {$sink_master eq "eg_tile" || (!$few && $sink_master ne "sky130_sram_1kbyte_1rw1r_32x256_8")} {
         continue
       }
       lassign [$sink getAvgXY] found x y
