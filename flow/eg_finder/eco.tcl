@@ -177,6 +177,33 @@ proc eco_setup_delay_cells {} {
   return [dict keys $cells]
 }
 
+# The load-end buffers of the place stage (sink_buffers.tcl) on paths that miss setup go
+# too, in every repair but none: on rebuild 9 the write clock gate's enable path carried
+# three of them (0.75 ns at the slow corner), and sign-off read it at -0.029 ns after the
+# repair. Their nets then end at the sink's own gate again; the ones on that path were
+# inputs of an a21oi_4 and two nor2_2 in the link column, more than 250 um from their
+# drivers at placement.
+proc eco_setup_sink_buffers {} {
+  set cells [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$inst ne "" && [string match *sink_buffer_* [get_full_name $inst]]} {
+        dict set cells [get_full_name $inst] 1
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+if {$repair ne "none"} {
+  set sink_buffers [eco_setup_sink_buffers]
+  # remove_buffers with no argument would take off every buffer, the clock tree too
+  if {$sink_buffers ne ""} {
+    remove_buffers {*}$sink_buffers
+  }
+  puts "eco: [llength $sink_buffers] load-end buffers taken off paths that miss setup: $sink_buffers"
+}
+
 # The delay cells go before the incremental route starts: taken off during it, the global
 # router stopped on the merged nets (GRT-0703, ECO trial e14). Their nets are marked for it
 # below with the rest.
@@ -313,21 +340,6 @@ foreach inst [$::eco_block getInsts] {
     if {$depth == 0 && abs($x - $tx) + abs($y - $ty) <= 50 * $dbu} {
       continue
     }
-    # The tie goes just outside the macro's halo on the pin's face. Laid on the pin itself,
-    # inside the macro, the legalizer put the ties of the east SRAMs 370 to 680 um away
-    # (trial t10), and on rebuild 8 six of their nets were over the antenna rule.
-    set box [$inst getBBox]
-    set gap [expr {round(4.0 * $dbu)}]
-    set faces [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-    switch [lsearch -exact $faces [tcl::mathfunc::min {*}$faces]] {
-      0 { set x [expr {[$box xMin] - $gap - [$tie_master getWidth]}] }
-      1 { set x [expr {[$box xMax] + $gap}] }
-      2 { set y [expr {[$box yMin] - $gap - [$tie_master getHeight]}] }
-      3 { set y [expr {[$box yMax] + $gap}] }
-    }
-    set core [$::eco_block getCoreArea]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$tie_master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$tie_master getHeight])}]
     set new_tie [odb::dbInst_create $::eco_block $tie_master eco_tie_$ties]
     set new_net [odb::dbNet_create $::eco_block eco_tie_net_$ties]
     $new_tie setLocation $x $y
@@ -781,7 +793,8 @@ foreach inst [$::eco_block getInsts] {
     }
     foreach other [$net getITerms] {
       if {[$other getInst] ne $inst} {
-        lassign [[$other getInst] getLocation] ox oy
+        # a macro's pin, not its origin
+        lassign [$other getAvgXY] found ox oy
         set distance [expr {(abs($x - $ox) + abs($y - $oy)) / double($dbu)}]
         if {$nearest eq "" || $distance < $nearest} {
           set nearest $distance
