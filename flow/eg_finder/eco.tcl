@@ -183,9 +183,13 @@ proc eco_setup_delay_cells {} {
 # repair. Their nets then end at the sink's own gate again; the ones on that path were
 # inputs of an a21oi_4 and two nor2_2 in the link column, more than 250 um from their
 # drivers at placement.
+#
+# Every failing path to an endpoint counts, not only its worst: on rebuild 10 the twenty
+# link FIFOs' read pointers all reach the gate's enable, and with the worst path alone four
+# buffers went and a fifth, on the next path, left the miss at -0.127 ns.
 proc eco_setup_sink_buffers {} {
   set cells [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 100 -unique_paths_to_endpoint -slack_max 0.0] {
     foreach point [get_property $path_end points] {
       set inst [get_cells -quiet -of_objects [get_property $point pin]]
       if {$inst ne "" && [string match *sink_buffer_* [get_full_name $inst]]} {
