@@ -153,7 +153,8 @@ Rebuild 10 with the ECO stage of fa673b3 (the figures of the README)
   slew 181 / 3 / 0; routing and LVS as before; DRC clean; IR drop 0.81%
   (14.6 mV, with the feed points written again for the new east edge);
   146.9 mW. Scan shift: all 11 chains (12,481 flip-flops) and the tile's two
-  pass; four-state reset simulation passes; top utilization 21.8%; flat timing
+  pass; four-state reset simulation passes; idle power 5.4% (5.710 against
+  105.687 mW); top utilization 21.8%; flat timing
   reads the same setup miss and hold met, with tile budgets missed
   (runs/flat_timing_rebuild10.txt).
 
@@ -162,5 +163,12 @@ Not adopted
 
 Trial e10b, the ECO stage of fa673b3 with the write and read clock gates'
 enables taken from the input net of the buffer that drives them (not
-committed), on rebuild 10's route database at 8 threads: its route ended at
-18 violations against 6.
+committed), on rebuild 10's route database at 8 threads, judged by the
+routing, antenna, slack, electrical, LVS and clocks checks: its route ended
+at 18 violations against 6, and setup read -0.140 ns (from
+u_link_align/g_link[2].u_fifo/read_pointer[0]) against -0.051 ns.
+
+A second `signoff run` of rebuild 10's layout with the ECO stage of fa673b3,
+at commit 23e62dd, whose signoff/pending holds a row for each open item and the
+setup miss: SIGNOFF OPEN, 25 checks passing (record among them); open:
+routing, antenna, LVS, slack, electrical.

@@ -25,7 +25,9 @@ write clock gate's enable, and routing (one net, u_buffer_write/net2135,
 through g_sram[0]'s north face), LVS (that net's fault at the macro's edge),
 antenna (68 nets, 161 on rebuild 8) and electrical (181 slew misses at the
 slow corner) stay open; signoff/pending now lists the setup miss too, with its
-cause. Rebuild 10 brought the east write channel of the plan into the
+cause, and a second sign-off run of the same layout at commit 23e62dd, which
+read those rows, gives SIGNOFF OPEN with 25 checks passing (the record check
+among them). Rebuild 10 brought the east write channel of the plan into the
 floorplan (the die is 2,065.86 x 1,985.64 um, 29 um wider) and load-end
 buffers on long nets. Rebuild 8 with the ECO stage of commit 1617121 had read
 SIGNOFF OPEN with 25 checks passing (setup +0.021 ns) and 161 antenna nets;
@@ -62,9 +64,9 @@ fa673b3.
 | top static IR drop | 2% | 0.81% (14.6 mV), fed at the met5 strap ends on the core's west and east edges | clean rebuild 10 with the ECO stage of commit fa673b3 |
 | top power, sustained workload | (none) | 146.9 mW (112.2 mW of it in the SRAMs) | clean rebuild 10 with the ECO stage of commit fa673b3 |
 | flat timing across both levels | slack at least 0, tile port budgets held | setup -0.051 ns (func, slow; the enable above), hold +0.011 ns; tile budgets missed on row_* earliest (0.005 ns against 0.2, u_tile2, fast), rst_n latest (5.505 ns against 5.0), scan_* in func, cfg_* and xchg_*_in earliest at the fast corner (runs/flat_timing_rebuild10.txt) | clean rebuild 10 with the ECO stage of commit fa673b3, scripts/flat_timing.py, open |
-| idle power | at most 15% of the workload's | 5.6% (5.899 mW idle, 106.284 mW workload, standard cells), with the FIFO storage clock gate; 18.2% on rebuild 2, without it | clean rebuild 8 with the ECO stage of commit 1617121, scripts/idle_power.py |
+| idle power | at most 15% of the workload's | 5.4% (5.710 mW idle, 105.687 mW workload, standard cells), with the FIFO storage clock gate; 18.2% on rebuild 2, without it | clean rebuild 10 with the ECO stage of commit fa673b3, scripts/idle_power.py |
 | all cells of the design | about 80,000 | 88,724 | clean rebuild 10 with the ECO stage of commit fa673b3 sign-off |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; slack failed, routing, antenna, LVS and electrical open | clean rebuild 10 with the ECO stage of commit fa673b3, open |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (SIGNOFF OPEN, 25 pass, in a second run at commit 23e62dd with the setup miss's pending row); slack, routing, antenna, LVS and electrical open | clean rebuild 10 with the ECO stage of commit fa673b3, open |
 
 ## Closed and open
 
@@ -89,8 +91,8 @@ Closed since rebuild 2: top hold; top DRC; clock-pin slew; port skew (0.201
 ns against 0.5 on rebuild 10); the supply shorts and met5 faults at the SRAM
 rows' faces (met5 straps ended 12 um short of the rows, met5 keep-outs in the
 ECO stage); the SRAM write faces that looked into the die margin (an east
-write channel with rows, rebuild 10); idle power (5.6% against 15% on rebuild
-8, with the alignment FIFO storage behind its own clock gate, re-applied in
+write channel with rows, rebuild 10); idle power (5.4% against 15% on rebuild
+10, with the alignment FIFO storage behind its own clock gate, re-applied in
 commit 5af6e8e); `make signoff` from a clean checkout to its end in one call
 (rebuild 8, commit 3ce3687). Top setup was met on rebuilds 7 and 8 (+0.021 ns)
 and is open again on rebuild 10 (below).
