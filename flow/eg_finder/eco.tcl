@@ -15,11 +15,36 @@
 #      for the incremental global route, which lays new guides for them;
 #   5. end the incremental route; then, in eco_route.tcl, route in detail, repair antennas
 #      and fill.
+#
+# The stage runs ECO_ROUNDS rounds (2, default), each in sessions of its own. The repair of a
+# round sees the nets that it adds or changes without wires (EST-0027), and the antenna round
+# after its route lays diodes that no repair has seen: on rebuild 10's route database the
+# first round alone (ECO trial e11b) left its new buffers at up to 2.6 ns of slew and the
+# write clock gate's enable net with 11 more loads, most of them diodes (setup -0.085 ns at
+# sign-off). So the next round starts from the first one's route (5_4_eco_round1.odb) with
+# parasitics extracted from it, and its repair sees those wires.
 utl::set_metrics_stage "eco__{}"
 set eco_dir [file dirname [file normalize [info script]]]
 set eco_route_script [file join $eco_dir eco_route.tcl]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+if {$eco_round == 1} {
+  set ::env(ECO_INPUT_DB) 5_3_fillcell.odb
+  set ::env(ECO_INPUT_SDC) 5_1_grt.sdc
+  set eco_spef 5_4_eco_before
+  set eco_route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+} else {
+  set previous 5_4_eco_round[expr {$eco_round - 1}]
+  set ::env(ECO_INPUT_DB) $previous.odb
+  set ::env(ECO_INPUT_SDC) $previous.sdc
+  set eco_spef $previous
+  set eco_route_report $::env(REPORTS_DIR)/${previous}_drc.rpt
+}
+puts "eco: round $eco_round of $eco_rounds, on $::env(ECO_INPUT_DB)"
+# names of the cells and nets that a later round adds carry its number
+set ::eco_tag [expr {$eco_round == 1 ? "" : "r${eco_round}_"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT_DB) $::env(ECO_INPUT_SDC)
 set_propagated_clock [all_clocks]
 set ::eco_block [ord::get_db_block]
 file delete $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_access_nets.txt
@@ -29,7 +54,7 @@ file delete $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_access_n
 # a resized cell lost its extracted wires for estimates too, and sign-off then read setup
 # -0.095 ns at the write clock gate's enable (+0.010 ns without them, trial e7f).
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${eco_spef}_$corner.spef
 }
 
 # The function constraints hold the scan enable at 0, and repair_design of the place stage
@@ -86,9 +111,10 @@ proc eco_violation_nets {report} {
 puts "eco before: setup [format %.3f [worst_slack -max]] ns,\
   hold [format %.3f [worst_slack -min]] ns, tns [format %.3f [total_negative_slack -max]] ns,\
   slew misses [sta::max_slew_violation_count], cap misses [sta::max_capacitance_violation_count]"
-set violation_nets [eco_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
-set route_markers [eco_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+set violation_nets [eco_violation_nets $eco_route_report]
+set route_markers [eco_markers $eco_route_report]
 puts "eco: [llength $violation_nets] nets named by the detailed route's report: $violation_nets"
+set report_nets $violation_nets
 
 # pin wires along the SRAM edges are routed again across the edge (sram_edges.tcl)
 source [file join $eco_dir sram_edges.tcl]
@@ -134,7 +160,7 @@ if {$loads > 4} {
   set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - 10 * $dbu) / double($dbu)}]
   insert_buffer -net scan_en -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
-    -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+    -buffer_name scan_en_port_buffer${::eco_tag} -net_name scan_en_buffered
   puts "eco: scan_en port buffered at $x $y um, $loads loads"
 } else {
   puts "eco: scan_en port drives $loads loads, no port buffer"
@@ -243,7 +269,7 @@ if {$clock_pin_slew > 0} {
       lassign [$iterm getAvgXY] found x y
       # without names of its own the command crashed (signal 11 in makeNewInstName, trial e6b)
       insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [list $pin] \
-        -buffer_name eco_clock_buffer_$count -net_name eco_clock_net_$count \
+        -buffer_name eco_clock_buffer_${::eco_tag}$count -net_name eco_clock_net_${::eco_tag}$count \
         -location [list [expr {double($x) / [$::eco_block getDbUnitsPerMicron]}] \
                         [expr {double($y) / [$::eco_block getDbUnitsPerMicron]}]]
       puts [format "eco: clock buffer for %s (%.3f ns at the slow corner)" [get_full_name $pin] $slew]
@@ -251,6 +277,56 @@ if {$clock_pin_slew > 0} {
     }
   }
   puts "eco: $count register clock pins over [format %.2f $clock_pin_slew] ns of slew buffered"
+}
+
+# Clock gates clocked early against their enable. The write clock gate sits below the root,
+# where its clock arrives at 1.6 ns at the slow corner, and its gated tree spreads over both
+# SRAM rows, so that its 1,041 registers are clocked at 4.3 to 5.2 ns (median 4.8), about
+# 0.6 ns before the ungated registers (5.4 ns) that launch its enable from the link FIFOs'
+# read pointers. On clean rebuild 10 that enable missed setup by 0.051 ns at sign-off, with
+# 11 logic stages and a buf_16 for 34 loads between them. A gate whose enable has less than
+# ECO_GATE_SLACK (0.15 ns, default; 0 leaves this out) of setup slack gets a clkbuf_16
+# beside its clock pin: the gate and its whole gated tree are then clocked one buffer stage
+# later, which moves the gated registers towards the ungated ones. On rebuild 10's sign-off
+# database, with sign-off's parasitics (an STA session, not a route), one clkbuf_16 took
+# the gate's enable from -0.051 ns to +0.144 ns, and the worst setup elsewhere, the worst
+# hold at the slow corner (+0.311 ns) and at the fast corner (+0.011 ns) stayed as they
+# were. The buffer goes in ahead of the repair, so that hold repair sees the later clock.
+set gate_slack_limit [expr {[info exists ::env(ECO_GATE_SLACK)] ? $::env(ECO_GATE_SLACK) : 0.15}]
+set gate_buffers 0
+if {$gate_slack_limit > 0} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  foreach inst [$::eco_block getInsts] {
+    if {![string match sky130_fd_sc_hd__*dlclkp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set slack [get_property [get_pins $name/GATE] slack_max]
+    if {$slack >= $gate_slack_limit} {
+      continue
+    }
+    # one buffer a gate: a later round repairs the enable path instead
+    set clock_driver ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set clock_driver [[$iterm getInst] getName]
+      }
+    }
+    if {[string match *eco_gate_clock_buffer_* $clock_driver]} {
+      puts [format "eco: clock gate %s, enable slack %.3f ns, already clocked later by %s" $name $slack $clock_driver]
+      continue
+    }
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $name/CLK] \
+      -buffer_name eco_gate_clock_buffer_${::eco_tag}$gate_buffers -net_name eco_gate_clock_net_${::eco_tag}$gate_buffers \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # insert_buffer appends a number to the net name that it is given
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    puts [format "eco: clock gate %s, enable slack %.3f ns, clocked one clkbuf_16 later: %.3f ns" \
+      $name $slack [get_property [get_pins $name/GATE] slack_max]]
+    incr gate_buffers
+  }
+  puts "eco: $gate_buffers clock gates with less than [format %.2f $gate_slack_limit] ns of enable slack clocked later"
 }
 
 # Constants at macro inputs. Synthesis drives bit 30 of every SRAM word, the word's valid
@@ -344,15 +420,15 @@ foreach inst [$::eco_block getInsts] {
     if {$depth == 0 && abs($x - $tx) + abs($y - $ty) <= 50 * $dbu} {
       continue
     }
-    set new_tie [odb::dbInst_create $::eco_block $tie_master eco_tie_$ties]
-    set new_net [odb::dbNet_create $::eco_block eco_tie_net_$ties]
+    set new_tie [odb::dbInst_create $::eco_block $tie_master eco_tie_${::eco_tag}$ties]
+    set new_net [odb::dbNet_create $::eco_block eco_tie_net_${::eco_tag}$ties]
     $new_tie setLocation $x $y
     $new_tie setPlacementStatus PLACED
     [$new_tie findITerm $value] connect $new_net
     $iterm disconnect
     $iterm connect $new_net
     lappend left_nets [$net getName]
-    puts "eco: tie cell eco_tie_$ties ($value) for [$inst getName]/[[$iterm getMTerm] getName], which [$net getName] drove through $depth buffers"
+    puts "eco: tie cell eco_tie_${::eco_tag}$ties ($value) for [$inst getName]/[[$iterm getMTerm] getName], which [$net getName] drove through $depth buffers"
     incr ties
   }
 }
@@ -373,7 +449,11 @@ puts "eco: $ties macro inputs given a tie cell of their own"
 # route kept 570 violations, most of them met5 shorts over the SRAM rows. Beside the drivers
 # (trial e7c, 0.70 ns, 20 buffers) the hold repair then needed 174 buffers against 38, and the
 # route stood at 651 violations after nine rounds against 149 without the split (e7d). So the
-# default is 0, which leaves this out, and the clock nets' slew stays a listed miss.
+# default was 0 until rebuild 10, where sign-off read 181 slew misses at the slow corner, most
+# of them on clock nets: the clkbuf_16 of each write_clk SRAM net drove four clk0 pins over
+# 1,850 um of wire (0.53 pF, 0.88 ns of slew at its own output, 1.37 ns at g_sram[2]). At
+# 0.75 ns, the limit itself (ECO trial e11b, 13 buffers on four nets), the route after the
+# repair ended clean and sign-off read 73 misses, none on those nets. 0 leaves this out.
 proc eco_pin_slew {pin} {
   set vertex [lindex [$pin vertices] 0]
   return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9}]
@@ -440,15 +520,15 @@ proc eco_split_net {net limit count_var} {
     set bx [expr {double($dx) / $dbu}]
     set by [expr {double($dy) / $dbu}]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
-      -buffer_name eco_split_buffer_$count -net_name eco_split_net_$count -location [list $bx $by]
-    puts [format "eco: clkbuf_16 eco_split_buffer_%d at (%.0f, %.0f) um on %s for %d sinks" \
-      $count $bx $by [$net getName] [llength $group]]
+      -buffer_name eco_split_buffer_${::eco_tag}$count -net_name eco_split_net_${::eco_tag}$count -location [list $bx $by]
+    puts [format "eco: clkbuf_16 eco_split_buffer_%s%d at (%.0f, %.0f) um on %s for %d sinks" \
+      $::eco_tag $count $bx $by [$net getName] [llength $group]]
     incr count
     incr added
   }
   return $added
 }
-set clock_net_slew [expr {[info exists ::env(ECO_CLOCK_NET_SLEW)] ? $::env(ECO_CLOCK_NET_SLEW) : 0}]
+set clock_net_slew [expr {[info exists ::env(ECO_CLOCK_NET_SLEW)] ? $::env(ECO_CLOCK_NET_SLEW) : 0.75}]
 set split_count 0
 if {$clock_net_slew > 0} {
   set clock_nets {}
@@ -622,8 +702,8 @@ if {$port_skew_limit > 0} {
         }
         set cx [expr {round($cx / [llength $members])}]
         set cy [expr {round($cy / [llength $members])}]
-        set buffer [odb::dbInst_create $::eco_block $buffer_master eco_port_clock_buffer_$port_buffers]
-        set new_net [odb::dbNet_create $::eco_block eco_port_clock_net_$port_buffers]
+        set buffer [odb::dbInst_create $::eco_block $buffer_master eco_port_clock_buffer_${::eco_tag}$port_buffers]
+        set new_net [odb::dbNet_create $::eco_block eco_port_clock_net_${::eco_tag}$port_buffers]
         $new_net setSigType CLOCK
         $buffer setLocation $cx $cy
         $buffer setPlacementStatus PLACED
@@ -655,17 +735,19 @@ if {$port_skew_limit > 0} {
 # load as a buf_1: 2.98 ns of slew and 163 fF at sign-off on rebuild 7 and again on rebuild 8's
 # ECO stage of commit ecbd443 (u_buffer_write/load_slew4379, load_slew4381). Each buffer that the
 # repair added is sized up, before the timing repair, by the half-perimeter of its output
-# net's pins: to buf_4 over 100 um, buf_8 over 300 um, buf_16 over 700 um.
+# net's pins: to buf_4 over 100 um, buf_8 over 300 um, buf_16 over 700 um. Clock buffers that
+# the repair chose count too: with footprints free (below), it put a clkbuf_1 605 um from its
+# load in ECO trial e11a (u_buffer_read/wire5384, 2.93 ns of slew at sign-off).
 proc eco_size_new_buffers {before} {
   set dbu [$::eco_block getDbUnitsPerMicron]
   set sized 0
   foreach inst [$::eco_block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[dict exists $before [$inst getName]] || ![regexp {^sky130_fd_sc_hd__buf_(\d+)$} $master match size]} {
+    if {[dict exists $before [$inst getName]] || ![regexp {^sky130_fd_sc_hd__(?:clk)?buf_(\d+)$} $master match size]} {
       continue
     }
     set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
     }
     set xs {}
@@ -687,6 +769,18 @@ proc eco_size_new_buffers {before} {
   return $sized
 }
 
+# Repair settings of this stage. The platform holds every resize to the cell's footprint
+# (MATCH_CELL_FOOTPRINT), so on rebuild 10 this stage's repair_design could neither upsize
+# u_link_align/_1109_ (a21oi_4, 0.88 ns of slew at the slow corner before and after it) nor
+# repair_timing the or2_0 of 0.77 ns on the read-pointer path that missed by 0.008 ns. Here
+# the cells are legalized after the repair in any case, unchanged ones locked, so the
+# footprint is free. The repair sees the nets that it changes without wires (EST-0027), and
+# on rebuild 10 its own count of setup slack, +0.034 ns, read -0.047 ns on the route after
+# it: so setup is repaired to ECO_SETUP_MARGIN (0.1 ns, default) and slew to
+# ECO_SLEW_MARGIN percent (10, default) inside the limits.
+set ::env(MATCH_CELL_FOOTPRINT) 0
+set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
+set ::env(SLEW_MARGIN) [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 switch -- $repair {
   all {
     repair_design_helper
@@ -707,31 +801,68 @@ switch -- $repair {
 }
 puts "eco: repair $repair"
 
-# Cells beside a macro, on a net that the last route left shorted against that macro, move
-# ECO_EDGE_CLEARANCE um (default 12) away from its edge. On rebuilds 6 and 7 and in ECO trials
-# e7e and e7f, u_buffer_write/net1102 came down from met5 inside g_sram[0] to reach
+# Cells beside a macro, on a net that the last route left with a violation, move
+# ECO_EDGE_CLEARANCE um (default 12) away from its edge: on a net shorted against that macro,
+# and on any net that the route's report names, for every macro whose edge the cell faces
+# within that distance. On rebuilds 6 and 7 and in ECO trials e7e and e7f,
+# u_buffer_write/net1102 came down from met5 inside g_sram[0] to reach
 # u_buffer_write/wire1105, 4.4 um above the SRAM's north edge, where the met4 stripes of the
-# channel begin; with met5 kept out of a 10 um band there (e7e) it came down 13 um inside.
-proc eco_edge_moves {markers clearance} {
-  set dbu [$::eco_block getDbUnitsPerMicron]
-  set clearance [expr {round($clearance * $dbu)}]
-  set moved {}
+# channel begin; with met5 kept out of a 10 um band there (e7e) it came down 13 um inside. On
+# clean rebuild 10 the route's report named u_buffer_write/net2135 for a short with another
+# net, not with the SRAM, so its driver u_buffer_write/wire2139, 5.6 um above g_sram[0]'s
+# north edge, stayed, and the ECO stage's route brought the net down 13 um inside that SRAM.
+proc eco_find_inst {name} {
+  set inst [$::eco_block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::eco_block findInst [string map {"\\" ""} $name]]
+  }
+  return $inst
+}
+proc eco_find_net {name} {
+  set net [$::eco_block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::eco_block findNet [string map {"\\" ""} $name]]
+  }
+  return $net
+}
+# pairs of a macro and a net: from the markers that name both, and each named net with
+# each macro
+proc eco_edge_pairs {markers net_names} {
+  set pairs {}
   foreach marker $markers {
     set sources [lindex $marker 5]
     if {![regexp {inst:(\S+)} $sources match macro_name] || ![regexp {net:(\S+)} $sources match net_name]} {
       continue
     }
-    set macro [$::eco_block findInst $macro_name]
-    if {$macro eq "NULL"} {
-      set macro [$::eco_block findInst [string map {"\\" ""} $macro_name]]
+    set macro [eco_find_inst $macro_name]
+    set net [eco_find_net $net_name]
+    if {$macro ne "NULL" && $net ne "NULL" && [[$macro getMaster] isBlock]} {
+      lappend pairs [list $macro $net]
     }
-    set net [$::eco_block findNet $net_name]
+  }
+  set macros {}
+  foreach inst [$::eco_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach name $net_names {
+    set net [eco_find_net $name]
     if {$net eq "NULL"} {
-      set net [$::eco_block findNet [string map {"\\" ""} $net_name]]
-    }
-    if {$macro eq "NULL" || $net eq "NULL" || ![[$macro getMaster] isBlock]} {
       continue
     }
+    foreach macro $macros {
+      lappend pairs [list $macro $net]
+    }
+  }
+  return $pairs
+}
+proc eco_edge_moves {pairs clearance} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set clearance [expr {round($clearance * $dbu)}]
+  set moved {}
+  foreach pair $pairs {
+    lassign $pair macro net
     set box [$macro getBBox]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -740,13 +871,16 @@ proc eco_edge_moves {markers clearance} {
       }
       set cell [$inst getBBox]
       lassign [$inst getLocation] x y
-      if {[$cell yMin] >= [$box yMax] && [$cell yMin] - [$box yMax] < $clearance} {
+      # the cell faces the edge: it overlaps the macro's span along that edge
+      set beside_x [expr {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]}]
+      set beside_y [expr {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]}]
+      if {$beside_x && [$cell yMin] >= [$box yMax] && [$cell yMin] - [$box yMax] < $clearance} {
         set y [expr {[$box yMax] + $clearance}]
-      } elseif {[$cell yMax] <= [$box yMin] && [$box yMin] - [$cell yMax] < $clearance} {
+      } elseif {$beside_x && [$cell yMax] <= [$box yMin] && [$box yMin] - [$cell yMax] < $clearance} {
         set y [expr {[$box yMin] - $clearance - ([$cell yMax] - [$cell yMin])}]
-      } elseif {[$cell xMin] >= [$box xMax] && [$cell xMin] - [$box xMax] < $clearance} {
+      } elseif {$beside_y && [$cell xMin] >= [$box xMax] && [$cell xMin] - [$box xMax] < $clearance} {
         set x [expr {[$box xMax] + $clearance}]
-      } elseif {[$cell xMax] <= [$box xMin] && [$box xMin] - [$cell xMax] < $clearance} {
+      } elseif {$beside_y && [$cell xMax] <= [$box xMin] && [$box xMin] - [$cell xMax] < $clearance} {
         set x [expr {[$box xMin] - $clearance - ([$cell xMax] - [$cell xMin])}]
       } else {
         continue
@@ -761,14 +895,18 @@ proc eco_edge_moves {markers clearance} {
 }
 set edge_clearance [expr {[info exists ::env(ECO_EDGE_CLEARANCE)] ? $::env(ECO_EDGE_CLEARANCE) : 12}]
 if {$edge_clearance > 0} {
-  puts "eco: [llength [eco_edge_moves $route_markers $edge_clearance]] cells moved off macro edges"
+  set edge_pairs [eco_edge_pairs $route_markers $report_nets]
+  puts "eco: [llength [eco_edge_moves $edge_pairs $edge_clearance]] cells moved off macro edges"
 }
 
-# unchanged cells stay where they are; moved ones are legalized with the new ones
+# Unchanged cells stay where they are; moved ones are legalized with the new ones. Diodes stay
+# free: the antenna round of an earlier round laid some beside tie cells, inside the padding
+# that tie cells keep (ECO trial e11c stopped on DPL-0033 for eco_tie_1 and eco_tie_2), and
+# the legalizer moves only those; a moved diode's net is routed again with the rest below.
 set locked {}
 foreach inst [$::eco_block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && ![eco_is_diode $inst] &&
       [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -1083,4 +1221,20 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
 }
 if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
   utl::error FLW 996 "eco: no route after $attempts attempts"
+}
+
+# the next round, on this round's route and its extracted parasitics
+if {$eco_round < $eco_rounds} {
+  set name 5_4_eco_round$eco_round
+  file rename -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/$name.odb
+  file rename -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/$name.sdc
+  file copy -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/${name}_drc.rpt
+  set ::env(ECO_DB) $name.odb
+  set ::env(ECO_SPEF) $name
+  exec {*}$::env(OPENROAD_CMD) -no_splash [file join $eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
+  set ::env(ECO_ROUND) [expr {$eco_round + 1}]
+  exec {*}$::env(OPENROAD_CMD) -no_splash [file join $eco_dir eco.tcl] >@ stdout 2>@ stderr
+  if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
+    utl::error FLW 988 "eco: round [expr {$eco_round + 1}] wrote no route"
+  }
 }

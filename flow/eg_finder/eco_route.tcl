@@ -74,27 +74,31 @@ proc eco_access_nets {text} {
   return $names
 }
 
-# the route stage's database stands in when the route fails, so that the finish stage and
-# sign-off still run, and the log says so
+# the round's own input (the route stage's database in the first round, the round before's
+# route after it) stands in when the route fails, so that the finish stage and sign-off still
+# run, and the log says so
 proc eco_fall_back {message} {
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
-  puts "eco: the route after repair failed ($message); 5_route.odb is the route stage's database, unrepaired"
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT_DB) $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT_SDC) $::env(RESULTS_DIR)/5_route.sdc
+  puts "eco: the route after repair failed ($message); 5_route.odb is $::env(ECO_INPUT_DB), this round's input, unrepaired"
   exit 0
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 # ECO_ROUTE_ITERATIONS bounds the route (default 16) and ECO_ANTENNA_ROUNDS the antenna rounds
-# (default 0, each with a route of ECO_ROUTE_ITERATIONS). On the clean rebuild of commit c9cfb91
+# (each with a route of ECO_ROUTE_ITERATIONS). On the clean rebuild of commit c9cfb91
 # the route took 64 iterations (the stage about 50 minutes) to go from 9,356 violations to 39,
 # after a repair that touched 2,400 nets. Since the route stage repairs on the global route
 # (route_global.tcl), the stage changes few nets, and a stubborn round of the detailed router on
 # the whole top takes one to two minutes, so the rounds are bounded to keep the stage near half
 # an hour. An antenna round laid 704 diodes on rebuild 2's database and its route stood at 154
-# violations after seven rounds, against 30 before it (ECO trial e11), so none runs by default.
+# violations after seven rounds, against 30 before it (ECO trial e11), so none ran by default
+# until rebuild 10, whose route stage leaves far fewer nets over the rule (60, against 145 on
+# rebuild 8) and whose sign-off read 68 antenna nets. One round runs now (default 1); a round
+# whose route ends with more violations than the route before it is dropped, as below.
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 16}]
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 lappend route_args -droute_end_iter $route_iterations
 
 proc eco_route_violations {} {
