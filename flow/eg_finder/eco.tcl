@@ -781,10 +781,94 @@ proc eco_size_new_buffers {before} {
 set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.1}]
 set ::env(SLEW_MARGIN) [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+# Nets that repair_design leaves over the slew limit less its margin, where the driver has no
+# larger size: after the second round on rebuild 10 (ECO trial e11c) sign-off read 22 pins
+# over at the slow corner, on nets driven by an a21oi_4 (u_link_align/_1109_, 0.88 ns over
+# 210 um of wire), a nor4b_4, a tile's output pin, a register and the clk port, each of which
+# the repair had counted as repaired. Each such signal net gets a buf_12 beside its driver,
+# and each input port's net a clkbuf_16 (clock) or buf_12 beside the port, which then drive
+# the net's loads. Clock nets inside the tree are left to the split above. The pins come from
+# the slew report with the limit lowered by the margin for the report only.
+proc eco_driver_buffers {margin} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set limit 0.75
+  set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line match name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set port [$::eco_block findBTerm $name]
+      if {$port eq "NULL"} {
+        utl::error FLW 987 "eco: slew report names $name, neither pin nor port"
+      }
+      set net [$port getNet]
+    } else {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    }
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set added 0
+  dict for {name net} $nets {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set port [lindex [$net getBTerms] 0]
+    if {$port ne "" && [$port getIoType] eq "INPUT"} {
+      set box [$port getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set what "port [$port getName]"
+    } else {
+      # clock nets inside the tree are split above, not buffered in series
+      if {$clock} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set what "[[$driver getInst] getName]/[[$driver getMTerm] getName] ([[[$driver getInst] getMaster] getName])"
+    }
+    # legalized with the other new cells; inside the core
+    set core [$::eco_block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+    set cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_12"}]
+    insert_buffer -net $name -buffer_cell $cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_buffer_${::eco_tag}$added -net_name eco_slew_net_${::eco_tag}$added
+    if {$clock} {
+      foreach iterm [$net getITerms] {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts "eco: [string range $cell 17 end] eco_slew_buffer_${::eco_tag}$added after $what on $name"
+    incr added
+  }
+  return $added
+}
+
 switch -- $repair {
   all {
     repair_design_helper
     puts "eco: [eco_size_new_buffers $before] new buffers sized for their wires"
+    puts "eco: [eco_driver_buffers $::env(SLEW_MARGIN)] buffers beside drivers of nets still over the slew limit less its margin"
     repair_timing_helper
   }
   timing {

@@ -95,10 +95,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
 # an hour. An antenna round laid 704 diodes on rebuild 2's database and its route stood at 154
 # violations after seven rounds, against 30 before it (ECO trial e11), so none ran by default
 # until rebuild 10, whose route stage leaves far fewer nets over the rule (60, against 145 on
-# rebuild 8) and whose sign-off read 68 antenna nets. One round runs now (default 1); a round
-# whose route ends with more violations than the route before it is dropped, as below.
+# rebuild 8) and whose sign-off read 68 antenna nets. Three rounds run now (default 3): in ECO
+# trial e11c one round took the second ECO round's 10 nets over the rule to 4. The rounds end
+# once check_antennas finds none, and a round whose route ends with more violations than the
+# route before it is dropped with the rounds before it, as below.
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 16}]
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 lappend route_args -droute_end_iter $route_iterations
 
 proc eco_route_violations {} {
