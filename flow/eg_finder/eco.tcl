@@ -49,6 +49,22 @@ set_propagated_clock [all_clocks]
 set ::eco_block [ord::get_db_block]
 file delete $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_access_nets.txt
 
+# an instance or net by name, with or without the escapes of a bus index
+proc eco_find_inst {name} {
+  set inst [$::eco_block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::eco_block findInst [string map {"\\" ""} $name]]
+  }
+  return $inst
+}
+proc eco_find_net {name} {
+  set net [$::eco_block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::eco_block findNet [string map {"\\" ""} $name]]
+  }
+  return $net
+}
+
 # The extracted parasitics only. Read over placement estimates (ECO trial e7h), the repair's
 # new nets had wires and the buf_1 at 2.99 ns of slew on rebuild 7 went away, but every net of
 # a resized cell lost its extracted wires for estimates too, and sign-off then read setup
@@ -551,6 +567,64 @@ if {$clock_net_slew > 0} {
   puts "eco: $split_count clock buffers added on [llength $clock_nets] clock nets checked against [format %.2f $clock_net_slew] ns"
 }
 
+# Macro inputs that the antenna rounds of the round before could not mend. An SRAM input has
+# 0.06 um2 of gate, so a long last wire breaks the rule however many diodes the net carries:
+# in ECO trial e11e the clock-net split's 1,030 um wire from its clkbuf_16 to g_sram[2]'s clk0
+# stayed at a met5 side-area ratio of 18,786 against 15,001 through three antenna rounds. From
+# the second round on, each macro input that check_antennas finds over the rule on the input
+# database gets a buffer beside it (clkbuf_16 on a clock net, buf_6 otherwise), whose input
+# gate of 0.85 or 0.50 um2 takes the long wire, and the last wire is short. Hold repair below
+# sees the buffer's delay.
+proc eco_antenna_macro_pins {report} {
+  check_antennas -report_file $report
+  set stream [open $report r]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line match name]} {
+      set pin $name
+    } elseif {[regexp {^\s*Net:} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [string match *VIOLATED* $line] && [lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  set found {}
+  foreach name $pins {
+    set slash [string last / $name]
+    set inst [eco_find_inst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 986 "eco: antenna report names pin $name, whose instance is not in the design"
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend found [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    }
+  }
+  return $found
+}
+set antenna_buffers 0
+if {$eco_round > 1} {
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  foreach iterm [eco_antenna_macro_pins $::env(REPORTS_DIR)/5_4_eco_round${eco_round}_antennas_in.log] {
+    set net [$iterm getNet]
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_6"}]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+      -buffer_name eco_antenna_buffer_${::eco_tag}$antenna_buffers -net_name eco_antenna_net_${::eco_tag}$antenna_buffers \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {$clock} {
+      [$iterm getNet] setSigType CLOCK
+    }
+    puts "eco: [string range $cell 17 end] eco_antenna_buffer_${::eco_tag}$antenna_buffers beside $name, over the antenna rule on [$net getName]"
+    incr antenna_buffers
+  }
+}
+puts "eco: $antenna_buffers macro inputs over the antenna rule given a buffer"
+
 # Port registers clocked late. The specification holds the registers at the ports of a
 # clock within 0.3 ns of their mean clock arrival, 0.5 ns with macros on the clock. On
 # rebuild 7 the 34 cand_data registers of merge_sort, at the far end of the tree behind the
@@ -895,20 +969,6 @@ puts "eco: repair $repair"
 # clean rebuild 10 the route's report named u_buffer_write/net2135 for a short with another
 # net, not with the SRAM, so its driver u_buffer_write/wire2139, 5.6 um above g_sram[0]'s
 # north edge, stayed, and the ECO stage's route brought the net down 13 um inside that SRAM.
-proc eco_find_inst {name} {
-  set inst [$::eco_block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$::eco_block findInst [string map {"\\" ""} $name]]
-  }
-  return $inst
-}
-proc eco_find_net {name} {
-  set net [$::eco_block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$::eco_block findNet [string map {"\\" ""} $name]]
-  }
-  return $net
-}
 # pairs of a macro and a net: from the markers that name both, and each named net with
 # each macro
 proc eco_edge_pairs {markers net_names} {

@@ -1,0 +1,107 @@
+ECO stage in two rounds (trials e11a to e11f; rebuild 12)
+==========================================================
+
+Causes read on rebuild 10
+-------------------------
+
+Clean rebuild 10 with the ECO stage of commit fa673b3 gave the top SIGNOFF
+FAIL (SIGNOFF OPEN with its pending rows) on slack, electrical, antenna,
+routing and LVS. Each cause was read on that layout, in OpenROAD sessions that
+load sign-off's database, Liberty views, SPEF and effective SDC; those sessions
+reproduced sign-off's slow-corner setup (-0.051 ns) and fast-corner hold
+(+0.011 ns).
+
+* Setup, -0.051 ns at u_gate_write/u_cell/GATE. The write clock gate is
+  clocked near the root, at 1.61 ns (early, slow corner), and its gated tree
+  spreads over both SRAM rows: its 1,041 registers are clocked at 4.28 to
+  5.17 ns (median 4.80 ns), against about 5.4 ns for the ungated registers
+  that launch its enable from the link FIFOs' read pointers. With one
+  clkbuf_16 put in ahead of the gate's clock pin in such a session (no new
+  route), the enable went from -0.051 to +0.144 ns, the worst setup elsewhere
+  stayed -0.008 ns (a read-pointer path through an or2_0 of 0.77 ns), and the
+  worst hold stayed +0.311 ns at the slow corner and +0.011 ns at the fast
+  one; with three such buffers the slow-corner hold fell to +0.268 ns.
+* The ECO stage's own view was optimistic: its repair ended at +0.034 ns of
+  setup, the extraction after its route read -0.047 ns. The repair sees the
+  nets that it changes without wires (EST-0027).
+* Slew, 181 pins over 0.75 ns at the slow corner. About 130 were on clock
+  nets: each write_clk SRAM net (clknet_1_0_0_write_clk and
+  clknet_1_1_0_write_clk) is one clkbuf_16 driving four clk0 pins over about
+  1,850 um of wire (0.53 pF), with 0.88 ns at its own output and up to
+  1.37 ns at g_sram[2], and 33 and 67 antenna diodes that each count as a
+  pin; then clknet_2_0_0_read_clk_regs (ten leaf-buffer inputs at 0.95 ns),
+  the tiles' clock net and the clk port. The rest were data nets that the ECO
+  stage's repair_design had not mended, because the platform holds every
+  resize to the cell's footprint (MATCH_CELL_FOOTPRINT = 1): for example
+  u_link_align/_1109_, an a21oi_4 at 0.88 ns before and after the stage.
+* Routing and LVS, one net. The route stage's report named
+  u_buffer_write/net2135 for a short with another net, not with the SRAM, so
+  the stage's edge move, which acted only on markers that name a macro, left
+  its driver u_buffer_write/wire2139 5.6 um above g_sram[0]'s north face; the
+  ECO route then brought the net down 13 um inside that SRAM.
+
+Changes (flow/eg_finder/eco.tcl, eco_route.tcl)
+-----------------------------------------------
+
+* Commit a603e6f: a clock gate whose enable has less than 0.15 ns of setup
+  slack gets one clkbuf_16 beside its clock pin (ECO_GATE_SLACK); the stage's
+  repairs run with free footprints, 0.1 ns of setup margin and 10% of slew
+  margin; clock nets with sinks over 0.75 ns are split at their drivers
+  (ECO_CLOCK_NET_SLEW, off since trials e7c and e7d); one antenna round; the
+  cells of every net that the route's report names are kept 12 um off macro
+  edges; and the stage runs in two rounds (ECO_ROUNDS), the second on the
+  first one's route and the parasitics extracted from it.
+* Commit f4c287f: a buf_12 (a clkbuf_16 on a clock port) beside each driver
+  whose net the repair leaves over the slew limit less its margin; new clock
+  buffers that the repair chose are sized like the other new buffers; up to
+  three antenna rounds; diodes are left free in the legalization (a later
+  round stopped on DPL-0033 where the antenna round had laid diodes inside a
+  tie cell's padding); names of a later round's cells carry its number.
+* Commit (this record's): from the second round on, each macro input that
+  check_antennas finds over the rule on the round's input database gets a
+  buffer beside it (clkbuf_16 on a clock net, buf_6 otherwise).
+
+Trials
+------
+
+Each trial is the ECO stage on rebuild 10's route database (5_3_fillcell.odb),
+at 8 threads, then the finish stage, the sign-off database and `signoff run`
+with only the routing, antenna, slack, electrical, LVS and clocks checks. e11c
+and e11f are the second round alone, on the first round's results of e11b and
+e11e. Setup is at the slow corner, hold at the fast; slew misses are pins over
+0.75 ns at the slow corner.
+
+=======  =====================================  ======  ======  ====  ======  =======  =====  ===
+trial    stage                                  setup   hold    slew  antenna route    short  LVS
+=======  =====================================  ======  ======  ====  ======  =======  =====  ===
+e11a     a603e6f without the split, one round   -0.036  +0.017  202   75      4        1      1
+e11b     a603e6f, first round only              -0.085  +0.045  73    5       0        0      0
+e11c     a603e6f, second round on e11b          +0.107  +0.053  22    4       0        0      0
+e11e     f4c287f, both rounds                   +0.115  +0.061  0     1       0        0      0
+=======  =====================================  ======  ======  ====  ======  =======  =====  ===
+
+"route" is the routing check's markers, "short" its short count, "LVS" the
+faults that LVS found.
+
+* e11a: the repair, free of footprints, chose a clkbuf_1 605 um from its load
+  (u_buffer_read/wire5384, 2.93 ns of slew and 161 fF at sign-off), which the
+  stage's sizing of new buffers, written for buf_ cells, missed; a new repair
+  net (net5373, into u_tile0) was left shorted against a supply strap at the
+  tile's edge; the antenna round raised the route's count from 5 to 10 and was
+  dropped. Setup missed at another FIFO read pointer.
+* e11b: the split put 13 clkbuf_16 on four clock nets; its route and the
+  antenna round after it ended clean, and sign-off read routing and LVS clean.
+  The antenna round's diodes went onto the write clock gate's enable net (45
+  loads and 342 fF against 34 and 252 fF), which missed by 0.085 ns; the new
+  buffers of the repair were the worst slews.
+* e11c: the second round, on e11b's route, changed 49 cells and routed 126
+  nets again; setup, routing and LVS passed, and the slow corner kept 22 slew
+  misses on nets whose drivers have no larger size (an a21oi_4, a nor4b_4, a
+  tile's output, a register) and on the clk port.
+* e11e: commit f4c287f in full. Routing, LVS, slack, electrical and clocks
+  pass (port skew 0.169 ns, clock-pin slew 143.3 ps at the typical corner);
+  one net is left over the antenna rule: the split's wire from its clkbuf_16
+  beside the write_clk driver at (765, 515) um to g_sram[2]'s clk0 at (203,
+  986) um, with a met5 side-area ratio of 18,786 against 15,001 after three
+  antenna rounds, which took the round's nets over the rule from 6 to 2 to 1
+  and then left it.
