@@ -4,70 +4,77 @@ Runs
 One row per run that decided something. Slack is the flow's own estimate
 unless the run is a sign-off run; hold is at the fast corner.
 
-==========================  ==================  ========  =======  =======  =========  =========  ===========
-run                         stage reached       WNS ns    TNS ns   hold ns  overflow   DRC        area
-==========================  ==================  ========  =======  =======  =========  =========  ===========
-tile trial 1                detailed route      +0.51     0        +0.10    0          0          137,801 um2
-tile trial 2                global route        .         .        .        38         not run    .
-tile trial 3                global route        .         .        .        14         not run    .
-tile trial 4                global route        +0.80     0        +0.10    22         not run    .
-tile trial 5                detailed route      +0.36     0        +0.10    0          0          140,040 um2
-tile sign-off 1             sign-off            +0.362    0        +0.038   .          0          140,040 um2
-tile sign-off 2             sign-off            +0.481    0        +0.037   .          0          140,131 um2
-tile sign-off 3             sign-off            +0.454    0        +0.035   .          0          140,350 um2
-tile sign-off 4 (PASS)      sign-off            +0.353    0        +0.036   .          0          141,560 um2
-top trial 1                 placement           -0.22     -38.0    +0.07    not run    not run    44.1% util
-top trial 2                 placement           -0.10     -5.75    -0.66    116,778    not run    47.4% util
-top trial E6                placement           not run   .        .        177,329    not run    41.3% util
-tile sign-off 5 (PASS)      sign-off            +0.616    0        +0.049   .          0          141,620 um2
-top trial 3e                global route        .         .        .        37,400     not run    40.6% util
-top trial 3f                global route        .         .        .        35,915     not run    40.6% util
-top trial 4                 global route        .         .        .        36,593     not run    36.9% util
-top trial 5                 global route        .         .        .        39,621     not run    41.4% util
-tile sign-off 6 (PASS)      sign-off            +0.616    0        +0.049   .          0          141,620 um2
-top trial m5                global route        .         .        .        32,624     not run    42.2% util
-top trial m5c               global route        -3.82     -6305    .        11,525     not run    30.9% util
-top trial m5e               global route        .         .        .        1,829      not run    26.5% util
-top trial m5g               global route        .         .        .        315        not run    .
-top trial m5h               global route        .         .        .        118        not run    24.3% util
-top trial m5i               global route        -1.90     .        -0.96    25         not run    22.9% util
-top route 1                 detailed route      .         .        .        25         18, 1,021  22.9% util
-top route r1 sign-off       sign-off (FAIL)     -2.541    -448.1   -0.505   25         5 (DRC)    308,339 um2
-tile sign-off 7 (PASS)      sign-off            +0.616    0        +0.049   .          0          141,620 um2
-top rebuild route           detailed route      .         .        .        25         8          22.9% util
-top rebuild rel sign-off    sign-off (FAIL)     -1.856    -344     -0.284   25         1 (DRC)    309,146 um2
-top ECO c2 sign-off         sign-off (FAIL)     -3.434    -560.5   +0.016   .          9,877      317,930 um2
-top rebuild 2 route         detailed route      -0.127    -1.8     +0.059   35         13         23.1% util
-top rebuild 2 sign-off      sign-off (OPEN)     -0.863    -124.3   -0.046   35         1 (DRC)    324,736 um2
-top rebuild 3 route         global route        -1.837    -6.0     -2.134   .          not run    .
-top ECO e14 (partial)       ECO, sign-off parts -0.863    .        -0.013   .          25 (route) .
-top rebuild 4 route         global route        -2.163    -6.5     +0.046   .          not run    .
-top rebuild 5 route         global route        -1.045    -4.0     -2.557   43         not run    .
-top trial t6a               global route        -1.098    -14.1    -0.019   22         not run    .
-top trial t6b               global route        +0.001    0.0      +0.041   31         not run    22.0% util
-top rebuild 6 route         detailed route      +0.001    0.0      +0.041   31         37         22.0% util
-top rebuild 6 sign-off      sign-off (FAIL)     -0.283    -0.670   +0.048   31         0 (DRC)    331,100 um2
-top ECO e6a (partial)       ECO, sign-off parts +0.025    0        +0.047   .          11 (route) .
-top ECO e6b (partial)       ECO, sign-off parts -0.292    -0.673   +0.050   .          11 (route) .
-top rebuild 7 sign-off      sign-off (OPEN)     +0.018    0        +0.050   31         0 (DRC)    331,344 um2
-top rebuild 8 sign-off      sign-off (OPEN)     +0.018    0        +0.050   31         0 (DRC)    331,344 um2
-top ECO e7f (partial)       ECO, sign-off parts +0.010    0        +0.050   .          12 (route) .
-top ECO e7h (partial)       ECO, sign-off parts -0.095    -0.095   +0.008   .          2 (route)  .
-top rebuild 8, ECO 1617121  sign-off (OPEN)     +0.021    0        +0.050   31         0 (DRC)    331,190 um2
-top trial t10 route         detailed route      -0.153    -0.2     +0.045   15         8          .
-top rebuild 9 sign-off      sign-off (FAIL)     -0.029    -0.029   +0.008   15         2 (DRC)    327,005 um2
-top ECO e9a (partial)       ECO, sign-off parts +0.031    0        -0.002   .          9 (route)  .
-top trial t11               global route        -0.258    -0.3     +0.051   13         not run    .
-top rebuild 10 route        detailed route      -0.072    -0.1     +0.053   27         27         21.8% util
-top rebuild 10 sign-off     sign-off (FAIL)     -0.124    -0.124   +0.010   27         0 (DRC)    332,917 um2
-top rebuild 10 ECO c3f0c83  sign-off (FAIL)     -0.127    -0.136   +0.011   27         0 (DRC)    .
-top rebuild 10 ECO fa673b3  sign-off (FAIL)     -0.051    -0.059   +0.011   27         0 (DRC)    332,818 um2
-==========================  ==================  ========  =======  =======  =========  =========  ===========
+==========================  ==================  ========  =======  =======  =========  ==========  ===========
+run                         stage reached       WNS ns    TNS ns   hold ns  overflow   DRC         area
+==========================  ==================  ========  =======  =======  =========  ==========  ===========
+tile trial 1                detailed route      +0.51     0        +0.10    0          0           137,801 um2
+tile trial 2                global route        .         .        .        38         not run     .
+tile trial 3                global route        .         .        .        14         not run     .
+tile trial 4                global route        +0.80     0        +0.10    22         not run     .
+tile trial 5                detailed route      +0.36     0        +0.10    0          0           140,040 um2
+tile sign-off 1             sign-off            +0.362    0        +0.038   .          0           140,040 um2
+tile sign-off 2             sign-off            +0.481    0        +0.037   .          0           140,131 um2
+tile sign-off 3             sign-off            +0.454    0        +0.035   .          0           140,350 um2
+tile sign-off 4 (PASS)      sign-off            +0.353    0        +0.036   .          0           141,560 um2
+top trial 1                 placement           -0.22     -38.0    +0.07    not run    not run     44.1% util
+top trial 2                 placement           -0.10     -5.75    -0.66    116,778    not run     47.4% util
+top trial E6                placement           not run   .        .        177,329    not run     41.3% util
+tile sign-off 5 (PASS)      sign-off            +0.616    0        +0.049   .          0           141,620 um2
+top trial 3e                global route        .         .        .        37,400     not run     40.6% util
+top trial 3f                global route        .         .        .        35,915     not run     40.6% util
+top trial 4                 global route        .         .        .        36,593     not run     36.9% util
+top trial 5                 global route        .         .        .        39,621     not run     41.4% util
+tile sign-off 6 (PASS)      sign-off            +0.616    0        +0.049   .          0           141,620 um2
+top trial m5                global route        .         .        .        32,624     not run     42.2% util
+top trial m5c               global route        -3.82     -6305    .        11,525     not run     30.9% util
+top trial m5e               global route        .         .        .        1,829      not run     26.5% util
+top trial m5g               global route        .         .        .        315        not run     .
+top trial m5h               global route        .         .        .        118        not run     24.3% util
+top trial m5i               global route        -1.90     .        -0.96    25         not run     22.9% util
+top route 1                 detailed route      .         .        .        25         18, 1,021   22.9% util
+top route r1 sign-off       sign-off (FAIL)     -2.541    -448.1   -0.505   25         5 (DRC)     308,339 um2
+tile sign-off 7 (PASS)      sign-off            +0.616    0        +0.049   .          0           141,620 um2
+top rebuild route           detailed route      .         .        .        25         8           22.9% util
+top rebuild rel sign-off    sign-off (FAIL)     -1.856    -344     -0.284   25         1 (DRC)     309,146 um2
+top ECO c2 sign-off         sign-off (FAIL)     -3.434    -560.5   +0.016   .          9,877       317,930 um2
+top rebuild 2 route         detailed route      -0.127    -1.8     +0.059   35         13          23.1% util
+top rebuild 2 sign-off      sign-off (OPEN)     -0.863    -124.3   -0.046   35         1 (DRC)     324,736 um2
+top rebuild 3 route         global route        -1.837    -6.0     -2.134   .          not run     .
+top ECO e14 (partial)       ECO, part sign-off  -0.863    .        -0.013   .          25 (route)  .
+top rebuild 4 route         global route        -2.163    -6.5     +0.046   .          not run     .
+top rebuild 5 route         global route        -1.045    -4.0     -2.557   43         not run     .
+top trial t6a               global route        -1.098    -14.1    -0.019   22         not run     .
+top trial t6b               global route        +0.001    0.0      +0.041   31         not run     22.0% util
+top rebuild 6 route         detailed route      +0.001    0.0      +0.041   31         37          22.0% util
+top rebuild 6 sign-off      sign-off (FAIL)     -0.283    -0.670   +0.048   31         0 (DRC)     331,100 um2
+top ECO e6a (partial)       ECO, part sign-off  +0.025    0        +0.047   .          11 (route)  .
+top ECO e6b (partial)       ECO, part sign-off  -0.292    -0.673   +0.050   .          11 (route)  .
+top rebuild 7 sign-off      sign-off (OPEN)     +0.018    0        +0.050   31         0 (DRC)     331,344 um2
+top rebuild 8 sign-off      sign-off (OPEN)     +0.018    0        +0.050   31         0 (DRC)     331,344 um2
+top ECO e7f (partial)       ECO, part sign-off  +0.010    0        +0.050   .          12 (route)  .
+top ECO e7h (partial)       ECO, part sign-off  -0.095    -0.095   +0.008   .          2 (route)   .
+top rebuild 8, ECO 1617121  sign-off (OPEN)     +0.021    0        +0.050   31         0 (DRC)     331,190 um2
+top trial t10 route         detailed route      -0.153    -0.2     +0.045   15         8           .
+top rebuild 9 sign-off      sign-off (FAIL)     -0.029    -0.029   +0.008   15         2 (DRC)     327,005 um2
+top ECO e9a (partial)       ECO, part sign-off  +0.031    0        -0.002   .          9 (route)   .
+top trial t11               global route        -0.258    -0.3     +0.051   13         not run     .
+top rebuild 10 route        detailed route      -0.072    -0.1     +0.053   27         27          21.8% util
+top rebuild 10 sign-off     sign-off (FAIL)     -0.124    -0.124   +0.010   27         0 (DRC)     332,917 um2
+top rebuild 10 ECO c3f0c83  sign-off (FAIL)     -0.127    -0.136   +0.011   27         0 (DRC)     .
+top rebuild 10 ECO fa673b3  sign-off (FAIL)     -0.051    -0.059   +0.011   27         0 (DRC)     332,818 um2
+top ECO e11a (partial)      ECO, part sign-off  -0.036    -0.036   +0.017   .          4 (route)   .
+top ECO e11b (partial)      ECO, part sign-off  -0.085    -0.100   +0.045   .          0 (route)   .
+top ECO e11c (partial)      ECO, part sign-off  +0.107    0        +0.053   .          0 (route)   .
+top ECO e11e (partial)      ECO, part sign-off  +0.115    0        +0.061   .          0 (route)   .
+top ECO e11f (partial)      ECO, part sign-off  +0.114    0        +0.043   .          0 (route)   .
+top rebuild 12 route        detailed route      -0.072    -0.1     +0.053   27         27          21.8% util
+top rebuild 12 sign-off     sign-off (PASS)     +0.114    0        +0.043   27         0 (DRC)     336,411 um2
+==========================  ==================  ========  =======  =======  =========  ==========  ===========
 
 Records: tile_first_trials.rst, tile_signoff_1.rst, tile_signoff_2.rst,
 top_first_trials.rst, top_trials_2.rst,
 top_trials_3.rst, top_route_1.rst, top_eco_1.rst, top_route_2.rst, top_eco_2.rst,
-top_route_3.rst, top_route_4.rst, top_eco_3.rst, top_route_5.rst, tile_mutants.rst. The t10, t11, rebuild 9 and rebuild 10 rows (runs/top_route_5.rst) give the route stage's figures after its last antenna repair, with the detailed route's violations after 30 rounds (t11 was stopped in it); rebuild 9 is `make signoff` in a fresh clone of commit 56c4df4, rebuild 10 one of commit 5c7e2a8, and the two ECO rows of rebuild 10 are its ECO stage and sign-off run again in its clone at those commits. The e9a row is the ECO stage of c3f0c83 on rebuild 9's route database, judged by the routing, antenna, slack, electrical, LVS and clocks checks of sign-off only (its route's count after the stage). The WNS of m5c is at placement, that of m5i at global route as the stage reported it. Route 1 gives the violations after its 64 rounds and after the antenna repair that followed, when it was stopped. The r1 sign-off row is a whole sign-off run of the unrepaired first routed top (hold -1.284 ns at the slow corner). Tile sign-off 7 is the tile rebuilt by the flow of commit 123fe44 (abstract with the tile's own antenna values), with the same sign-off figures as sign-off 6. The rebuild rows come from `make signoff` in a clean checkout of commit c9cfb91 (route stage, 8 router violations) and the sign-off run of that route (variant rel, hold -0.867 ns at the slow corner); the c2 row is the ECO stage's trial on it (hold at the fast corner, the worst -0.046 ns at the typical one). The rebuild 2 rows come from `make signoff` in a clean checkout (runs/top_route_2.rst): the route row gives the route stage's figures on the global route after repair and antenna diodes, and its detailed route's violations after 64 rounds; the sign-off row is the whole sign-off run of that route (the ECO stage's route stopped and left it unchanged). Rebuild 3 (runs/top_route_3.rst) carried the FIFO storage clock gate and was stopped in its detailed route; its row and rebuild 4's give the route stage's figures after its antenna diodes. The e14 row is the ECO stage of commit 92de401 on rebuild 2's route database, judged by the routing, antenna, slack, electrical and LVS checks of sign-off only (hold at the typical corner; runs/top_eco_2.rst). Rebuild 5 and the t6 trials (runs/top_route_4.rst) give the route stage's
+top_route_3.rst, top_route_4.rst, top_eco_3.rst, top_route_5.rst, top_eco_4.rst, tile_mutants.rst. The e11 rows (runs/top_eco_4.rst) are ECO trials on rebuild 10's route database, judged by the routing, antenna, slack, electrical, LVS and clocks checks of sign-off only, with the routing check's markers; e11c and e11f are second rounds alone, on the first rounds of e11b and e11e. Rebuild 12 is a fresh clone of commit a603e6f whose `make -k signoff` was stopped as its ECO stage began; its route database equals rebuild 10's byte for byte, and its ECO stage and everything after it ran at commit 97f6530 in the same clone (a third `make -k signoff`, after a second at f4c287f stopped in the ECO stage; the stages before it kept by their stamps), giving the top SIGNOFF PASS. The t10, t11, rebuild 9 and rebuild 10 rows (runs/top_route_5.rst) give the route stage's figures after its last antenna repair, with the detailed route's violations after 30 rounds (t11 was stopped in it); rebuild 9 is `make signoff` in a fresh clone of commit 56c4df4, rebuild 10 one of commit 5c7e2a8, and the two ECO rows of rebuild 10 are its ECO stage and sign-off run again in its clone at those commits. The e9a row is the ECO stage of c3f0c83 on rebuild 9's route database, judged by the routing, antenna, slack, electrical, LVS and clocks checks of sign-off only (its route's count after the stage). The WNS of m5c is at placement, that of m5i at global route as the stage reported it. Route 1 gives the violations after its 64 rounds and after the antenna repair that followed, when it was stopped. The r1 sign-off row is a whole sign-off run of the unrepaired first routed top (hold -1.284 ns at the slow corner). Tile sign-off 7 is the tile rebuilt by the flow of commit 123fe44 (abstract with the tile's own antenna values), with the same sign-off figures as sign-off 6. The rebuild rows come from `make signoff` in a clean checkout of commit c9cfb91 (route stage, 8 router violations) and the sign-off run of that route (variant rel, hold -0.867 ns at the slow corner); the c2 row is the ECO stage's trial on it (hold at the fast corner, the worst -0.046 ns at the typical one). The rebuild 2 rows come from `make signoff` in a clean checkout (runs/top_route_2.rst): the route row gives the route stage's figures on the global route after repair and antenna diodes, and its detailed route's violations after 64 rounds; the sign-off row is the whole sign-off run of that route (the ECO stage's route stopped and left it unchanged). Rebuild 3 (runs/top_route_3.rst) carried the FIFO storage clock gate and was stopped in its detailed route; its row and rebuild 4's give the route stage's figures after its antenna diodes. The e14 row is the ECO stage of commit 92de401 on rebuild 2's route database, judged by the routing, antenna, slack, electrical and LVS checks of sign-off only (hold at the typical corner; runs/top_eco_2.rst). Rebuild 5 and the t6 trials (runs/top_route_4.rst) give the route stage's
 figures after the antenna diodes of its first session (rebuild 5, t6a) or
 after its last antenna round (t6b, rebuild 6), with the overflow of the
 route they stand on. The rebuild 6 sign-off row is the whole sign-off run of

@@ -57,7 +57,7 @@ Changes (flow/eg_finder/eco.tcl, eco_route.tcl)
   three antenna rounds; diodes are left free in the legalization (a later
   round stopped on DPL-0033 where the antenna round had laid diodes inside a
   tie cell's padding); names of a later round's cells carry its number.
-* Commit (this record's): from the second round on, each macro input that
+* Commit 97f6530: from the second round on, each macro input that
   check_antennas finds over the rule on the round's input database gets a
   buffer beside it (clkbuf_16 on a clock net, buf_6 otherwise).
 
@@ -71,21 +71,22 @@ and e11f are the second round alone, on the first round's results of e11b and
 e11e. Setup is at the slow corner, hold at the fast; slew misses are pins over
 0.75 ns at the slow corner.
 
-=======  =====================================  ======  ======  ====  ======  =======  =====  ===
-trial    stage                                  setup   hold    slew  antenna route    short  LVS
-=======  =====================================  ======  ======  ====  ======  =======  =====  ===
-e11a     a603e6f without the split, one round   -0.036  +0.017  202   75      4        1      1
-e11b     a603e6f, first round only              -0.085  +0.045  73    5       0        0      0
-e11c     a603e6f, second round on e11b          +0.107  +0.053  22    4       0        0      0
-e11e     f4c287f, both rounds                   +0.115  +0.061  0     1       0        0      0
-=======  =====================================  ======  ======  ====  ======  =======  =====  ===
+=====  ====================================  ======  ======  ====  =======  =====  =====  ===
+trial  stage                                 setup   hold    slew  antenna  route  short  LVS
+=====  ====================================  ======  ======  ====  =======  =====  =====  ===
+e11a   a603e6f without the split, one round  -0.036  +0.017  202   75       4      1      1
+e11b   a603e6f, first round only             -0.085  +0.045  73    5        0      0      0
+e11c   a603e6f, second round on e11b         +0.107  +0.053  22    4        0      0      0
+e11e   f4c287f, both rounds                  +0.115  +0.061  0     1        0      0      0
+e11f   97f6530, second round on e11e         +0.114  +0.043  0     0        0      0      0
+=====  ====================================  ======  ======  ====  =======  =====  =====  ===
 
 "route" is the routing check's markers, "short" its short count, "LVS" the
 faults that LVS found.
 
 * e11a: the repair, free of footprints, chose a clkbuf_1 605 um from its load
   (u_buffer_read/wire5384, 2.93 ns of slew and 161 fF at sign-off), which the
-  stage's sizing of new buffers, written for buf_ cells, missed; a new repair
+  stage's sizing of new buffers, written for ``buf_`` cells, missed; a new repair
   net (net5373, into u_tile0) was left shorted against a supply strap at the
   tile's edge; the antenna round raised the route's count from 5 to 10 and was
   dropped. Setup missed at another FIFO read pointer.
@@ -105,3 +106,63 @@ faults that LVS found.
   986) um, with a met5 side-area ratio of 18,786 against 15,001 after three
   antenna rounds, which took the round's nets over the rule from 6 to 2 to 1
   and then left it.
+* e11f: the second round of commit 97f6530 on e11e's first round, which
+  is the first round of that commit too (the new part runs from the second
+  round on). check_antennas found the one net of e11e on the round's input,
+  and the round put eco_antenna_buffer_r2_0, a clkbuf_16, beside g_sram[2]'s
+  clk0; its antenna rounds took the round's nets over the rule from 5 to 1
+  to 0. Routing, antenna, slack, electrical, LVS and clocks pass: setup
+  +0.114 ns (the write clock gate's enable), hold +0.043 ns (at g_sram[2]'s
+  addr0, whose clock is now one buffer later), port skew 0.169 ns, clock-pin
+  slew 143.3 ps at the typical corner.
+
+Rebuild 12
+----------
+
+A fresh clone of commit a603e6f ran `make -k signoff` from an empty build
+folder through the tile, its sign-off and the top's route stage, and was
+stopped as the ECO stage began. In the same clone `make -k signoff` then ran
+at commit f4c287f and was stopped in the ECO stage's second round, once trial
+e11e had shown the one antenna net left, and ran once more at commit 97f6530
+to its end. Only the ECO stage's scripts and signoff/pending differ between
+these commits, so each call kept every stage before the ECO stage by its
+stamps. The route stage's database (5_3_fillcell.odb), its route report, the
+tile's Liberty views and abstract equal those of rebuild 10 byte for byte, so
+trials e11e and e11f ran on the same input, and the ECO stage gave the same
+figures as e11f.
+
+ECO stage: the first round changed 625 cells and routed 1,526 nets again
+(15 buffers beside drivers, 13 clock-net split buffers, the clkbuf_16 of the
+write clock gate and one at the clk port among them); its route ended clean
+after an attempt that stopped on a pin without access point, and its antenna
+rounds took the nets over the rule to one. The second round changed 54 cells,
+put a clkbuf_16 beside g_sram[2]'s clk0, and ended clean with no net over
+the antenna rule.
+
+Sign-off verdicts (the command's last lines):
+
+::
+
+    SIGNOFF PASS eg_tile: 26 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS eg_finder: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The lock check is not applicable in a clone outside this checkout, which has
+no lock beside it; in this checkout it passes at both levels.
+
+Worst paths at sign-off:
+
+::
+
+    setup/func/ss_100C_1v60  +0.114 ns  u_link_align/g_link[1].u_fifo/read_pointer[1]$_DFFE_PN0P_/Q to u_gate_write/u_cell/GATE
+    hold/func/ff_n40C_1v95   +0.043 ns  u_buffer_write/write_address[0]$_DFF_PN0_/Q to u_event_buffer/g_sram[2].u_sram/u_macro/addr0[0]
+    port skew, clk, slow     0.169 ns (at most 0.5), 318 port registers
+    clock-pin slew, typical  143.28 ps (at most 150)
+    slew, slow corner        0 pins over; worst 0.414 ns at g_sram[1]'s addr0[7]
+    IR drop                  VDD 0.79%, VSS 0.82% (at most 2%)
+    power                    147.7 mW, 112.2 mW of it in the SRAMs
+
+The project's scripts in the same call: scan shift passes 11 chains (12,481
+flip-flops) at the top and 2 in the tile; the four-state reset simulation
+passes; flat timing meets setup and hold in every mode and corner and misses
+tile port budgets (runs/flat_timing_rebuild12.txt); idle power is 5.6% of the
+workload's standard-cell power; top utilization is 21.8%.
