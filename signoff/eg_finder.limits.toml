@@ -66,3 +66,10 @@ max = 18
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Outline at 44% utilization of the area left by the tiles, the SRAMs and their 2 um
+# halos: eight SRAMs 1.554 mm2 and four tiles 1.014 mm2 with halos, 0.3364 mm2 of top
+# standard cells (the routed top of the frozen RTL) over 0.44, and the die margin.
+[[goal]]
+figure = "die_area_um2"
+max = 3370000

@@ -19,3 +19,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.4]
+
+# Outline at 50% utilization of the frozen RTL's synthesized cells (353.06 x 706.11 um)
+[[goal]]
+figure = "die_area_um2"
+max = 250000
