@@ -170,8 +170,18 @@ scan-shift: scan-shift-tile scan-shift-top
 
 # every level from the RTL to GDS, its sign-off run and the project's own checks
 .PHONY: signoff signoff-tile signoff-top
+# The tile's sign-off runs again when its database or anything that sign-off reads of it
+# changes, since every top run needs it done and it takes about half an hour.
+signoff_tool = $(realpath $(dir $(realpath $(shell command -v signoff)))..)
+tile_signoff_inputs = $(tile_stamp)-abstract-slow $(tile_stamp)-abstract-fast $(tile_stamp)-abstract-typ \
+  signoff/eg_tile.toml signoff/eg_tile.limits.toml signoff/pending designs/eg_tile.json \
+  rtl tb tests/cases model flow/eg_tile doc/specification.rst $(signoff_tool)
+
 signoff-tile: tile-abstract
-	signoff run signoff/eg_tile.toml --record
+	@test -n "$(signoff_tool)" || { echo "signoff-tile: no signoff command on PATH"; exit 1; }
+	@$(stamp) $(stamps)/eg_tile-signoff build/signoff/eg_tile/report.json $(tile_signoff_inputs) \
+	  -- signoff run signoff/eg_tile.toml --record
+	@python3 -c "import json; print('eg_tile:', json.load(open('build/signoff/eg_tile/report.json'))['verdict'])"
 
 signoff-top: signoff-tile top-final
 	signoff run signoff/eg_finder.toml --record

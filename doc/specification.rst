@@ -483,6 +483,59 @@ met4 obstruction of a macro, although neither macro has met5 in its layout, so
 the top reads macro LEFs without their met4 obstruction and lays the same
 rectangles on the placed macros as routing blockages of its own.
 
+Tile budgets
+~~~~~~~~~~~~
+
+The tile is closed against port budgets that count from the mean clock arrival
+at its own registers, and the top must meet the same budgets at the tile pins.
+They are given in the tile's constraints (flow/eg_tile/func.sdc) and repeated as
+the tile's port limits of its sign-off configuration, from which flat timing
+checks the top's side. Each input has a latest arrival, which the tile must
+meet in setup with the rest of the cycle, and an earliest arrival, which the
+tile must meet in hold. Outputs are given as the latest and earliest time at
+which the tile may change them.
+
+Every earliest input arrival is 0.0 ns. A register at the top, or in the
+neighbouring tile, can be clocked early by the skew between the top's branches
+and the tile's own tree and reach a pin through a short wire with no delay of its
+own, so the tile holds every input against an arrival right at its clock edge.
+The tile's outputs change no earlier than 0.2 ns after its clock edge, which
+leaves the exchange 0.2 ns of hold margin for the channel and the skew between
+two tiles.
+
+The latest arrivals follow the top's paths. The distribution register stands
+below the tile, so row and configuration inputs get its clock-to-output of 0.7 ns
+and up to 0.4 mm of buffered wire, a tile width and a channel. The core reset
+comes from the synchronizer at the top through a tree that reaches all four
+tiles, and the chain inputs come from the top's chain ports, which the top's
+constraints allow 5.0 ns in function mode, through wire across the top. The
+reset and chain budgets are the arrival that the top's distribution needs on the
+routed top of clean rebuild 13 (5.73 ns for rst_n and 6.24 ns for scan_in at
+u_tile0, slow corner) with about 0.75 ns of margin. The exchange splits the
+cycle between the sender and the receiver, 5.6 ns each after the 0.4 ns setup
+uncertainty, which leaves 0.8 ns for the 40 um channel and the skew between the
+tiles.
+
+=====================  ==========  ==========  ====================================
+ports                  earliest    latest      path at the top
+=====================  ==========  ==========  ====================================
+row_*, cfg_threshold,  0.0 ns      7.0 ns      distribution register below the tile
+cfg_fraction
+cfg_tile_id            0.0 ns      0.1 ns      tied, never switches
+rst_n                  0.0 ns      6.5 ns      reset synchronizer, tree to 4 tiles
+xchg_*_in              0.0 ns      6.5 ns      neighbour tile's exchange register
+scan_en, scan_in       0.0 ns      7.0 ns      top chain ports (func mode)
+xchg_*_out             0.2 ns      6.0 ns      to the neighbour tile (output)
+list_*                 0.2 ns      5.5 ns      to merge_sort's stream buffers (output)
+scan_out               0.2 ns      6.5 ns      to the top chain ports (output)
+=====================  ==========  ==========  ====================================
+
+For outputs the table gives the times at which the tile may change the port,
+so the tile's constraints hold them with output delays of 6.5 ns (exchange),
+7.0 ns (list) and 6.0 ns (scan_out) and a hold requirement of 0.2 ns. In shift
+mode every input may arrive up to 13.0 ns after the clock edge and every output
+must settle 13.0 ns before the next one, with earliest times of 0.0 ns.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 

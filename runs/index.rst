@@ -70,6 +70,7 @@ top ECO e11f (partial)      ECO, part sign-off  +0.114    0        +0.043   .   
 top rebuild 12 route        detailed route      -0.072    -0.1     +0.053   27         27          21.8% util
 top rebuild 12 sign-off     sign-off (PASS)     +0.114    0        +0.043   27         0 (DRC)     336,411 um2
 top rebuild 13 sign-off     sign-off (PASS)     +0.114    0        +0.043   27         0 (DRC)     336,411 um2
+tile sign-off 8 (PASS)      sign-off            +0.326    0        +0.051   .          0           141,912 um2
 ==========================  ==================  ========  =======  =======  =========  ==========  ===========
 
 Records: tile_first_trials.rst, tile_signoff_1.rst, tile_signoff_2.rst,
@@ -90,5 +91,9 @@ of commit 3ce3687; its last row is the ECO stage of commit 1617121 and the
 stages after it run again in that clone. e7f and e7h are ECO trials on
 rebuild 7's route database (runs/top_eco_3.rst), with the route's count
 after the ECO stage.
+Tile sign-off 8 is the tile with the port budgets of the
+specification, section Tile budgets (every input held against an arrival at
+0.0 ns, rst_n and scan_in allowed 6.5 and 7.0 ns), built by `make tile-abstract
+signoff-tile` in the checkout at 6 threads, on the commit that brought them in.
 Overflow of the second top series is the
 sum over the 20,000 gcells that the congestion report lists.
