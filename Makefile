@@ -104,6 +104,7 @@ kit-views:
 	  -- tclsh flow/common/kit_views.tcl $(kit_views)
 
 -include flow/eg_finder/eg_finder.mk
+include flow/handoff.mk
 
 .PHONY: floorplan-check-test
 floorplan-check-test:

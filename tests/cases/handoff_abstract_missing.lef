@@ -1,0 +1,33 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO block
+  FOREIGN block 0 0 ;
+  CLASS BLOCK ;
+  SIZE 20 BY 40 ;
+  PIN data_in
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER met2 ;
+        RECT  9 0 9.14 1 ;
+    END
+  END data_in
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER met4 ;
+        RECT  2 0 3.6 40 ;
+    END
+  END VDD
+  OBS
+    LAYER met1 ;
+     RECT  0 0 20 40 ;
+  END
+END block
+END LIBRARY

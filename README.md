@@ -133,5 +133,6 @@ sign-off; only its SIGNOFF PASS counts as signed off. pytest comes from PyPI.
 | `make top-synth`, `top-place`, `top-grt`, `top-cts`, `top-route`, `top-eco`, `top-final` | top stages at 8 threads; top-final also writes the sign-off database (6_signoff.odb) |
 | `make signoff` | both levels to GDS, `signoff run --record` on each, and the scripts below |
 | `make scan-shift`, `reset-x`, `flat-timing`, `idle-power`, `top-utilization` | the project's own checks |
+| `make handoff` | the hand-off views of the frozen design and the ECO in build/handoff, from what `make signoff` made (doc/integration.rst) |
 
 Build results go to build/, which may be a link to a cache folder.
