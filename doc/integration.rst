@@ -55,9 +55,9 @@ The netlists are written from the database that sign-off read. The SDC files are
 the project's constraints, made independent of the sign-off helper that chooses
 a reference register for the port budgets. Each names the register that the
 helper chose on the routed layout at ss_100C_1v60 and propagates the clocks.
-Sign-off chooses that register again at each corner, so a chip's fast-corner
-analysis with these files can differ from sign-off's by the difference in clock
-arrival between the two registers.
+Sign-off chooses that register again at each corner. A chip's fast-corner
+analysis with these files can therefore differ from sign-off's by the difference
+in clock arrival between the two registers.
 
 The checks that ``make handoff`` runs are listed below. Each fails the run.
 
@@ -82,12 +82,12 @@ constraints                 each SDC, read in OpenSTA on the hand-off netlist an
 Outline and pins
 ----------------
 
-The block is a rectangle. Its die is given by the DEF and GDS of the hand-off.
+The block is a rectangle, whose die is the boundary of its GDS.
 Signal pins are on met3 on the west edge (link port) and the east edge
 (candidate port), and on met2 on the north edge (control port, clocks, resets
 and test). The tile is 353.065 um wide and 706.135 um high, with its signal pins
-on met2 (south and north edges) and met3 (west and east edges), as the interface
-specification places them.
+on met2 (south and north edges) and met3 (west and east edges), as the eg_finder
+interface places them.
 
 Supplies and power grid
 -----------------------
@@ -103,18 +103,18 @@ tile                   met1 rails, met4 straps 1.6 um wide every 20 um,
                        pins
 top                    met1 rails, met4 straps 1.2 um wide at a 13.6 um
                        pitch between the macros, met5 straps 1.6 um wide with
-                       each net at a 27.2 um pitch over the whole core
+                       each net at a 27.2 um pitch across the core, left out
+                       over the SRAM rows
 SRAM rows              two met5 straps of each net laid over the rotated
                        SRAM supply bars, since those bars run parallel to
                        met5
 =====================  =====================================================
 
 met5 is the top routing layer of the kit, so the chip cannot reach the grid from
-above. The block's supply pins are its met5 straps, and the chip's grid must join
-them at their ends on the west and east edges of the core. Every met5 strap,
-those over the SRAM rows included, reaches both edges. Sign-off feeds the grid
-at exactly these points (the [power] sources of the top's sign-off
-configuration).
+above. The block's supply pins are its met5 straps, which end on the west and
+east edges of the core, and the chip's grid must join them at these ends.
+Sign-off feeds the grid at exactly these points (the [power] sources of the
+top's sign-off configuration).
 
 The static IR drop of 3% per rail is shared as 1% inside the tile, measured from
 its met4 pins, and 2% at the top, measured from the met5 strap ends, with 5 mW
@@ -136,10 +136,10 @@ ctrl_clk    north  50 ns        40 ns         the chip's control interface,
 
 In scan shift the tester drives both clocks. Every mode has a setup uncertainty
 of 0.4 ns, a hold uncertainty of 0.05 ns and 5% of on-chip variation. The block
-builds its own clock trees and gates them inside, so the chip delivers each
-clock to its pin only. The port budgets count from the clock edge at the
-register nearest the mean clock arrival, which each SDC names, so a chip
-register that launches into or captures from the block must be balanced against
+builds and gates its own clock trees, and the chip delivers each clock to its
+pin only. The port budgets count from the clock edge at the
+register nearest the mean clock arrival, which each SDC names. A chip register
+that launches into or captures from the block must therefore be balanced against
 the block's insertion delay. That delay is given by the clock network delay in
 the flat timing reports. The only paths between clk and ctrl_clk are the
 configuration transfer and the status snapshot, both through two-stage
@@ -186,8 +186,8 @@ core chains     scan_in[9:0], scan_out[9:0]               clk       0 to 5.0    
 control chain   scan_in[10], scan_out[10]                 ctrl_clk  0 to 10.0   0 to 10.0
 ==============  ========================================  ========  ==========  ==========
 
-Times are in ns, as minimum to maximum delay. In function the tester holds
-scan_en and scan_mode low, and both are constants of the constraints. In shift
+Times are in ns, as minimum to maximum delay. In function scan_en and scan_mode
+must be held low, and the constraints treat both as constants. In shift
 (scan_en and scan_mode high, both clocks at 40 ns) every data port gets 0 to
 10.0 ns each way on its own clock. rst_n and ctrl_rst_n are referred to their
 own clock, bounded to 12.5 ns from the pin and not checked for hold, because
@@ -221,12 +221,12 @@ Models behind the timing
 
 The SRAM has a Liberty view at the typical corner only (TT, 1.8 V, 25 C). It is
 used at every corner, with its cell delays derated by 10% (0.90 early, 1.10
-late), so every figure on a path through an SRAM is an estimate. The view
+late). Every figure on a path through an SRAM is therefore an estimate. The view
 limits the slew at the SRAM address and mask pins to 0.04 ns, which no sky130hd
 driver meets at the slow corner. A run-time copy of the view leaves that limit
 out and the constraints bound every slew to 0.75 ns instead, with a written
 reason in the top's sign-off configuration. The SRAM's LEF has no antenna values,
-so the flow reads a copy with a gate area of 0.06 um2 on each input.
+and the flow reads a copy with a gate area of 0.06 um2 on each input.
 
 The top's own sign-off sees each tile through its abstract (the LEF and the
 Liberty of the hand-off, each corner written in a session of its own). Flat
@@ -236,8 +236,8 @@ why the tile budgets are judged there.
 Scan
 ----
 
-Full scan uses muxed scan flip-flops in 11 chains, each in one clock domain, so
-no chain needs a lockup latch. Chain i runs from scan_in[i] to scan_out[i].
+Full scan uses muxed scan flip-flops in 11 chains, each in one clock domain,
+and no chain needs a lockup latch. Chain i runs from scan_in[i] to scan_out[i].
 
 =======  ==========  ==================================  ===============================
 chain    clock       flip-flops                          order
