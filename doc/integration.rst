@@ -52,9 +52,10 @@ flow/handoff.mk (HANDOFF_BUILD for the build folder, and one variable for each
 sign-off folder, flat timing folder and sign-off configuration of each design).
 
 The netlists are written from the database that sign-off read. The SDC files are
-the project's constraints, made independent of the sign-off helper that chooses
-a reference register for the port budgets. Each names the register that the
-helper chose on the routed layout at ss_100C_1v60 and propagates the clocks.
+the project's constraints, made independent of sign-off's clock arrival
+procedures, which choose a reference register for the port budgets. Each names
+the register that they chose on the routed layout at ss_100C_1v60 and
+propagates the clocks.
 Sign-off chooses that register again at each corner. A chip's fast-corner
 analysis with these files can therefore differ from sign-off's by the difference
 in clock arrival between the two registers.
@@ -76,7 +77,7 @@ netlist                     each netlist against sign-off's: ports, nets, every
                             instance with its cell and its connections
 constraints                 each SDC, read in OpenSTA on the hand-off netlist and
                             SPEF, gives the same slack as the project's SDC
-                            with the helper, with no warning
+                            with sign-off's procedures, with no warning
 ==========================  ====================================================
 
 Outline and pins

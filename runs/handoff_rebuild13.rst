@@ -34,8 +34,8 @@ The other checks passed on rebuild 13:
 
   handoff: frozen: abstract eg_tile.lef matches eg_tile.gds: outline 353.065 x 706.135 um, 276 pins, 325 pin shapes
   handoff: frozen: cell eg_tile of eg_finder.gds equals eg_tile.gds: 11 layers, 186311 placements
-  handoff: frozen: eg_tile func SDC read alone, slack at ss_100C_1v60 setup 0.616 ns and hold 0.492 ns, as with the sign-off helper
-  handoff: frozen: eg_finder func SDC read alone, slack at ss_100C_1v60 setup 0.114 ns and hold 0.216 ns, as with the sign-off helper
+  handoff: frozen: eg_tile func SDC read alone, slack at ss_100C_1v60 setup 0.616 ns and hold 0.492 ns, as with the arrival procedures
+  handoff: frozen: eg_finder func SDC read alone, slack at ss_100C_1v60 setup 0.114 ns and hold 0.216 ns, as with the arrival procedures
   handoff: frozen: eg_finder sign-off verdict PASS
   handoff: frozen: flat timing, setup and hold met in every session
 

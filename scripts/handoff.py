@@ -18,7 +18,7 @@ CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 SLOW = "ss_100C_1v60"
 TILE_VIEWS = {"lef": "eg_tile.lef", "slow": "eg_tile_slow.lib", "typ": "eg_tile_typ.lib", "fast": "eg_tile_fast.lib"}
 FLAT_REPORTS = ("setup.rpt", "hold.rpt", "crossings.rpt", "summary.tsv")
-HELPER = "source /opt/signoff/sdc.tcl"
+ARRIVAL = "source /opt/signoff/sdc.tcl"
 SLACK_TOLERANCE = 0.0005
 
 
@@ -147,11 +147,11 @@ def budget_table(config, path):
 
 
 def resolve_sdc(text, references):
-    if HELPER not in text.splitlines():
-        raise HandoffError(f"the SDC does not source the clock arrival helper ({HELPER})")
+    if ARRIVAL not in text.splitlines():
+        raise HandoffError(f"the SDC does not source sign-off's clock arrival procedures ({ARRIVAL})")
     lines = []
     for line in text.splitlines():
-        if line.strip() == HELPER:
+        if line.strip() == ARRIVAL:
             continue
         match = re.search(r"\[at_mean_arrival (\w+)\]", line)
         if match:
@@ -166,9 +166,9 @@ def resolve_sdc(text, references):
         lines.pop(0)
     left = [line for line in lines if re.search(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival::)|^\s*source\b", line)]
     if left:
-        raise HandoffError(f"the SDC still needs the sign-off helper after resolution: '{left[0].strip()}'")
+        raise HandoffError(f"the SDC still needs sign-off's clock arrival procedures: '{left[0].strip()}'")
 
-    # the helper propagated every clock once the tree was built
+    # at_mean_arrival propagated every clock once the tree was built
     clocks = [number for number, line in enumerate(lines) if re.match(r"\s*create_(generated_)?clock\b", line)]
     if not clocks:
         raise HandoffError("the SDC creates no clock")
@@ -189,9 +189,9 @@ def slack(lines, log):
     raise HandoffError(f"no slack line in {log}")
 
 
-def same_slack(helper, alone, name):
-    if any(abs(first - second) > SLACK_TOLERANCE for first, second in zip(helper, alone)):
-        raise HandoffError(f"{name} gives setup and hold slack {alone} ns at {SLOW}, the source SDC {helper}")
+def same_slack(source, alone, name):
+    if any(abs(first - second) > SLACK_TOLERANCE for first, second in zip(source, alone)):
+        raise HandoffError(f"{name} gives setup and hold slack {alone} ns at {SLOW}, the source SDC {source}")
     return alone
 
 
@@ -325,7 +325,7 @@ class Handoff:
             self.check(variant, "netlist", netlists[level], entry["final_v"])
             self.check(variant, "netlist", stem.with_suffix(".pg.v"), entry["final_pg_v"])
 
-        # constraints by mode, made independent of the sign-off helper
+        # constraints by mode, made independent of the clock arrival procedures
         for level, entry in levels.items():
             liberty = [self.arguments.cells_slow]
             if level == TOP:
@@ -350,7 +350,7 @@ class Handoff:
                 quiet(check, name)
                 alone = same_slack(slack(lines, logs / f"{variant}_{level}_{mode}_sdc.log"), slack(check, log), name)
                 self.note(variant, f"{level} {mode} SDC read alone, slack at {SLOW} setup {alone[0]:.3f} ns "
-                                   f"and hold {alone[1]:.3f} ns, as with the sign-off helper")
+                                   f"and hold {alone[1]:.3f} ns, as with the arrival procedures")
 
         # tile budgets
         tile = levels[TILE]

@@ -131,15 +131,15 @@ def test_changed_source_fails(tmp_path):
         handoff.verify_sources({"build/6_final.gds": (source, recorded)})
 
 
-def test_sdc_loses_the_helper():
+def test_sdc_loses_the_arrival_procedures():
     text = handoff.resolve_sdc((CASES / "flat_func.sdc").read_text(), {"clk": "u_core/stage[0]$_DFF_P_/CLK"})
-    assert handoff.HELPER not in text
+    assert handoff.ARRIVAL not in text
     assert "set_propagated_clock [all_clocks]" in text.splitlines()[1]
     assert "set core [list -clock clk -reference_pin [get_pins {u_core/stage[0]$_DFF_P_/CLK}]]" in text
 
 
-def test_sdc_that_still_needs_the_helper_fails():
-    with pytest.raises(handoff.HandoffError, match="still needs the sign-off helper.*mean_clock_arrival clk"):
+def test_sdc_that_still_needs_the_arrival_procedures_fails():
+    with pytest.raises(handoff.HandoffError, match="still needs sign-off's clock arrival procedures.*mean_clock_arrival clk"):
         handoff.resolve_sdc((CASES / "handoff_mean_arrival.sdc").read_text(), {"clk": "u_core/stage[0]$_DFF_P_/CLK"})
 
 
