@@ -73,6 +73,8 @@ abstract                    the LEF SIZE against the tile GDS boundary, and ever
                             of that net, in both directions
 nested                      the eg_tile cell in the block GDS against the tile
                             GDS, shape by shape and placement by placement
+pins                        the boundary, pin shapes and labels of each level's
+                            GDS in the ECO against the frozen design
 netlist                     each netlist against sign-off's: ports, nets, every
                             instance with its cell and its connections
 constraints                 each SDC, read in OpenSTA on the hand-off netlist and

@@ -231,6 +231,46 @@ def check_nested(arguments):
             f"{len(own_layers)} layers, {sum(own_instances.values())} placements")
 
 
+def pin_content(db, layout, cell):
+    content = {}
+    layers = [BOUNDARY] + [(number, datatype) for number in METALS.values() for datatype in (PIN_TYPE, LABEL_TYPE)]
+    for layer, datatype in layers:
+        shapes = shapes_of(layout, cell, layer, datatype)
+        if shapes is None or shapes.is_empty():
+            continue
+        texts = sorted((text.text_string, text.text_pos.x, text.text_pos.y) for text in shapes.each(db.Shapes.STexts))
+        content[(layer, datatype)] = (db.Region(shapes), texts)
+    return content
+
+
+def label(path):
+    return f"{path.parent.parent.name}/{path.name}"
+
+
+def check_pins(arguments):
+    db = klayout_db()
+    layout, cell = gds_cell(db, arguments.gds, arguments.cell)
+    first = pin_content(db, layout, cell)
+    second = pin_content(db, *gds_cell(db, arguments.other_gds, arguments.cell))
+    misses = []
+    for key in sorted(set(first) | set(second)):
+        if key not in first or key not in second:
+            misses.append(f"layer {key[0]}/{key[1]} only in {label(arguments.gds if key in first else arguments.other_gds)}")
+            continue
+        difference = first[key][0] ^ second[key][0]
+        if not difference.is_empty():
+            misses.append(f"layer {key[0]}/{key[1]} differs over {difference.bbox().to_dtype(layout.dbu)}")
+        if first[key][1] != second[key][1]:
+            changed = set(first[key][1]) ^ set(second[key][1])
+            misses.append(f"labels on {key[0]}/{key[1]} differ: {examples({name for name, _, _ in changed})}")
+    if misses:
+        raise ViewError(f"outline and pins of {arguments.cell} differ between {label(arguments.gds)} and "
+                        f"{label(arguments.other_gds)}: " + "; ".join(misses[:EXAMPLES]))
+    labels = sum(len(texts) for key, (_, texts) in first.items() if key[1] == LABEL_TYPE)
+    return (f"outline and pins of {arguments.cell} equal in {label(arguments.gds)} and {label(arguments.other_gds)}: "
+            f"{labels} pin labels")
+
+
 TOKEN = re.compile(r"\\\S+|//[^\n]*|/\*.*?\*/|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|[A-Za-z_][\w$]*|\d+|\S", re.S)
 DIRECTIONS = ("input", "output", "inout")
 
@@ -358,6 +398,11 @@ def main():
     nested.add_argument("gds", type=Path)
     nested.add_argument("--cell", required=True)
     nested.set_defaults(run=check_nested)
+    pins = commands.add_parser("pins", help="a cell's boundary, pin shapes and labels in two GDS files")
+    pins.add_argument("gds", type=Path)
+    pins.add_argument("other_gds", type=Path)
+    pins.add_argument("--cell", required=True)
+    pins.set_defaults(run=check_pins)
     netlist = commands.add_parser("netlist", help="a flat netlist against the one that sign-off read")
     netlist.add_argument("netlist", type=Path)
     netlist.add_argument("reference", type=Path)

@@ -200,6 +200,7 @@ class Handoff:
         self.arguments = arguments
         self.rows = []
         self.summary = []
+        self.gds = {}
         self.out = arguments.out.with_name(arguments.out.name + ".partial")
         self.logs = arguments.out.with_name(arguments.out.name + ".logs")
 
@@ -240,20 +241,24 @@ class Handoff:
                                             (TOP, folders["top"], folders["top_config"])):
             report = inputs.report(signoff)
             sources = {}
-            # the flow keeps each level's results under results/PLATFORM/LEVEL/VARIANT
-            sources.update(inputs.signed_off(report, signoff, rf"/{level}/[^/]+/[^/]+\.gds$", 1))
-            sources.update(inputs.signed_off(report, signoff, rf"/{level}/[^/]+/[^/]+\.odb$", 1))
+            # The flow keeps each level's results under results/PLATFORM/LEVEL/VARIANT. The
+            # database is the one beside the GDS, since an ECO's report also names its start.
+            gds = inputs.signed_off(report, signoff, rf"/{level}/[^/]+/[^/]+\.gds$", 1)
+            folder = re.escape(os.path.dirname(next(iter(gds), "")))
+            sources.update(gds)
+            sources.update(inputs.signed_off(report, signoff, rf"^{folder}/[^/]+\.odb$", 1))
             sources.update(inputs.signed_off(report, signoff, r"\.sdc$"))
             if level == TOP:
-                tile_views = {kind: inputs.signed_off(report, signoff, rf"(^|/){re.escape(name)}$", 1)
-                              for kind, name in TILE_VIEWS.items()}
-                for views in tile_views.values():
-                    sources.update(views)
                 nested = inputs.signed_off(report, signoff, rf"/{TILE}/[^/]+/[^/]+\.gds$", 1)
                 tile_gds = found["levels"][TILE]["sources"]
                 for name, (path, digest) in nested.items():
                     if digest not in [entry[1] for key, entry in tile_gds.items() if key.endswith(".gds")]:
                         inputs.missing.append(f"the tile GDS that {signoff} read ({name}) signed off in {folders['tile']}")
+                folder = re.escape(os.path.dirname(next(iter(nested), "")))
+                tile_views = {kind: inputs.signed_off(report, signoff, rf"^{folder}/{re.escape(name)}$", 1)
+                              for kind, name in TILE_VIEWS.items()}
+                for views in tile_views.values():
+                    sources.update(views)
             modes, config = read_modes(config_path, inputs) if inputs.file(config_path).is_file() else ({}, {})
             for mode, sdc in modes.items():
                 if not any(path.resolve() == sdc.resolve() for path, _ in sources.values()):
@@ -300,6 +305,7 @@ class Handoff:
 
         # layout and abstract
         gds = {level: self.copy(f"{variant}/gds/{level}.gds", levels[level]["gds"]) for level in levels}
+        self.gds[variant] = gds
         lef = self.copy(f"{variant}/lef/{TILE}.lef", views["lef"])
         libs = {kind: self.copy(f"{variant}/lib/{TILE_VIEWS[kind]}", views[kind]) for kind in ("slow", "typ", "fast")}
         self.check(variant, "abstract", lef, gds[TILE])
@@ -431,6 +437,11 @@ def main():
         handoff.out.mkdir(parents=True)
         for entry in found:
             handoff.build(entry)
+
+        # the ECO keeps the outline and pins of both levels
+        if "eco" in handoff.gds:
+            for level in (TILE, TOP):
+                handoff.check("eco", "pins", handoff.gds["frozen"][level], handoff.gds["eco"][level], "--cell", level)
         handoff.finish([] if "eco" in variants else [("eco", "left out by request (--eco absent)")])
         print(f"handoff: done, {len(handoff.rows)} manifest rows in {arguments.out}")
         return 0

@@ -1,10 +1,12 @@
 import hashlib
 import importlib.util
+import json
 import os
 import pathlib
 import subprocess
 import sys
 import tomllib
+import types
 
 import pytest
 
@@ -25,7 +27,7 @@ def check_views(*arguments):
 
 
 # block drawn as the abstract case describes it, with pin shapes named by property and label
-def block_gds(path, label_out=True, name_out=True, extra_shape=False):
+def block_gds(path, label_out=True, name_out=True, extra_shape=False, shift=0):
     import klayout.db as db
     layout = db.Layout()
     layout.dbu = 0.001
@@ -34,7 +36,7 @@ def block_gds(path, label_out=True, name_out=True, extra_shape=False):
     cell.shapes(layout.layer(68, 20)).insert(db.Box(10000, 10000, 11000, 11000))
     if extra_shape:
         cell.shapes(layout.layer(68, 20)).insert(db.Box(12000, 10000, 13000, 11000))
-    pins = [("data_in", 69, db.Box(9000, 0, 9140, 1000), True),
+    pins = [("data_in", 69, db.Box(9000 + shift, 0, 9140 + shift, 1000), True),
             ("data_out", 70, db.Box(19000, 20000, 20000, 20300), name_out),
             ("VDD", 71, db.Box(2000, 0, 3600, 40000), True)]
     for name, layer, box, named in pins:
@@ -102,6 +104,28 @@ def test_other_block_inside_the_top_fails(tmp_path):
     status, line = check_views("nested", top, block, "--cell", "block")
     assert status == 1
     assert line == "check_views: FAIL, cell block of top.gds is not block.gds: layer 68/20 differs over (12,10;13,11)"
+
+
+def test_same_pins_in_both_designs(tmp_path):
+    (tmp_path / "frozen" / "gds").mkdir(parents=True)
+    (tmp_path / "eco" / "gds").mkdir(parents=True)
+    frozen = block_gds(tmp_path / "frozen" / "gds" / "block.gds")
+    eco = block_gds(tmp_path / "eco" / "gds" / "block.gds", extra_shape=True)
+    status, line = check_views("pins", frozen, eco, "--cell", "block")
+    assert status == 0
+    assert line == "check_views: outline and pins of block equal in frozen/block.gds and eco/block.gds: 3 pin labels"
+
+
+def test_moved_pin_in_the_eco_fails(tmp_path):
+    (tmp_path / "frozen" / "gds").mkdir(parents=True)
+    (tmp_path / "eco" / "gds").mkdir(parents=True)
+    frozen = block_gds(tmp_path / "frozen" / "gds" / "block.gds")
+    eco = block_gds(tmp_path / "eco" / "gds" / "block.gds", shift=460)
+    status, line = check_views("pins", frozen, eco, "--cell", "block")
+    assert status == 1
+    assert line.startswith("check_views: FAIL, outline and pins of block differ between frozen/block.gds and eco/block.gds: ")
+    assert "layer 69/16 differs over (9,0;9.6,1)" in line
+    assert "labels on 69/5 differ: data_in" in line
 
 
 def test_netlist_in_another_order_matches():
@@ -176,3 +200,68 @@ def test_missing_inputs_fail(tmp_path):
     assert f"{tmp_path}/build/signoff/eg_tile/report.json" in line
     assert f"{tmp_path}/build/flat_timing/excerpt.txt" in line
     assert not (tmp_path / "handoff").exists()
+
+
+# a build folder with sign-off outputs of both levels, the ECO's tile report also naming its start
+def fake_build(tmp_path):
+    build = tmp_path / "build"
+    results = "flow/results/sky130hd"
+    sdc = "tests/cases/flat_func.sdc"
+
+    def put(relative, text="x"):
+        path = build / relative
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+        return f"build/{relative}", hashlib.sha256(text.encode()).hexdigest()
+
+    config = tmp_path / "config.toml"
+    config.write_text(f'[[mode]]\nname = "func"\nsdc = ["{sdc}"]\n')
+    sdc_input = (sdc, hashlib.sha256((ROOT / sdc).read_bytes()).hexdigest())
+    tile = dict([put(f"{results}/eg_tile/eco/6_final.gds", "tile"), put(f"{results}/eg_tile/eco/6_final.odb", "eco"),
+                 put(f"{results}/eg_tile/base/6_final.odb", "start"), sdc_input])
+    top = dict([put(f"{results}/eg_finder/eco/6_final.gds"), put(f"{results}/eg_finder/eco/6_signoff.odb"), sdc_input,
+                put(f"{results}/eg_tile/eco/6_final.gds", "tile")]
+               + [put(f"{results}/eg_tile/eco/{name}") for name in handoff.TILE_VIEWS.values()])
+    for name, inputs in (("eg_tile_eco", tile), ("eg_finder_eco", top)):
+        put(f"signoff/{name}/report.json", json.dumps({"verdict": "PASS", "inputs": inputs}))
+        for file in ("layout/final.odb", "layout/final.v", "layout/final.pg.v"):
+            put(f"signoff/{name}/{file}")
+        for corner in handoff.CORNERS:
+            put(f"signoff/{name}/parasitics/{corner}.spef")
+    put("flat_timing_eco/excerpt.txt", "flat_timing: setup and hold met in every session\n")
+    for report in handoff.FLAT_REPORTS:
+        put(f"flat_timing_eco/func_ss_100C_1v60/{report}")
+    folders = {"tile": build / "signoff/eg_tile_eco", "top": build / "signoff/eg_finder_eco", "flat": build / "flat_timing_eco",
+               "tile_config": config, "top_config": config}
+    arguments = types.SimpleNamespace(build=build, out=tmp_path / "handoff", cells_slow=config, sram_liberty=config)
+    return build, folders, handoff.Handoff(arguments)
+
+
+def test_eco_database_is_the_one_beside_its_gds(tmp_path):
+    build, folders, run = fake_build(tmp_path)
+    found = run.gather("eco", folders)
+    assert found["levels"]["eg_tile"]["odb"] == build / "flow/results/sky130hd/eg_tile/eco/6_final.odb"
+    assert found["levels"]["eg_finder"]["odb"] == build / "flow/results/sky130hd/eg_finder/eco/6_signoff.odb"
+    assert found["tile_views"]["lef"] == build / "flow/results/sky130hd/eg_tile/eco/eg_tile.lef"
+
+
+def test_every_missing_input_is_named(tmp_path):
+    build, folders, run = fake_build(tmp_path)
+    (build / "signoff/eg_finder_eco/parasitics/tt_025C_1v80.spef").unlink()
+    (build / "flow/results/sky130hd/eg_tile/eco/eg_tile_fast.lib").unlink()
+    with pytest.raises(handoff.HandoffError) as error:
+        run.gather("eco", folders)
+    assert str(error.value).startswith("eco: 2 inputs missing: ")
+    assert f"{build}/flow/results/sky130hd/eg_tile/eco/eg_tile_fast.lib" in str(error.value)
+    assert f"{build}/signoff/eg_finder_eco/parasitics/tt_025C_1v80.spef" in str(error.value)
+
+
+def test_top_signed_off_with_another_tile_fails(tmp_path):
+    build, folders, run = fake_build(tmp_path)
+    report = build / "signoff/eg_tile_eco/report.json"
+    content = json.loads(report.read_text())
+    content["inputs"]["build/flow/results/sky130hd/eg_tile/eco/6_final.gds"] = hashlib.sha256(b"other tile").hexdigest()
+    report.write_text(json.dumps(content))
+    (build / "flow/results/sky130hd/eg_tile/eco/6_final.gds").write_text("other tile")
+    with pytest.raises(handoff.HandoffError, match="the tile GDS that .*eg_finder_eco read .* signed off in .*eg_tile_eco"):
+        run.gather("eco", folders)
