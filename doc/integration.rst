@@ -54,11 +54,10 @@ sign-off folder, flat timing folder and sign-off configuration of each design).
 The netlists are written from the database that sign-off read. The SDC files are
 the project's constraints, made independent of sign-off's clock arrival
 procedures, which choose a reference register for the port budgets. Each names
-the register that they chose on the routed layout at ss_100C_1v60 and
-propagates the clocks.
-Sign-off chooses that register again at each corner. A chip's fast-corner
-analysis with these files can therefore differ from sign-off's by the difference
-in clock arrival between the two registers.
+the register that they chose on the routed layout at ss_100C_1v60 and propagates
+the clocks. Sign-off chooses that register again at each corner. A chip's
+fast-corner analysis with these files can therefore differ from sign-off's by
+the difference in clock arrival between the two registers.
 
 The checks that ``make handoff`` runs are listed below. Each fails the run.
 
