@@ -94,10 +94,10 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 # The placed top left about a hundred overflows at the west end of the distribution strip
-# after the stock 30 rip-up rounds, so the router gets more of them. After 100 rounds 25
-# single-net overflows remained in gcells of zero capacity at SRAM edges (read_row and
-# clock leaves), which the detailed router resolves on the real geometry, so the stage
-# goes on with them and the detailed route's violation count is the check.
+# after the stock 30 rip-up rounds, so the router gets more of them. The route may end
+# congested, so that its congestion report is still written. The single-net overflows
+# that rebuild 13 had at the SRAM north faces came from cells in the gcell row that each
+# face enters, and sram_faces.tcl cuts those rows back.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -allow_congestion -verbose
 # route_global.tcl repairs timing on the global route's parasitics and lays diodes on the
 # global route, in rounds of repair_antennas given here.

@@ -3,8 +3,8 @@
 # of route_diodes.tcl, which holds the antenna diodes, from the start.
 #
 # The flow's own script reroutes incrementally after its repair without -allow_congestion
-# and stopped there on the 25 single-net overflows that the detailed router is left to
-# resolve (GRT-0116, GRT-0232). Without any repair here, the clean rebuild went from
+# and stopped there on the single-net overflows that the route then left (GRT-0116,
+# GRT-0232). Without any repair here, the clean rebuild went from
 # -1.38 ns setup and -0.06 ns hold at placement parasitics to -1.38 and -0.79 ns on the
 # global route, and to -1.86 and -0.87 ns at sign-off: the tree's long wires to the link
 # column lie on met2, which the placement estimate (met3 and met4) does not see. So this

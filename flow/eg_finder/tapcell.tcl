@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] sram_faces.tcl]
 
 # Rows are cut at the macro halos, and row pieces under 14 um, which would get no tap, are removed.
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
