@@ -35,15 +35,17 @@ buffer_write. The guide of u_buffer_write/net2135, from wire2139 at
 (433.78, 495.04) um to wire2138 at (632.96, 372.64) um in read channel A, runs
 east on met3 in the row above the face, down on met4 from 496.8 to 469.2 um
 inside the SRAM, east on met5 over it and down into the channel. The same net
-left the five routing markers of rebuild 10 (runs/top_route_5.rst). No clock
+left the five routing markers of rebuild 10 (record "East write channel and
+load-end buffers", section Runs). No clock
 net and no diode appears in the reports, and the overflow is there before the
 first antenna repair.
 
 The gcell capacities in 5_0_grt_diodes.odb show why. The gcells are 6.9 um
 from the die origin, and the north faces stand at 490.66 um and 1015.06 um,
-0.76 um above a gcell boundary, so that the met3 pins of the face lie in a
-gcell outside the macro. The router takes the vertical capacity of a gcell
-that an obstruction reaches into away on the edge leading up out of it. The
+0.76 um above a gcell boundary, an offset chosen for pin access that puts the
+met3 pins of the face in a gcell row lying mostly outside the macro. In the
+gcell grid, an obstruction that reaches into a gcell takes the vertical
+capacity of the edge leading up out of that gcell. The
 met4 ring blockage (483.56 to 490.66 um) and the SRAM's met2 obstruction
 therefore leave the edge from the gcell row at 489.9 um to the row at
 496.8 um without a free met4 track across the whole face, and without a free
@@ -78,16 +80,17 @@ settings are unchanged.
 
 Trial g1 applied the cut to rebuild 13's 4_cts.odb, removed the 290 taps
 left outside rows, legalized (282 cells moved) and routed once: no overflow
-after 6 rounds. Trial g2 is the flow of this change from synthesis to the end
+after 6 extra rounds. Trial g2 is the flow of this change from synthesis to the end
 of the route stage's global route, with rebuild 13's tile at 2 threads;
 tapcell reported 3,209 rows and none beyond tap reach.
 
 Results
 -------
 
-The stage's own lines, rebuild 13 against trial g2. Gcells over capacity are
-counted on the gcell grid of the database that each session writes, which
-holds the state after the incremental reroutes of its repairs.
+Rebuild 13 against trial g2, from the stage's own lines. Gcells over capacity
+are counted on the gcell grid of the database that each session writes, which
+holds the state after the incremental reroutes of its repairs, and the
+antenna nets are those of the stage's check on its last global route.
 
 =========================================  ============  ============
 figure                                     rebuild 13    trial g2
@@ -133,15 +136,20 @@ Open points
 -----------
 
 * The incremental reroutes still leave single overflows, which the tool
-  reports only as GRT-0115 after the repair: two gcells after the first
-  antenna repair and one after the last (met4 at (690.0, 1166.1) um, in
-  tile 0's south face, on a net that the repair added and routed round the
-  SRAM rows).
+  reports by GRT-0115 after the timing repair and not at all after the
+  antenna repairs: two gcells after the first antenna repair and one after
+  the last (met4 at (690.0, 1166.1) um, at tile 0's south face, on a net that
+  the repair added and that the incremental route ran round the west SRAM
+  column).
 * The capacitance miss of trial g2's last stage line is absent on the fresh
   route of the same database and was not traced.
 * The setup miss at the clock gate was not repaired, and neither the
   detailed route, the ECO stage nor sign-off was run on trial g2.
-* The east faces of the R90 SRAMs enter a gcell column too (1097.76 um),
-  where the router takes the horizontal capacity on the edge to the east.
-  The write channel there showed no overflow, so those rows were left.
+* The east faces of the R90 SRAMs (1097.76 um) also end inside a gcell
+  column, but the horizontal edges out of that column keep their capacity
+  (5 to 8 free met1 tracks), so nothing was changed there. The write channel
+  beside them is the tightest place left: its met2 and met4 have 0 to 3 free
+  tracks a gcell, and five of the eight gcells in trial g2's first congestion
+  report lie there, although that route ended without overflow after 13
+  extra rounds.
 * The global route of the placed design (make top-grt) was not run again.
