@@ -189,6 +189,75 @@ links idle no word is stored, no slot is written, no read is issued and every
 gate is off. All four tiles see the same rows, so their gates open and close together
 and the exchange never crosses a stopped clock.
 
+Clock tree
+~~~~~~~~~~
+
+clk is buffered by clock_root, a clkbuf_16 beside the port on the north edge, and
+every branch starts there. Below it the flow's tree builder makes a tree for the
+ungated registers, a tree that feeds the five clock gates, and a tree below each
+gate. The tile clock ports and the SRAM clock pins are taken off the clock nets
+before the tree is built (flow/eg_finder/clock_macros.tcl), because the builder
+would balance every other sink against the 2.2 ns of latency inside a tile. They
+get branches of their own after it (flow/eg_finder/clock_tree.tcl). The scripts
+find the pins by cell and pin name, so the structure follows the floorplan.
+
+=================  ====================================  ================================================
+branch             starts at                             buffers
+=================  ====================================  ================================================
+tile clock ports   a net of the tree's upper levels      clkbuf_16 trunk, clkbuf_8 beside each port
+SRAM clk0          output of the buffer write gate       clkbuf_16 trunk, clkbuf_16 for each SRAM column,
+                                                         clkbuf_8 beside each pin
+SRAM clk1          output of the SRAM read gate          as for clk0
+=================  ====================================  ================================================
+
+Each tile gates its clock at its port, so a tile is timed like one of the top's
+gated groups. The tile trunk is tapped on the net of the tree's upper levels
+(nets that drive only clock buffers and gates) whose slow-corner arrival, with
+the branch below it and the tile's own latency, comes closest to the mean clock
+arrival of the top's registers. The tile's latency is the mean of the minimum
+and maximum clock tree path of its Liberty view (2.21 ns at the slow corner,
+0.80 ns at the fast corner). The paths between the top and
+the tiles (row_distribution to row_input, list_data to merge_sort, the tile's own
+clock gate enable) then see about the same mean clock arrival at both ends,
+within one buffer stage.
+
+The SRAM branches leave their gate ahead of the gated registers' tree, so the
+SRAMs are clocked a little before the registers around them. The read data,
+which comes after the falling edge, gains that difference on its half cycle, and
+the address and write pins gain hold margin.
+
+The tree builder still evens out the ungated registers and the shallow gated
+groups against the deep ones, with 12 clkbuf_16 delay buffers (five ahead of the
+ungated registers, four ahead of the configuration gate, two ahead of the SRAM
+read gate and one between the root and the gates).
+
+Insertion delay and skew by branch, as scripts/clock_branches.py reports them on
+the clock tree database of run "top clock after" (parasitics estimated from the
+placement), in ns:
+
+====================================  =====  =========  =========  =========  =========
+branch                                sinks  slow mean  slow skew  fast mean  fast skew
+====================================  =====  =========  =========  =========  =========
+tile clock ports                      4      1.972      0.005      0.723      0.002
+tile registers (ports and inside)     4      4.183      0.005      1.522      0.002
+SRAM clk0                             8      4.042      0.113      1.432      0.040
+SRAM clk1                             8      3.956      0.013      1.440      0.005
+port registers                        314    4.223      0.722      1.590      0.295
+buffer write (u_gate_write)           866    4.421      0.657      1.611      0.221
+distribution and merge                1061   3.740      0.409      1.381      0.133
+SRAM read registers (u_gate_read)     323    4.036      0.486      1.487      0.151
+alignment FIFO storage                2080   3.831      0.422      1.428      0.183
+core configuration registers          81     3.904      0.045      1.452      0.020
+ungated rest                          274    4.285      0.363      1.616      0.130
+all top registers of clk              4999   3.978      1.273      1.475      0.428
+clock gate clock pins                 5      1.867      1.283      0.705      0.474
+====================================  =====  =========  =========  =========  =========
+
+The registers of ctrl_clk have a tree of their own, at 1.60 ns (slow) and
+0.59 ns (fast). At the typical corner the highest clock-pin slew of a register is
+in the core configuration group (143.3 ps at u_status_sync/held_errors[9] on the
+signed-off rebuild 13). That group's tree is left to the tree builder.
+
 Resets
 ------
 

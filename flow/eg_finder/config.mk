@@ -87,9 +87,11 @@ export CAP_MARGIN = 20
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_2
 
 # clock tree
-export PRE_CTS_TCL = $(LEVEL_DIR)/place.tcl
+# clock_macros.tcl takes the tile and SRAM clock pins off the tree before it is built, and
+# clock_tree.tcl gives them branches of their own ahead of the repair of flow/common/post_cts.tcl.
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
