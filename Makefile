@@ -146,6 +146,8 @@ depths:
 ci: ci-model ci-cases ci-function ci-early
 
 # the ownership-rule ECO as a trial patch on a copy of the RTL
+include eco/function.mk
+
 .PHONY: eco-trial
 eco-trial:
 	bash eco/trial_synth.sh
