@@ -11,3 +11,8 @@ eco-rtl:
 eco-function: eco-rtl
 	signoff run signoff/eg_tile_eco.toml --only lock,design,bench,coverage,mutants --out $(ci_out)/eg_tile_eco
 	signoff run signoff/eg_finder_eco.toml --only lock,design,bench,coverage,mutants --out $(ci_out)/eg_finder_eco
+
+# the top bench under the ECO rule at LIST_DEPTH 4 and 8
+.PHONY: eco-depths
+eco-depths: eco-rtl
+	bash tests/run_depths.sh designs/eg_finder_eco.json

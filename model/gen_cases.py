@@ -223,6 +223,161 @@ def list_order_events():
     return events
 
 
+OWNERSHIP_SET = (50, 64, 0)
+OWNERSHIP_TILE = (50, 64)
+ISOLATION_TILE = (50, 255)
+
+
+def higher_sum35_events():
+    """A facing local maximum with the larger 3x5 sum and the smaller 2x2 sum, at each inner border.
+
+    At eta 3 the east seed wins (2x2 120 against 140, 3x5 235 against 220), at eta 10 the west one.
+    """
+    events = []
+    for border in (4, 8, 12):
+        rows = model.empty_event()
+        for eta in (3, 4):
+            model.place(rows, eta, border - 1, 50)
+            model.place(rows, eta, border, 20)
+            model.place(rows, eta, border + 1, 40)
+        model.place(rows, 2, border + 2, 15)
+        for eta in (10, 11):
+            model.place(rows, eta, border - 1, 40)
+            model.place(rows, eta, border, 20)
+            model.place(rows, eta, border + 1, 50)
+        model.place(rows, 9, border - 3, 15)
+        events.append(rows)
+    return events
+
+
+def west_above(rows, eta, border, ring=20):
+    """Seeds (eta, border-1) and (eta+1, border) with equal 3x5 sums of 210, 2x2 sums 120 and 150."""
+    model.place(rows, eta - 1, border - 2, ring)
+    model.place(rows, eta, border - 1, 60)
+    model.place(rows, eta + 1, border, 60)
+    model.place(rows, eta + 1, border + 1, 70)
+    model.place(rows, eta + 2, border + 1, ring)
+
+
+def east_above(rows, eta, border, ring_column=None):
+    """Seeds (eta, border) and (eta+1, border-1) with equal 3x5 sums of 190, 2x2 sums 120 and 130."""
+    model.place(rows, eta - 1, border + 2 if ring_column is None else ring_column, 20)
+    model.place(rows, eta, border + 1, 60)
+    model.place(rows, eta + 1, border, 60)
+    model.place(rows, eta + 1, border - 1, 50)
+    model.place(rows, eta + 2, border - 1, 20)
+
+
+def same_eta(rows, eta, border):
+    """Seeds (eta, border-1) and (eta, border) with equal 3x5 sums of 280, 2x2 sums 140 and 180."""
+    for row in (eta, eta + 1):
+        for index, value in enumerate((20, 30, 40, 50)):
+            model.place(rows, row, border - 2 + index, value)
+
+
+def equal_sum35_events():
+    """Facing local maxima with equal 3x5 sums, the facing one above, level and below."""
+    events = []
+    for border in (4, 8, 12):
+        rows = model.empty_event()
+        same_eta(rows, 1, border)
+        west_above(rows, 6, border)
+        east_above(rows, 11, border)
+        events.append(rows)
+    return events
+
+
+def review_event():
+    """The design review's case E1 at each inner border, where each local maximum faces a larger 3x5 sum."""
+    rows = model.empty_event()
+    for border, eta in ((4, 5), (8, 10), (12, 13)):
+        model.place(rows, eta, border, 100)
+        model.place(rows, eta - 1, border, 10)
+        model.place(rows, eta + 1, border - 2, 20)
+    return rows
+
+
+def card_edge_sum35_events():
+    """Seeds of tiles 0 and 3 against the card-edge seeds, whose 3x5 sums cover four columns.
+
+    The card-edge seeds at anchor columns -1 and 16 miss columns -3 and 18, and they count as
+    local maxima even where the halo towers show that they are not.
+    """
+    events = []
+    rows = model.empty_event()
+    for eta in (1, 2):
+        model.place(rows, eta, -1, 50)
+        model.place(rows, eta, 0, 20)
+        model.place(rows, eta, 1, 40)
+        model.place(rows, eta, 15, 40)
+        model.place(rows, eta, 16, 20)
+        model.place(rows, eta, 17, 50)
+    model.place(rows, 0, 2, 15)
+    model.place(rows, 0, 13, 15)
+    same_eta(rows, 6, 0)
+    same_eta(rows, 6, 16)
+    for eta in (11, 12):
+        for index, value in enumerate((60, 40, 20, 10)):
+            model.place(rows, eta, -2 + index, value)
+            model.place(rows, eta, 17 - index, value)
+    events.append(rows)
+    rows = model.empty_event()
+    west_above(rows, 2, 0)
+    west_above(rows, 2, 16)
+    east_above(rows, 10, 0)
+    east_above(rows, 10, 16, ring_column=14)
+    events.append(rows)
+
+    # two clusters on the boundary with the east neighbour card, as each of the two cards receives them
+    rows = model.empty_event()
+    for eta, phi, et in ((6, 16, 50), (7, 17, 60), (12, 16, 60), (11, 18, 30)):
+        if phi <= 17:
+            model.place(rows, eta, phi, et)
+        model.place(rows, eta, phi - 16, et)
+    events.append(rows)
+    return events
+
+
+def isolation_limit_event():
+    """Seeds at anchor columns 4t+2 with a 2x2 sum of 101 and 100 around it.
+
+    At fraction 255 they are isolated, and a 2x2 sum of 100 would not be.
+    """
+    rows = model.empty_event()
+    for eta, phi in ((3, 2), (3, 10), (9, 6), (9, 14)):
+        model.place(rows, eta, phi, 51)
+        model.place(rows, eta + 1, phi + 1, 50)
+        for ring_eta in (eta - 1, eta + 1):
+            for ring_phi in (phi - 2, phi + 2):
+                model.place(rows, ring_eta, ring_phi, 25)
+    return rows
+
+
+def large_sum35_event(border=8):
+    """Facing local maxima with 3x5 sums above 8191, one larger by 200 on each side of a border."""
+    rows = model.empty_event()
+    for eta, wider in ((2, border + 2), (10, border - 3)):
+        for phi in range(border - 3, border + 3):
+            model.place(rows, eta - 1, phi, 500)
+        for row in (eta, eta + 1):
+            for phi, et in ((border - 3, 500), (border - 2, 500), (border - 1, 1000), (border, 1023),
+                            (border + 1, 1000), (border + 2, 500)):
+                model.place(rows, row, phi, 600 if phi == wider else et)
+    return rows
+
+
+def ownership_events():
+    return (higher_sum35_events() + equal_sum35_events() + [review_event(), large_sum35_event()]
+            + card_edge_sum35_events())
+
+
+def ownership_tile_cases():
+    """The ownership events and the isolation limit, which holds the quota's lowest bit to account."""
+    events = ownership_events() + [isolation_limit_event()]
+    configs = [OWNERSHIP_TILE] * (len(events) - 1) + [ISOLATION_TILE]
+    return events, configs
+
+
 def hex_row(row, links=model.LINKS):
     value = 0
     for link in range(links):
@@ -235,9 +390,14 @@ def set_word(entry):
     return mask << 20 | fraction << 12 | threshold
 
 
+def rule_suffix(rule):
+    return "" if rule == "frozen" else f"_{rule}"
+
+
 class TopCase:
-    def __init__(self, name, sets):
+    def __init__(self, name, sets, rules=model.RULES):
         self.name = name
+        self.rules = rules
         self.sets = [DEFAULT_SET] + list(sets)
         self.alternatives = len(self.sets)
         self.events = []
@@ -247,11 +407,11 @@ class TopCase:
         self.events.append(rows)
         self.bases.append(base)
 
-    def streams(self, depth):
+    def streams(self, depth, rule):
         words = []
         for rows, base in zip(self.events, self.bases):
             for threshold, fraction, mask in self.sets[base:base + self.alternatives]:
-                stream = model.event_stream(rows, threshold, fraction, mask, depth)
+                stream = model.event_stream(rows, threshold, fraction, mask, depth, rule)
                 words.append(len(stream))
                 words.extend(stream + [0] * (model.OUTPUT_WORDS - len(stream)))
         return words
@@ -269,11 +429,12 @@ class TopCase:
             for rows in self.events:
                 for row in rows:
                     rows_file.write(hex_row(row) + "\n")
-        for depth in DEPTHS:
-            with open(folder / f"{self.name}_d{depth}.hex", "w") as expected:
-                expected.write(HEADER)
-                for word in self.streams(depth):
-                    expected.write(f"{word:08x}\n")
+        for rule in self.rules:
+            for depth in DEPTHS:
+                with open(folder / f"{self.name}{rule_suffix(rule)}_d{depth}.hex", "w") as expected:
+                    expected.write(HEADER)
+                    for word in self.streams(depth, rule):
+                        expected.write(f"{word:08x}\n")
 
 
 def streams_differ(rows, first, second):
@@ -300,6 +461,13 @@ def clusters_case():
     for _ in range(4):
         case.add(random_event(rng, clusters=16, hot=0.3))
     case.add(model.empty_event())
+    return case
+
+
+def ownership_case():
+    case = TopCase("ownership", [OWNERSHIP_SET], rules=("eco",))
+    for rows in ownership_events():
+        case.add(rows)
     return case
 
 
@@ -362,6 +530,7 @@ def top_cases():
         plain_case("resets", 8, [(35, 80, 0), (60, 10, 0)], 100, differ=(0, 1)),
         plain_case("links", 9, [(20, 40, 0), (20, 40, 1 << 6), (20, 40, 1 << 6 | 1 << 17), (20, 40, 1 << 2)], 40),
         plain_case("control", 10, [(50, 30, 0), (70, 200, 0x0A000), (25, 200, 0x0A000)], 16),
+        ownership_case(),
     ]
 
 
@@ -396,29 +565,36 @@ def tile_cases():
     return events, configs
 
 
-def write_tiles(folder):
-    events, configs = tile_cases()
-    with open(folder / "tile_info.hex", "w") as info:
+def write_tile_set(folder, stem, events, configs, rules):
+    with open(folder / f"{stem}_info.hex", "w") as info:
         info.write(HEADER)
         info.write(f"{MAGIC:05x}\n{len(events):05x}\n")
         for threshold, fraction in configs:
             info.write(f"{fraction << 12 | threshold:05x}\n")
-    with open(folder / "tile_rows.hex", "w") as rows_file:
+    with open(folder / f"{stem}_rows.hex", "w") as rows_file:
         rows_file.write(HEADER)
         for rows in events:
             for row in rows:
                 rows_file.write(hex_row(row) + "\n")
-    for depth in DEPTHS:
-        for tile in range(4):
-            with open(folder / f"tile{tile}_d{depth}.hex", "w") as expected:
-                expected.write(HEADER)
-                for rows, (threshold, fraction) in zip(events, configs):
-                    view = model.tile_view(rows, tile, threshold, fraction, depth)
-                    words = [len(view["list"])] + view["list"] + [0] * (8 - len(view["list"]))
-                    for key in ("west_out", "east_out", "west_in", "east_in"):
-                        words += view[key]
-                    for word in words:
-                        expected.write(f"{word:08x}\n")
+    for rule in rules:
+        for depth in DEPTHS:
+            for tile in range(4):
+                with open(folder / f"{stem}{tile}{rule_suffix(rule)}_d{depth}.hex", "w") as expected:
+                    expected.write(HEADER)
+                    for rows, (threshold, fraction) in zip(events, configs):
+                        view = model.tile_view(rows, tile, threshold, fraction, depth, rule)
+                        words = [len(view["list"])] + view["list"] + [0] * (8 - len(view["list"]))
+                        for key in ("west_out", "east_out", "west_in", "east_in"):
+                            words += view[key]
+                        for word in words:
+                            expected.write(f"{word:08x}\n")
+
+
+def write_tiles(folder):
+    events, configs = tile_cases()
+    write_tile_set(folder, "tile", events, configs, model.RULES)
+    events, configs = ownership_tile_cases()
+    write_tile_set(folder, "ownership_tile", events, configs, ("eco",))
 
 
 def main():

@@ -136,6 +136,9 @@ module eg_finder_tb;
   logic [39:0] sets [0:MAX_SETS - 1];
   int base_set [0:MAX_EVENTS - 1];
 
+  // +rule=eco takes the streams that the ownership-rule ECO gives
+  string rule_suffix = "";
+
   task automatic load_case(string name);
     string folder = "tests/cases";
     foreach (info[i]) info[i] = '0;
@@ -154,9 +157,9 @@ module eg_finder_tb;
     foreach (expected[i]) expected[i] = 32'hFFFF_FFFF;
     if (event_count > 0) begin
       $readmemh($sformatf("%s/%s_rows.hex", folder, name), rows);
-      $readmemh($sformatf("%s/%s_d%0d.hex", folder, name, LIST_DEPTH), expected);
+      $readmemh($sformatf("%s/%s%s_d%0d.hex", folder, name, rule_suffix, LIST_DEPTH), expected);
       if (expected[(event_count * alternatives - 1) * STREAM] > 12)
-        fail($sformatf("%s/%s_d%0d.hex is missing or short", folder, name, LIST_DEPTH));
+        fail($sformatf("%s/%s%s_d%0d.hex is missing or short", folder, name, rule_suffix, LIST_DEPTH));
     end
   endtask
 
@@ -707,9 +710,9 @@ module eg_finder_tb;
       fail("the idle run planned events");
   endtask
 
-  task automatic run_clusters();
+  task automatic run_clusters(string name);
     int base;
-    load_case("clusters");
+    load_case(name);
     start_up(1);
     random_skews(3);
     base = cycle + 4;
@@ -1182,10 +1185,13 @@ module eg_finder_tb;
     void'($urandom(7));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if ($value$plusargs("rule=%s", rule_suffix))
+      rule_suffix = {"_", rule_suffix};
     case (test_name)
       "workload": run_workload();
       "idle": run_idle();
-      "clusters": run_clusters();
+      "clusters": run_clusters("clusters");
+      "ownership": run_clusters("ownership");
       "config": run_config();
       "read_delay": run_read_delay();
       "core_reset": run_core_reset();

@@ -89,21 +89,26 @@ module eg_tile_tb;
   int event_count = 0;
   int tile = 0;
 
-  task automatic load_case();
+  // +rule=eco takes the lists that the ownership-rule ECO gives
+  string rule_suffix = "";
+
+  task automatic load_case(string stem);
+    string name;
     foreach (info[i]) info[i] = '0;
     foreach (expected[i]) expected[i] = 32'hFFFF_FFFF;
-    $readmemh("tests/cases/tile_info.hex", info);
+    $readmemh($sformatf("tests/cases/%s_info.hex", stem), info);
     if (info[0] != 20'hE6F1) begin
-      fail("tests/cases/tile_info.hex is missing or not generated");
+      fail($sformatf("tests/cases/%s_info.hex is missing or not generated", stem));
       finish_run();
     end
     event_count = int'(info[1]);
-    $readmemh("tests/cases/tile_rows.hex", rows);
-    for (int t = 0; t < 4; t++)
-      $readmemh($sformatf("tests/cases/tile%0d_d%0d.hex", t, LIST_DEPTH), expected, t * MAX_EVENTS * EVENT_WORDS);
-    for (int t = 0; t < 4; t++)
+    $readmemh($sformatf("tests/cases/%s_rows.hex", stem), rows);
+    for (int t = 0; t < 4; t++) begin
+      name = $sformatf("tests/cases/%s%0d%s_d%0d.hex", stem, t, rule_suffix, LIST_DEPTH);
+      $readmemh(name, expected, t * MAX_EVENTS * EVENT_WORDS);
       if (expected[(t * MAX_EVENTS + event_count - 1) * EVENT_WORDS] > 8)
-        fail($sformatf("tests/cases/tile%0d_d%0d.hex is missing or short", t, LIST_DEPTH));
+        fail($sformatf("%s is missing or short", name));
+    end
   endtask
 
   function automatic logic [31:0] expect_word(int t, int file, int offset);
@@ -272,15 +277,29 @@ module eg_tile_tb;
   endtask
 
   task automatic run_tile(int position);
-    load_case();
+    load_case("tile");
     start_up(position);
     run_events(0, event_count, position);
+  endtask
+
+  // one set of events at each of the four positions, with a reset between them
+  task automatic run_positions(string stem);
+    load_case(stem);
+    start_up(0);
+    run_events(0, event_count, 0);
+    for (int position = 1; position < 4; position++) begin
+      tile_reset(4, 0.5);
+      tile = position;
+      cfg_tile_id = 2'(position);
+      wait_cycle(cycle + 2);
+      run_events(0, event_count, position);
+    end
   endtask
 
   // resets mid-event at the minimum length, and the position changed while in reset
   task automatic run_resets();
     int t0;
-    load_case();
+    load_case("tile");
     start_up(1);
     for (int round = 0; round < 8; round++) begin
       t0 = cycle + 4;
@@ -323,12 +342,15 @@ module eg_tile_tb;
     void'($urandom(11));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "tile1";
+    if ($value$plusargs("rule=%s", rule_suffix))
+      rule_suffix = {"_", rule_suffix};
     case (test_name)
       "tile0": run_tile(0);
       "tile1": run_tile(1);
       "tile2": run_tile(2);
       "tile3": run_tile(3);
       "resets": run_resets();
+      "ownership": run_positions("ownership_tile");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

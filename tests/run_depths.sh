@@ -3,8 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-design=designs/eg_finder.json
-build=build/tb/depths
+design=${1:-designs/eg_finder.json}
+build=build/tb/depths/$(basename "$design" .json)
 threads=3
 status=0
 

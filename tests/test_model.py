@@ -300,6 +300,140 @@ def test_eco_rule_prefers_larger_3x5():
     assert (5, 4) in eco and (5, 3) not in eco
 
 
+def kept(rows, rule, threshold=50):
+    card = model.Card(rows, threshold, 64, rule=rule)
+    return sorted(positions([word for tile in range(4) for word in card.survivors(tile)]))
+
+
+@pytest.mark.parametrize("border", (4, 8, 12))
+def test_larger_3x5_behind_smaller_2x2(border):
+    rows = gen_cases.higher_sum35_events()[border // 4 - 1]
+    event = model.Event(rows)
+    for west, east in (((3, border - 1), (3, border)), ((10, border), (10, border - 1))):
+        assert event.sum22(*west) > event.sum22(*east)
+        assert event.sum35(*west) < event.sum35(*east)
+    assert kept(rows, "frozen") == [(3, border - 1), (10, border)]
+    assert kept(rows, "eco") == [(3, border), (10, border - 1)]
+
+
+@pytest.mark.parametrize("border", (4, 8, 12))
+def test_equal_3x5_goes_to_lower_eta_then_lower_phi(border):
+    rows = gen_cases.equal_sum35_events()[border // 4 - 1]
+    event = model.Event(rows)
+    for first, second in (((1, border - 1), (1, border)), ((6, border - 1), (7, border)),
+                          ((11, border), (12, border - 1))):
+        assert event.sum35(*first) == event.sum35(*second)
+        assert event.sum22(*first) < event.sum22(*second)
+    assert kept(rows, "frozen") == [(1, border), (7, border), (12, border - 1)]
+    assert kept(rows, "eco") == [(1, border - 1), (6, border - 1), (11, border)]
+
+
+def test_review_case_keeps_one_seed_per_border(monkeypatch):
+    rows = gen_cases.review_event()
+    assert kept(rows, "eco") == [(4, 3), (9, 7), (12, 11)]
+
+    # every facing seed counted as a local maximum: the 3x5 rule then drops all of them
+    def flagged(word):
+        present = word >> 27 & 1
+        return present, present, word >> 12 & 0x3FFF, word & 0xFFF
+    monkeypatch.setattr(model, "xchg_fields", flagged)
+    assert kept(rows, "eco") == []
+
+
+def test_large_3x5_sums_keep_their_top_bit():
+    rows = gen_cases.large_sum35_event()
+    event = model.Event(rows)
+    assert event.sum35(2, 8) - event.sum35(2, 7) == event.sum35(10, 7) - event.sum35(10, 8) == 200
+    assert min(event.sum35(eta, phi) for eta in (2, 10) for phi in (7, 8)) > 8191
+    assert kept(rows, "eco") == [(2, 8), (10, 7)]
+
+
+def test_card_edge_sum35_covers_received_columns():
+    first, second, boundary = gen_cases.card_edge_sum35_events()
+    event = model.Event(first)
+    # the card-edge seeds leave out columns -3 and 18
+    assert event.sum35(6, -1) == event.sum35(6, 0) == 280
+    assert event.sum35(6, 16) == event.sum35(6, 15) == 280
+    assert event.sum35(11, -1) == event.sum35(11, 0)
+    assert event.sum22(11, -2) > event.sum22(11, -1)
+    assert kept(first, "frozen") == [(6, 0)]
+    assert kept(first, "eco") == [(1, 0), (1, 15), (6, 15), (11, 15)]
+    event = model.Event(second)
+    assert event.sum35(2, -1) == event.sum35(3, 0) and event.sum35(2, 15) == event.sum35(3, 16)
+    assert event.sum35(10, 0) == event.sum35(11, -1) and event.sum35(10, 16) == event.sum35(11, 15)
+    assert kept(second, "frozen") == [(3, 0), (11, 15)]
+    assert kept(second, "eco") == [(2, 15), (10, 0)]
+    assert kept(boundary, "eco") == [(11, 0), (11, 15)]
+    assert kept(boundary, "frozen") == [(6, 0), (11, 15)]
+
+
+def test_isolation_limit_event():
+    rows = gen_cases.isolation_limit_event()
+    words = model.event_stream(rows, 50, 255, rule="eco")
+    assert sorted(positions(words)) == [(3, 2), (3, 10), (9, 6), (9, 14)]
+    assert all(fields(word)["isolated"] for word in words)
+    assert not model.isolated(100, 200, 255) and model.isolated(101, 201, 255)
+
+
+def neighbour_cards(towers, rule, threshold=20):
+    """Candidates of two neighbouring cards, the second one 16 columns east, in the first card's phi."""
+    west = model.empty_event()
+    east = model.empty_event()
+    for eta, phi, et in towers:
+        if -2 <= phi <= 17:
+            model.place(west, eta, phi, et)
+        if -2 <= phi - 16 <= 17:
+            model.place(east, eta, phi - 16, et)
+    found = positions(model.event_stream(west, threshold, 32, rule=rule))
+    found += [(eta, phi + 16) for eta, phi in positions(model.event_stream(east, threshold, 32, rule=rule))]
+    return sorted(found)
+
+
+def test_card_boundary_cluster_under_each_rule():
+    # (6,15) and (6,16) have 2x2 sums of 50 and 110 and equal four-column 3x5 sums. The east
+    # card takes its card-edge seed (6,15) for a local maximum, though (5,15) beats it.
+    lost = [(6, 16, 50), (7, 17, 60)]
+    assert neighbour_cards(lost, "frozen") == [(6, 16)]
+    assert neighbour_cards(lost, "eco") == []
+
+    # column 18 is not received by the west card, so each card sees the larger 3x5 sum
+    doubled = [(7, 16, 20), (6, 18, 10)]
+    assert neighbour_cards(doubled, "frozen") == [(6, 15)]
+    assert neighbour_cards(doubled, "eco") == [(6, 15), (6, 16)]
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_eco_rule_against_facing_maxima(seed):
+    generator = random.Random(300 + seed)
+    rows = random_event(generator, density=0.3, ceiling=0xFF)
+    threshold = generator.randrange(1, 100)
+    card = model.Card(rows, threshold, 32, rule="eco")
+    event = model.Event(rows)
+
+    def order(eta, phi):
+        return (event.sum35(eta, phi), -eta, -phi)
+
+    expected = set()
+    for eta in range(16):
+        for phi in range(1, 15):
+            tile = card.tiles[phi // 4]
+            if not tile.local_max(eta, phi):
+                continue
+            lost = False
+            for facing_phi in (phi - 1, phi + 1):
+                if facing_phi // 4 == phi // 4:
+                    continue
+                facing = card.tiles[facing_phi // 4]
+                for facing_eta in (eta - 1, eta, eta + 1):
+                    if 0 <= facing_eta < 16 and facing.local_max(facing_eta, facing_phi):
+                        lost = lost or order(facing_eta, facing_phi) > order(eta, phi)
+            if not lost:
+                expected.add((eta, phi))
+    survivors = {(eta, phi) for eta, phi in positions([word for tile in range(4) for word in card.survivors(tile)])
+                 if 1 <= phi <= 14}
+    assert survivors == expected
+
+
 def test_unknown_rule_is_refused():
     with pytest.raises(ValueError):
         model.Card(model.empty_event(), 16, 32, rule="other")
