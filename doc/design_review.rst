@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. Cases R1 to R12 came from that review. Cases
 E1 to E5 came from a second reading of the plan and were settled in the
 specification before the RTL was written. Case E6 was found by the first
-bench runs on the RTL, and E7 by bench runs from random start states. Each row gives the failing case, its
+bench runs on the RTL, and E7 by bench runs from random start states. Case E8
+was found with the reference model of two neighbouring cards under the
+ownership-rule ECO. Each row gives the failing case, its
 severity, the fix and the test or run that covers it.
 
 Findings
@@ -108,7 +110,8 @@ Findings
        only against facing local maxima. The exchange now leaves from the
        local-maximum stage, and ownership and insertion share one stage, so the
        latency stays at 13 cycles.
-     - model tests of the 3x5 rule (tests/test_model.py), make eco-trial
+     - model tests of the 3x5 rule (tests/test_model.py), make eco-trial,
+       bench runs ownership on the ECO design (the case at each inner border)
    * - E2
      - A link that never sends an orbit marker blocks alignment, and a mask
        applied only at an aligned row 0 never takes effect.
@@ -157,4 +160,18 @@ Findings
        asserted, and closes again when it is released.
      - bench runs from zeros, all ones and random starts 1 to 30 (top) and
        1 to 300 (tile); sign-off gate-level simulation
-
+   * - E8
+     - Under the 3x5 rule, with threshold 20, towers of 50 at (6,0) and 60 at
+       (7,1) of a card give no candidate on it or on its west neighbour. The
+       card-edge seed (6,-1) counts as a local maximum and ties (6,0) at a 3x5
+       sum of 110, though on the west card it loses to (5,15). A tower of 10
+       in a column that only one card receives makes both cards keep one
+       cluster.
+     - high
+     - Open. The ECO changes only the ownership compare. Column -3 and column
+       18 are not received, so no card can apply the 3x5 rule exactly at its
+       edge. The specification states the result (Card edges). Judging the
+       card-edge seeds by the frozen 2x2 rule would be exact, but it needs the
+       tile position in ownership and a change of the rule.
+     - model test of two neighbouring cards (tests/test_model.py), bench runs
+       ownership (card-edge events) on the ECO design

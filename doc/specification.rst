@@ -105,8 +105,26 @@ sums are formed over the received columns only (card phi -2 to 1 on the west,
 14 to 17 on the east), the missing fifth column counting as zero. Their
 local-maximum flag is set, because their full neighbourhood is not received.
 Under the frozen rule only their 2x2 sums matter, so the result at the card edge
-is exact; under the ECO rule the card edge is an approximation that the
-downstream system must allow for.
+is exact.
+
+Under the ECO rule the card edge is an approximation, and the downstream system
+must allow for it. A card-edge seed in the eta row of an own seed covers four of
+the own seed's five 3x5 columns, so its 3x5 sum is never the larger one. On the
+west it wins only at an equal sum, which needs card phi 2 to be empty in those
+three rows, and on the east it never wins. Card-edge seeds in the rows above and
+below are compared by their four-column sums as they stand. Two effects follow
+at the boundary between two cards (design review, case E8):
+
+- A cluster can be kept by both cards, because each card sees the other card's
+  seed without the column that only the other card receives. Towers of 20 at
+  (eta 7, phi 16) and 10 at (6, 18), in the phi of the west card, give the
+  candidate (6, 15) on the west card and (6, 0) on the east card.
+- A cluster can be lost on both cards, because a card-edge seed counts as a
+  local maximum even when a seed of the neighbour card beats it. With a
+  threshold of 20, towers of 50 at (6, 0) and 60 at (7, 1) of the east card give
+  no candidate on either card. The east card drops (6, 0), whose 3x5 sum of 110
+  equals that of the card-edge seed (6, -1), although that seed is (6, 15) on
+  the west card and loses there to (5, 15).
 
 Isolation
 ~~~~~~~~~

@@ -116,6 +116,11 @@ with its antenna rounds) against about 20. The rotated SRAMs' pins are
 reached in every routed top: LVS finds no open at the SRAMs' edges, which stands in for a detailed-route trial
 of one SRAM row on its own, not run.
 
+Under the ownership-rule ECO the card edge is approximate: a card-edge seed's
+3x5 sum lacks the column that the card does not receive, and it counts as a
+local maximum, so a cluster on the boundary between two cards can be kept by
+both or lost by both (specification, section Card edges; review case E8, open).
+
 ## Using the repository
 
 The tools are those of the machine: Yosys with read_slang, OpenROAD and
@@ -129,6 +134,7 @@ sign-off; only its SIGNOFF PASS counts as signed off. pytest comes from PyPI.
 | `make ci` | model and script tests, generated cases up to date, lock, design, bench, coverage and mutants at both levels, tile flow through placement with its floorplan and scan checks, early sign-off of the placed tile and of the synthesized top |
 | `make cases` | writes tests/cases from model/gen_cases.py |
 | `make depths` | top bench at LIST_DEPTH 4 and 8 |
+| `make eco-rtl` | applies eco/ownership_rule.patch to a copy of rtl/ in build/eco/rtl, the sources of designs/eg_tile_eco.json and eg_finder_eco.json |
 | `make tile-synth` ... `tile-final`, `tile-abstract` | tile stages at 6 threads, each redone only when the content of its inputs changes |
 | `make top-synth`, `top-place`, `top-grt`, `top-cts`, `top-route`, `top-eco`, `top-final` | top stages at 8 threads; top-final also writes the sign-off database (6_signoff.odb) |
 | `make signoff` | both levels to GDS, `signoff run --record` on each, and the scripts below |
