@@ -135,6 +135,7 @@ sign-off; only its SIGNOFF PASS counts as signed off. pytest comes from PyPI.
 | `make cases` | writes tests/cases from model/gen_cases.py |
 | `make depths` | top bench at LIST_DEPTH 4 and 8 |
 | `make eco-rtl` | applies eco/ownership_rule.patch to a copy of rtl/ in build/eco/rtl, the sources of designs/eg_tile_eco.json and eg_finder_eco.json |
+| `make eco-function`, `eco-depths` | lock, design, bench, coverage and mutants of both ECO levels, and the ECO top bench at LIST_DEPTH 4 and 8 |
 | `make tile-synth` ... `tile-final`, `tile-abstract` | tile stages at 6 threads, each redone only when the content of its inputs changes |
 | `make top-synth`, `top-place`, `top-grt`, `top-cts`, `top-route`, `top-eco`, `top-final` | top stages at 8 threads; top-final also writes the sign-off database (6_signoff.odb) |
 | `make signoff` | both levels to GDS, `signoff run --record` on each, and the scripts below |
