@@ -375,6 +375,16 @@ def test_isolation_limit_event():
     assert not model.isolated(100, 200, 255) and model.isolated(101, 201, 255)
 
 
+def test_ownership_cases_tell_the_rules_apart():
+    case = gen_cases.ownership_case()
+    assert case.streams(6, "frozen") != case.streams(6, "eco")
+    events, configs = gen_cases.ownership_tile_cases()
+    for tile in range(4):
+        lists = {rule: [model.tile_view(rows, tile, *config, rule=rule)["list"] for rows, config in zip(events, configs)]
+                 for rule in model.RULES}
+        assert lists["frozen"] != lists["eco"]
+
+
 def neighbour_cards(towers, rule, threshold=20):
     """Candidates of two neighbouring cards, the second one 16 columns east, in the first card's phi."""
     west = model.empty_event()
