@@ -82,7 +82,8 @@ Trial g1 applied the cut to rebuild 13's 4_cts.odb, removed the 290 taps
 left outside rows, legalized (282 cells moved) and routed once: no overflow
 after 6 extra rounds. Trial g2 is the flow of this change from synthesis to the end
 of the route stage's global route, with rebuild 13's tile at 2 threads;
-tapcell reported 3,209 rows and none beyond tap reach.
+tapcell reported 3,209 rows and none beyond tap reach, and the global route
+of its placed design (placed_route.tcl) reported no overflow.
 
 Results
 -------
@@ -108,6 +109,24 @@ hold after the last antenna repair         +0.053 ns     +0.069 ns
 slew / capacitance misses, last line       435 / 0       423 / 1
 nets over the antenna rule, global route   18            3
 =========================================  ============  ============
+
+The detailed route of trial g2 (30 rounds, 2 threads, 51 minutes) ended at
+14 violations, against 27 in rebuild 13. Of rebuild 13's 27, 26 were met3 to
+met5 shorts and spacing markers of u_buffer_write/net2135 and net2163 with
+g_sram[0], its ring and VDD and VSS between 482.4 and 490.7 um, where their guides crossed the
+north face, so the detailed router had not resolved the overflow. None of
+trial g2's markers is at an SRAM face:
+
+::
+
+   violation type: Short
+           srcs: net:VDD net:net3256
+           bbox = (1076.2500, 1166.4600) - (1076.5500, 1171.8900) on Layer met4
+
+Twelve are met4 shorts of three nets (net3256, row_data[284] and
+u_buffer_read/net5255) with VDD and the obstruction just inside the south
+faces of tiles 0, 1 and 2, and two are met5 shorts between write nets
+over g_sram[4] (x 1386 and 1476 um).
 
 Each 5_1_grt.odb was also routed once more from the start in a session of its
 own, with the stage's settings, and timed by corner on that route:
@@ -143,8 +162,14 @@ Open points
   column).
 * The capacitance miss of trial g2's last stage line is absent on the fresh
   route of the same database and was not traced.
-* The setup miss at the clock gate was not repaired, and neither the
-  detailed route, the ECO stage nor sign-off was run on trial g2.
+* The tile south faces stand 0.36 um above the gcell boundary at 1166.1 um,
+  so the gcell row that they enter lies almost wholly inside the tiles but
+  keeps the edge below it. Trial g2's guides for net3256 and net5255 climb
+  into that row on met4 to reach met5 over the tile, and the detailed router
+  shorted them there, as it did row_data[284]. This was seen only in trial g2's detailed route and
+  was not changed.
+* The setup miss at the clock gate was not repaired, and neither the ECO
+  stage nor sign-off was run on trial g2.
 * The east faces of the R90 SRAMs (1097.76 um) also end inside a gcell
   column, but the horizontal edges out of that column keep their capacity
   (5 to 8 free met1 tracks), so nothing was changed there. The write channel
@@ -152,4 +177,3 @@ Open points
   tracks a gcell, and five of the eight gcells in trial g2's first congestion
   report lie there, although that route ended without overflow after 13
   extra rounds.
-* The global route of the placed design (make top-grt) was not run again.
