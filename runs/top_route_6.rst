@@ -80,8 +80,9 @@ settings are unchanged.
 
 Trial g1 applied the cut to rebuild 13's 4_cts.odb, removed the 290 taps
 left outside rows, legalized (282 cells moved) and routed once: no overflow
-after 6 extra rounds. Trial g2 is the flow of this change from synthesis to the end
-of the route stage's global route, with rebuild 13's tile at 2 threads;
+after 6 extra rounds. Trial g2 is the flow of this change from synthesis to
+the end of the route stage's global route, with rebuild 13's tile at 2
+threads;
 tapcell reported 3,209 rows and none beyond tap reach, and the global route
 of its placed design (placed_route.tcl) reported no overflow.
 
@@ -111,11 +112,11 @@ nets over the antenna rule, global route   18            3
 =========================================  ============  ============
 
 The detailed route of trial g2 (30 rounds, 2 threads, 51 minutes) ended at
-14 violations, against 27 in rebuild 13. Of rebuild 13's 27, 26 were met3 to
-met5 shorts and spacing markers of u_buffer_write/net2135 and net2163 with
-g_sram[0], its ring and VDD and VSS between 482.4 and 490.7 um, where their guides crossed the
-north face, so the detailed router had not resolved the overflow. None of
-trial g2's markers is at an SRAM face:
+14 violations, against 27 in rebuild 13. Of rebuild 13's 27, 26 were met3
+to met5 shorts and spacing markers of u_buffer_write/net2135 and net2163
+with g_sram[0], its ring and VDD and VSS between 482.4 and 490.7 um, where
+their guides crossed the north face, so the detailed router had not resolved
+the overflow. None of trial g2's markers is at an SRAM face:
 
 ::
 
