@@ -21,8 +21,9 @@ if {[file exists $report]} {
 puts "grt: overflow $overflow in $gcells congested gcells"
 
 estimate_parasitics -global_routing
-puts "timing: setup WNS [format %.3f [sta::worst_slack_cmd max]] ns, TNS [format %.2f [sta::total_negative_slack_cmd max]] ns"
-puts "timing: hold WNS [format %.3f [sta::worst_slack_cmd min]] ns, TNS [format %.2f [sta::total_negative_slack_cmd min]] ns"
+# worst_slack and total_negative_slack give the library's units, the sta:: commands seconds
+puts "timing: setup WNS [format %.3f [worst_slack -max]] ns, TNS [format %.2f [total_negative_slack -max]] ns"
+puts "timing: hold WNS [format %.3f [worst_slack -min]] ns, TNS [format %.2f [total_negative_slack -min]] ns"
 report_checks -path_delay max -corner slow -fields {fanout} -digits 3
 report_checks -path_delay min -corner fast -digits 3
 report_checks -path_delay max -corner slow -format end -group_path_count 10
