@@ -1,6 +1,9 @@
-# usage: openroad -python -exit scripts/placement_map.py DATABASE OUTPUT.png [UM_PER_PIXEL]
+# usage: openroad -python -exit scripts/placement_map.py DATABASE OUTPUT.png [UM_PER_PIXEL [CONGESTION_REPORT]]
 # Map of a placed top: macros in grey, cells coloured by the unit that holds them, and
-# buffers added by repair in white.
+# buffers added by repair in white. With a congestion report of the global router, every
+# gcell that it lists is drawn over the map, red for a single overflow to bright magenta
+# for eight or more.
+import re
 import struct
 import sys
 import zlib
@@ -78,9 +81,23 @@ def main():
         y1 = max(y0 + 1, int(box.yMax() / dbu / scale))
         image[height - y1:height - y0, x0:x1] = colour
         counts[colour] = counts.get(colour, 0) + 1
+    gcells = 0
+    if len(sys.argv) > 4:
+        with open(sys.argv[4]) as stream:
+            report = stream.read()
+        pattern = r"overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)"
+        for overflow, gx0, gy0, gx1, gy1 in re.findall(pattern, report):
+            level = min(int(overflow), 8) / 8
+            x0, x1 = int(float(gx0) / scale), max(int(float(gx0) / scale) + 1, int(float(gx1) / scale))
+            y0, y1 = int(float(gy0) / scale), max(int(float(gy0) / scale) + 1, int(float(gy1) / scale))
+            image[height - y1:height - y0, x0:x1] = (255, int(40 * (1 - level)), int(255 * level))
+            gcells += 1
+        if "overflow:" in report and not gcells:
+            print(f"placement_map: no gcell read from {sys.argv[4]}")
+            sys.exit(1)
     write_png(sys.argv[2], image)
     print(f"placement_map: {sys.argv[2]}, {width} x {height} pixels, "
-          f"{counts.get(REPAIR_COLOUR, 0)} repair buffers")
+          f"{counts.get(REPAIR_COLOUR, 0)} repair buffers, {gcells} congested gcells")
 
 
 main()
