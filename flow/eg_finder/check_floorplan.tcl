@@ -35,3 +35,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "floorplan: supply grid checked"
+
+source [file join [file dirname [info script]] tile_channels.tcl]
+check_tile_channels [ord::get_db_block] 40.0

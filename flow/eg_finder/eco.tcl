@@ -16,18 +16,21 @@
 #   5. end the incremental route; then, in eco_route.tcl, route in detail, repair antennas
 #      and fill.
 #
-# The stage runs ECO_ROUNDS rounds (2, default), each in sessions of its own. The repair of a
+# The stage runs ECO_ROUNDS rounds (3, default), each in sessions of its own. The repair of a
 # round sees the nets that it adds or changes without wires (EST-0027), and the antenna round
 # after its route lays diodes that no repair has seen: on rebuild 10's route database the
 # first round alone (ECO trial e11b) left its new buffers at up to 2.6 ns of slew and the
 # write clock gate's enable net with 11 more loads, most of them diodes (setup -0.085 ns at
 # sign-off). So the next round starts from the first one's route (5_4_eco_round1.odb) with
-# parasitics extracted from it, and its repair sees those wires.
+# parasitics extracted from it, and its repair sees those wires. The clock changes of the
+# second round (a clock gate clocked later, clock nets split) are checked and repaired by a
+# third: on rebuild 14 the second round's later write clock gate left 94 hold misses at the
+# fast corner, and its split 19 clock pins over the slew limit, with no round after it.
 utl::set_metrics_stage "eco__{}"
 set eco_dir [file dirname [file normalize [info script]]]
 set eco_route_script [file join $eco_dir eco_route.tcl]
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 if {$eco_round == 1} {
   set ::env(ECO_INPUT_DB) 5_3_fillcell.odb
   set ::env(ECO_INPUT_SDC) 5_1_grt.sdc
@@ -497,6 +500,7 @@ proc eco_split_net {net limit count_var} {
   upvar $count_var count
   set dbu [$::eco_block getDbUnitsPerMicron]
   set driver ""
+  set driver_name ""
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[eco_is_diode [$iterm getInst]]} {
@@ -505,6 +509,7 @@ proc eco_split_net {net limit count_var} {
     lassign [$iterm getAvgXY] found x y
     if {[$iterm isOutputSignal]} {
       set driver [list $x $y]
+      set driver_name [[$iterm getInst] getName]
       continue
     }
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -535,6 +540,21 @@ proc eco_split_net {net limit count_var} {
     }
     set bx [expr {double($dx) / $dbu}]
     set by [expr {double($dy) / $dbu}]
+    # A net that an earlier round's split buffer drives is over the limit on its own wire,
+    # so a second buffer beside the first one would change nothing: on rebuild 14 the second
+    # round put one there for 19 leaf buffers of write_clk, which stayed at 0.96 ns. This
+    # buffer stands at the sink nearest the middle of its group instead.
+    if {[string match eco_split_buffer_* $driver_name]} {
+      set nearest ""
+      foreach sink $group {
+        set distance [expr {abs([lindex $sink 1] - $cx) + abs([lindex $sink 2] - $cy)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance [lindex $sink 1] [lindex $sink 2]]
+        }
+      }
+      set bx [expr {double([lindex $nearest 1]) / $dbu}]
+      set by [expr {double([lindex $nearest 2]) / $dbu}]
+    }
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
       -buffer_name eco_split_buffer_${::eco_tag}$count -net_name eco_split_net_${::eco_tag}$count -location [list $bx $by]
     puts [format "eco: clkbuf_16 eco_split_buffer_%s%d at (%.0f, %.0f) um on %s for %d sinks" \
@@ -709,6 +729,26 @@ if {$port_skew_limit > 0} {
       set sum [expr {$sum + [lindex $entry 1]}]
     }
     set mean [expr {$sum / [llength $entries]}]
+    # A port register clocked more than ECO_PORT_CLOCK_EARLY (0.4 ns, default) before the mean
+    # gets a clkbuf_4 of its own beside it, whose delay brings it nearer: on rebuild 14 a
+    # stream buffer register of merge_sort stood 0.5005 ns before the mean at sign-off,
+    # against 0.5. The repair below sees the buffer.
+    set early_limit [expr {[info exists ::env(ECO_PORT_CLOCK_EARLY)] ? $::env(ECO_PORT_CLOCK_EARLY) : 0.4}]
+    foreach entry $entries {
+      lassign $entry clock_iterm arrival
+      if {$early_limit <= 0 || $arrival >= $mean - $early_limit} {
+        continue
+      }
+      lassign [$clock_iterm getAvgXY] found x y
+      set dbu [$::eco_block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+        -load_pins [list [get_pins "[[$clock_iterm getInst] getName]/CLK"]] \
+        -buffer_name eco_early_clock_buffer_${::eco_tag}$port_buffers -net_name eco_early_clock_net_${::eco_tag}$port_buffers \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      puts [format "eco: %s port register %s clocked at %.3f ns, %.3f ns before the mean, on eco_early_clock_buffer_%s%d" \
+        $clock [[$clock_iterm getInst] getName] $arrival [expr {$mean - $arrival}] $::eco_tag $port_buffers]
+      incr port_buffers
+    }
     set groups [dict create]
     foreach entry $entries {
       lassign $entry clock_iterm arrival
@@ -800,7 +840,7 @@ if {$port_skew_limit > 0} {
       }
     }
   }
-  puts "eco: $port_buffers clock buffers for late port registers"
+  puts "eco: $port_buffers clock buffers for early and late port registers"
 }
 
 # The repair's new buffers, sized for their wires. The repair sees the wires of the nets that

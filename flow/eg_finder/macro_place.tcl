@@ -47,10 +47,13 @@ set tiles [macros_of eg_tile]
 if {$tiles ne {u_tile0 u_tile1 u_tile2 u_tile3}} {
   utl::error FLW 931 "macro_place: tiles are '$tiles', u_tile0 to u_tile3 expected"
 }
+# The tiles step by a whole number of sites from the first one. Rounding each x on its own
+# gave channels of 40.235 um beside channels of 39.775 um.
+set tile_step [expr {floor(($tile_width + $tile_channel) / 0.46) * 0.46}]
+set tile_first [expr {floor($tile_x0 / 0.46) * 0.46}]
 set index 0
 foreach name $tiles {
-  set x [expr {$tile_x0 + $index * ($tile_width + $tile_channel)}]
-  place_at $name [expr {floor($x / 0.46) * 0.46}] $tile_y0 R0 $tile_halo
+  place_at $name [expr {$tile_first + $index * $tile_step}] $tile_y0 R0 $tile_halo
   incr index
 }
 
