@@ -6,7 +6,10 @@ source [file join [file dirname [info script]] layer_adjustments.tcl]
 
 # The router stops on the first overflow without -allow_congestion, and the report of
 # the congested gcells is then lost, so the overflow is counted here instead.
+# The router leaves the report of an earlier run in place when it finds no congestion, so
+# that report goes first.
 set report $::env(REPORTS_DIR)/3_grt_congestion.rpt
+file delete -force $report
 global_route -congestion_report_file $report -allow_congestion -verbose
 set overflow 0
 set gcells 0
