@@ -7,7 +7,11 @@ E1 to E5 came from a second reading of the plan and were settled in the
 specification before the RTL was written. Case E6 was found by the first
 bench runs on the RTL, and E7 by bench runs from random start states. Case E8
 was found with the reference model of two neighbouring cards under the
-ownership-rule ECO. Each row gives the failing case, its
+ownership-rule ECO. Cases B1 to B4 and C1 to C4 came from readings of two
+other top floorplans (outlines B and C, runs/top_outline_b.rst and
+runs/top_outline_c.rst) and their wire budgets before their first placement,
+by readers who had no part in them. B2 holds for the signed-off floorplan as
+well. Each row gives the failing case, its
 severity, the fix and the test or run that covers it.
 
 Findings
@@ -175,3 +179,63 @@ Findings
        tile position in ownership and a change of the rule.
      - model test of two neighbouring cards (tests/test_model.py), bench runs
        ownership (card-edge events) on the ECO design
+   * - B1
+     - With the SRAMs unrotated, a die 2,104.96 um wide leaves 1,601 um of height
+       under the 3,370,000 um2 limit, and 92 um for four strips whose counted
+       traffic needs at least 220 um at full track use.
+     - high
+     - None within that floorplan. The bound is recorded as its cause, and its
+       die was sized for routing.
+     - runs/top_outline_b.rst, die-area pending row
+   * - B2
+     - Tiles snapped to the site grid one by one leave channels of 40.235 um
+       beside channels of 39.775 um, over the 40 um limit. The signed-off
+       floorplan of rebuild 13 had two such channels (u_tile0 to u_tile1 and
+       u_tile2 to u_tile3).
+     - medium
+     - The tiles step by a whole number of sites from the first one, so every
+       channel is 39.775 um.
+     - floorplan check (FLW 952, tests/test_tile_channels.py) at every floorplan
+   * - B3
+     - Outline B's regions started at 2.76 um while its core rows start at
+       5.44 um, so all 497 SRAM port registers stood 0.04 um off the rows.
+     - low
+     - In outline B the core starts one row above the die edge and the regions
+       take that origin. The signed-off floorplan's rows start at the core edge.
+     - unit_regions.tcl at every placement of outline B
+   * - B4
+     - The wire budget of outline B left out the supply grid and charged a net
+       with side-face pins in two channels to one of them, so two strips were
+       near 90% and one channel near 100% of the router's tracks.
+     - medium
+     - Tracks per um from the global-route resources of the signed-off
+       floorplan, one branch per channel with a side-face pin, and regions
+       sized to about 85%.
+     - scripts/wire_budget.py, global route of outline B
+   * - C1
+     - In outline C the tile row stood flush with the east edge of the core, so
+       the 28 ties of u_tile3's xchg_east_in had no row within 317 um of their
+       pins.
+     - medium
+     - Tile channels of 32 um, which leave 15 um of rows east of u_tile3.
+     - global route of outline C
+   * - C2
+     - Over SRAM 0, 90 din0 nets share a 181.6 um pin band with 53 met5 tracks,
+       so at least 37 must jog vertically in the link column and channels, which
+       the budget did not count.
+     - low
+     - The jogs are counted as vertical demand in those channels.
+     - runs/top_outline_c.rst
+   * - C3
+     - The north strip cut between tiles 1 and 2 must carry at least 34 nets (two
+       tiles' lists one way, the candidate port the other), against 29 counted,
+       and 48 nets between the north and distribution fences cross the tile row
+       on no counted cut.
+     - low
+     - Both are counted.
+     - runs/top_outline_c.rst
+   * - C4
+     - The two tile pins of a shared row bit are 186 um apart, not 228 um.
+     - low
+     - Corrected in the record.
+     - runs/top_outline_c.rst
