@@ -63,9 +63,10 @@ Structure
 Runs
 ----
 
-Both runs are `make top-cts` in the build folder of this branch, with the
+Both runs are `make top-cts` in a build folder of their own, with the
 signed-off tile views of rebuild 13 and 3 threads. "Before" is the flow of
-commit 41730b8, "after" the flow of this record's commit. Their placements
+commit 41730b8, "after" the flow with clock_macros.tcl and clock_tree.tcl
+(merged in commit 09c2b35). Their placements
 are identical (3_place.odb compares equal). The global route uses the
 commands of flow/eg_finder/placed_route.tcl (layer adjustments, global route
 with -allow_congestion, parasitics from the global route), run on 4_cts.odb
