@@ -202,3 +202,4 @@ flat-timing: kit-views
 # standard-cell power of the flat final netlist, all links idle against the workload
 idle-power: kit-views
 	python3 scripts/idle_power.py --work $(idle_power_out)
+include flow/eco/eco.mk
