@@ -81,8 +81,8 @@ reason = "the ECO removes the combinational gates of ownership that computed own
 
 [[goal]]
 figure = "cells_added"
-max = 495
+max = 521
 
 [[goal]]
 figure = "nets_rerouted"
-max = 723
+max = 1970

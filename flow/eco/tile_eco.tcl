@@ -63,23 +63,8 @@ puts "eco: frozen tile with [dict size $before] cells, setup [format %.3f [worst
 
 remove_fillers
 
-# logic patch
+# old drivers and register pins off their nets
 source $::env(ECO_PATCH)
-foreach name $eco_nets {
-  odb::dbNet_create $block $name
-}
-set added {}
-foreach cell $eco_cells {
-  lassign $cell name master_name pins
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    utl::error FLW 902 "eco: cell $master_name is not in the library"
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  lappend added $inst
-}
-
-# the old drivers of the changed nets go first, so that their cones can be swept
 set sweep {}
 foreach name $eco_driven {
   set net [find_net $name]
@@ -90,35 +75,31 @@ foreach name $eco_driven {
     }
   }
 }
-foreach cell $eco_cells {
-  lassign $cell name master_name pins
-  set inst [$block findInst $name]
-  foreach {pin net_name} $pins {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 903 "eco: cell $name ($master_name) has no pin $pin"
-    }
-    $iterm connect [find_net $net_name]
-  }
-}
 foreach entry $eco_reconnect {
   lassign $entry inst_name pin net_name
   set iterm [[$block findInst $inst_name] findITerm $pin]
   set old [$iterm getNet]
   $iterm disconnect
-  $iterm connect [find_net $net_name]
   if {$old ne "NULL" && ![net_loaded $old]} {
-    set source [$old getFirstOutput]
-    if {$source ne "NULL"} {
-      lappend sweep [$source getInst]
+    set driver [$old getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend sweep [$driver getInst]
     }
   }
 }
 
 # dead gates
 # A gate is removed once none of its outputs has a load left, diodes aside, and the
-# drivers of its inputs are then tried in turn. Registers stay, since the scan chain reads them.
+# drivers of its inputs are then tried in turn. Registers stay, since the scan chain reads
+# them, and so do the drivers of nets that the new cells will read.
+set patch_nets {}
+foreach cell $eco_cells {
+  foreach {pin net_name} [lindex $cell 2] {
+    dict set patch_nets $net_name 1
+  }
+}
 set removed {}
+set slots {}
 while {[llength $sweep] > 0} {
   set inst [lindex $sweep 0]
   set sweep [lrange $sweep 1 end]
@@ -134,7 +115,7 @@ while {[llength $sweep] > 0} {
       continue
     }
     if {[$iterm isOutputSignal]} {
-      if {[net_loaded $net]} {
+      if {[net_loaded $net] || [dict exists $patch_nets [$net getName]]} {
         set live 1
       }
       lappend outputs $net
@@ -154,6 +135,7 @@ while {[llength $sweep] > 0} {
     }
   }
   lappend removed [$inst getName]
+  lappend slots [$inst getLocation]
   odb::dbInst_destroy $inst
   foreach net $outputs {
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -162,12 +144,45 @@ while {[llength $sweep] > 0} {
   }
   foreach net $inputs {
     if {![net_loaded $net]} {
-      set source [$net getFirstOutput]
-      if {$source ne "NULL"} {
-        lappend sweep [$source getInst]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend sweep [$driver getInst]
       }
     }
   }
+}
+
+# The incremental route starts before the new nets exist, so that it routes them, and
+# after the sweep, because it stopped on a segmentation fault in its update when nets were
+# destroyed while it ran.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# new cells
+foreach name $eco_nets {
+  odb::dbNet_create $block $name
+}
+set added {}
+foreach cell $eco_cells {
+  lassign $cell name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 902 "eco: cell $master_name is not in the library"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend added $inst
+  foreach {pin net_name} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 903 "eco: cell $name ($master_name) has no pin $pin"
+    }
+    $iterm connect [find_net $net_name]
+  }
+}
+foreach entry $eco_reconnect {
+  lassign $entry inst_name pin net_name
+  [[$block findInst $inst_name] findITerm $pin] connect [find_net $net_name]
 }
 global_connect
 puts "eco: [llength $eco_changed] changed points, [llength $added] cells added, [llength $removed] removed"
@@ -212,16 +227,91 @@ for {set pass 0} {$pass < 20} {incr pass} {
     }
   }
 }
+
+# Each new cell then takes the free place of the removed gate nearest to it. Left at their
+# mean places, the new cells formed a block at full density, and the detailed route still
+# had 858 violations after eight rounds of about eight minutes.
 foreach inst $added {
   lassign [dict get $place [$inst getName]] x y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach slot $slots {
+    lassign $slot sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best >= 0} {
+    lassign [lindex $slots $best] x y
+    set slots [lreplace $slots $best $best]
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
+# long nets from frozen drivers
+# A frozen register that drives new gates far away gets a buf_4 beside it for those gates.
+# Repair would upsize the register instead, which the legalizer then moves, and without
+# either, three nets of about 420 um from an sdfrbp_1 broke the slew and capacitance limits.
+set buffer_distance [expr {[info exists ::env(ECO_BUFFER_DISTANCE)] ? $::env(ECO_BUFFER_DISTANCE) : 150}]
+set added_names {}
+foreach inst $added {
+  dict set added_names [$inst getName] 1
+}
+set buffered 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $before [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $added_names [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set far 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > $buffer_distance * $dbu} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  incr buffered
+  set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] eco_buffer_$buffered]
+  set output [odb::dbNet_create $block eco_buffer_net_$buffered]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $dx $dy
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+}
+global_connect
+puts "eco: $buffered nets from frozen drivers buffered at the driver"
+
 # repair of the new logic
-# Nets that no new cell touches are held, so that repair buffers only the new nets and
-# sizes only their drivers. The frozen tile's extracted parasitics stand for its unchanged
-# nets and estimates for the rest.
+# Frozen cells and the nets that no new cell touches are held, so that repair sizes and
+# buffers only the new logic. A frozen register that repair had resized was moved by the
+# legalizer. The
+# frozen tile's extracted parasitics stand for its unchanged nets and estimates for the rest.
 set new_nets {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -237,6 +327,23 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+# Frozen loads of new nets stay free, because repair can only buffer a net when it may
+# reconnect the loads (RSZ-3006 on owned_valid otherwise).
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set load 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $new_nets [[$iterm getNet] getName]]} {
+      set load 1
+    }
+  }
+  if {!$load} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
@@ -245,10 +352,25 @@ puts "eco: patched, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-puts "eco: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
-foreach net $held {
-  $net setDoNotTouch 0
+foreach object $held {
+  $object setDoNotTouch 0
 }
+
+# Frozen cells that repair resized get their own masters back, since the legalizer then
+# moved 15 frozen registers that drive the new compare. The new cells keep their sizes and
+# buffers.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    set master_name [lindex [dict get $before $name] 0]
+    if {[[$inst getMaster] getName] ne $master_name} {
+      $inst swapMaster [$db findMaster $master_name]
+      incr restored
+    }
+  }
+}
+puts "eco: repaired, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns, $restored frozen cells given their masters back"
 
 # legalization with every frozen cell locked
 set locked {}
@@ -308,11 +430,6 @@ proc route_again {names} {
   }
 }
 
-# The incremental route starts after the edits, because it stopped on a segmentation fault
-# in its update when nets were destroyed while it ran.
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
 set rerouted [changed_nets]
 route_again $rerouted
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
@@ -334,6 +451,17 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# every net with two pins or more must have wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  utl::error FLW 904 "eco: [llength $unrouted] nets have no wires after the route: [lrange $unrouted 0 9]"
+}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
