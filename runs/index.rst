@@ -86,9 +86,11 @@ top outline C trial 3       global route        0.00      0        .        2,31
 top outline C trial 4       global route        -0.37     -0.37    .        1,075      not run     33.4% util
 top outline C trial 5       global route        0.00      0        .        2,328      not run     33.0% util
 top outline C trial 6       global route        -1.30     -2.90    .        5,052      not run     33.3% util
+tile ECO 1 sign-off        sign-off (FAIL)     +0.139    0        +0.050   .          0           142,120 um2
+top ECO 1 sign-off         sign-off (FAIL)     +0.114    0        +0.043   .          not run     336,411 um2
 ==========================  ==================  ========  =======  =======  =========  ==========  ===========
 
-Records: tile_first_trials.rst, tile_signoff_1.rst, tile_signoff_2.rst,
+Records: tile_first_trials.rst, tile_eco_1.rst, tile_signoff_1.rst, tile_signoff_2.rst,
 top_first_trials.rst, top_trials_2.rst,
 top_trials_3.rst, top_route_1.rst, top_eco_1.rst, top_route_2.rst, top_eco_2.rst,
 top_route_3.rst, top_route_4.rst, top_eco_3.rst, top_route_5.rst, top_eco_4.rst, tile_mutants.rst,

@@ -107,11 +107,23 @@ Cause: the frozen registers that drive the new compare (west_above, west_row,
 facing_west) sit near y = 245 um and the compare near y = 660 um, where the
 old compare stood. Repair had upsized 17 of those registers, and giving them
 their frozen masters back, which keeps them in place, left three nets of
-about 420 um on an sdfrbp_1. The next change is to buffer those nets at their
-drivers instead (the repair then needs every frozen driver held and only the
-loads of owned_valid free), and to run it again after the route on the
-extracted wires. It was not run. The goals failed in this run only because
-they then held the stage's own count of 752 nets.
+about 420 um on an sdfrbp_1. The goals failed in this run only because they
+then held the stage's own count of 752 nets.
+
+Fix, committed after this run: each frozen driver of new gates more than
+150 um away (ECO_BUFFER_DISTANCE) gets a buf_4 beside it that drives those
+gates. Run through placement only, on the same patch, it buffered 57 nets,
+repair then resized no frozen cell, and the placed tile had no slew or
+capacitance violation on estimated wires::
+
+    eco: 57 nets from frozen drivers buffered at the driver
+    [INFO RSZ-0034] Found 20 slew violations.
+    [INFO RSZ-0038] Inserted 11 buffers in 6 nets.
+    eco: repaired, setup 0.618 ns, hold 0.112 ns, 0 frozen cells given their masters back
+
+The stage with this fix was not routed or signed off, so the figures above
+are those of the run before it, and the goals (521 cells added, 1,970 nets
+rerouted) must be derived again from its sign-off run.
 
 The function checks (bench, coverage, mutants, gatesim, power, ir) were not
 run: the tile bench checks the frozen rule, and the ECO bench and design file
@@ -139,7 +151,17 @@ The ECO changes no tile port path, so the top needed no repair round: its
 database, DEF and netlist are the frozen ones, and its GDS was merged again
 with the ECO tile's GDS.
 
-TOPSIGNOFF
+Sign-off of the top (``signoff run`` of signoff/eg_finder_eco.toml with a
+stand-in design file, ``--only`` all checks but the function group, power,
+ir, rtl and drc, ``--out build/signoff/eg_finder_eco_rel13``) gave SIGNOFF
+FAIL with 21 checks passing: lock, design, size, structure, equiv,
+crossings, frozen (cells added, removed, resized and moved 0, nets rerouted
+0), macros, placement, grid, routing, antenna, lvs, corners, parasitics,
+slack (setup +0.114 ns, hold +0.043 ns, as the frozen top), clocks,
+electrical, sdc, constrained and exceptions. goals failed on the bench
+figures, which the run left out, and on the frozen top's die area
+(4,102,054 um2 against 3,370,000 um2), which signoff/pending carries for
+both configurations.
 
 Not run
 -------

@@ -28,22 +28,22 @@ input_ns = [0.0, 0.1]
 [[timing.port]]
 name = "row_*"
 modes = ["func"]
-input_ns = [0.2, 7.0]
+input_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.2, 7.0]
+input_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.2, 5.0]
+input_ns = [0.0, 6.5]
 
 [[timing.port]]
 name = "xchg_*_in*"
 modes = ["func"]
-input_ns = [0.2, 6.5]
+input_ns = [0.0, 6.5]
 
 [[timing.port]]
 name = "xchg_*_out*"
@@ -58,7 +58,7 @@ output_ns = [-0.2, 7.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.2, 6.0]
+input_ns = [0.0, 7.0]
 output_ns = [-0.2, 6.0]
 
 [[timing.port]]

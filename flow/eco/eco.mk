@@ -121,8 +121,8 @@ eco-top: eco-tile $(ECO_FROZEN_TOP) kit-views
 
 # both ECO sign-off runs, each in a folder of its own
 eco-signoff: eco-top
-	signoff run signoff/eg_tile_eco.toml --out $(PROJECT_ROOT)/build/signoff/eg_tile_eco
-	signoff run signoff/eg_finder_eco.toml --out $(PROJECT_ROOT)/build/signoff/eg_finder_eco
+	signoff run signoff/eg_tile_eco.toml -j $(NUM_CORES) --out $(PROJECT_ROOT)/build/signoff/eg_tile_eco
+	signoff run signoff/eg_finder_eco.toml -j $(NUM_CORES) --out $(PROJECT_ROOT)/build/signoff/eg_finder_eco
 
 eco-clean:
 	rm -rf $(eco_tile_results) $(eco_tile_reports) $(eco_tile_logs) $(WORK_HOME)/objects/$(PLATFORM)/eg_tile/eco $(eco_tile_stamp)-*
