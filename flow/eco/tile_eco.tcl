@@ -309,9 +309,8 @@ puts "eco: $buffered nets from frozen drivers buffered at the driver"
 
 # repair of the new logic
 # Frozen cells and the nets that no new cell touches are held, so that repair sizes and
-# buffers only the new logic. A frozen register that repair had resized was moved by the
-# legalizer. The
-# frozen tile's extracted parasitics stand for its unchanged nets and estimates for the rest.
+# buffers only the new logic. The frozen tile's extracted parasitics stand for its
+# unchanged nets and estimates for the rest.
 set new_nets {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
