@@ -167,24 +167,6 @@ foreach net [$::eco_block getNets] {
   }
 }
 
-# The scan enable's port buffer goes in after the snapshot, so that it is legalized with the
-# new cells; put in before it, it was locked off the site grid (DPL-0033, rebuild 4's route
-# bounded to 12 rounds).
-set scan_enable [$::eco_block findNet scan_en]
-set loads [llength [$scan_enable getITerms]]
-if {$loads > 4} {
-  set port_box [[$::eco_block findBTerm scan_en] getBBox]
-  set dbu [$::eco_block getDbUnitsPerMicron]
-  set core [$::eco_block getCoreArea]
-  set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
-  set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - 10 * $dbu) / double($dbu)}]
-  insert_buffer -net scan_en -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
-    -buffer_name scan_en_port_buffer${::eco_tag} -net_name scan_en_buffered
-  puts "eco: scan_en port buffered at $x $y um, $loads loads"
-} else {
-  puts "eco: scan_en port drives $loads loads, no port buffer"
-}
-
 # ECO_REPAIR chooses the repair. all (the default) repairs design rules, setup and hold;
 # timing takes the delay cells off the paths that miss setup and then repairs hold; hold
 # repairs hold only; none leaves the repair out, so that the stage only routes again the nets
@@ -265,6 +247,26 @@ if {$repair eq "timing"} {
   puts "eco: [llength $delay_cells] delay cells taken off paths that miss setup"
 }
 global_route -start_incremental
+
+# The scan enable's port buffer goes in after the snapshot, so that it is legalized with the
+# new cells; put in before it, it was locked off the site grid (DPL-0033, rebuild 4's route
+# bounded to 12 rounds). It also goes in after the incremental route has started: put in
+# before, on rebuild 15, its input net got no guide and no wire, and sign-off found scan_en
+# open between the port and the buffer.
+set scan_enable [$::eco_block findNet scan_en]
+set loads [llength [$scan_enable getITerms]]
+if {$loads > 4} {
+  set port_box [[$::eco_block findBTerm scan_en] getBBox]
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set core [$::eco_block getCoreArea]
+  set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - 10 * $dbu) / double($dbu)}]
+  insert_buffer -net scan_en -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
+    -buffer_name scan_en_port_buffer${::eco_tag} -net_name scan_en_buffered
+  puts "eco: scan_en port buffered at $x $y um, $loads loads"
+} else {
+  puts "eco: scan_en port drives $loads loads, no port buffer"
+}
 # A register clock pin over the clock slew limit (150 ps at the typical corner) gets a clock
 # buffer of its own beside it. On rebuild 6 four were over, each at the end of a long tree
 # net (u_buffer_read/sram_valid: 0.50 ns, on clknet_2_1_0_read_clk_regs with 1,375 um of

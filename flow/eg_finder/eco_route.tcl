@@ -125,6 +125,31 @@ if {$failed} {
   exit 0
 }
 
+# Nets that the route left without any wire go to the next attempt as well, which marks them
+# for a global route of their own. On rebuild 15 the scan enable's input net, from the port to
+# the port buffer that eco.tcl added, got no guide and no wire, and the route ended with no
+# violation while sign-off found the net open.
+set unrouted {}
+foreach net [$::eco_block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$terminals >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {$unrouted ne ""} {
+  if {$attempt >= $attempts} {
+    utl::error FLW 993 "eco: [llength $unrouted] nets without wires after attempt $attempt: [lrange $unrouted 0 9]"
+  }
+  set stream [open $access_file a]
+  puts $stream [join $unrouted "\n"]
+  close $stream
+  puts "eco: attempt $attempt left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]; the next attempt routes them again"
+  exit 0
+}
+
 # Fill, connect and write the routed database. A second filler_placement in this session
 # placed no cell at all (ECO trial c2, which lost its fill and then broke the well rules),
 # so fill is counted before the database is written.
