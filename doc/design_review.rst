@@ -11,7 +11,8 @@ ownership-rule ECO. Cases B1 to B4 and C1 to C4 came from readings of two
 other top floorplans (outlines B and C, runs/top_outline_b.rst and
 runs/top_outline_c.rst) and their wire budgets before their first placement,
 by readers who had no part in them. B2 holds for the signed-off floorplan as
-well. Each row gives the failing case, its
+well. Cases K1 and K2 came from flat timing and the clock tree of the signed-off
+top (rebuilds 10 to 13). Each row gives the failing case, its
 severity, the fix and the test or run that covers it.
 
 Findings
@@ -239,3 +240,26 @@ Findings
      - low
      - Corrected in the record.
      - runs/top_outline_c.rst
+   * - K1
+     - The tree builder balanced the tile clock ports against the tiles' 2.2 ns
+       of internal latency and hung the SRAMs on the same macro tree, so the
+       top's registers sat behind 31 delay buffers (ten clkbuf_16 delay cells
+       ahead of the register tree), and the write clock gate was clocked 0.6 ns
+       before its gated registers (setup -0.051 ns on rebuild 10).
+     - medium
+     - The tile and SRAM clock pins are taken off the tree before it is built
+       and hung on branches of their own after it, the tile trunk where the
+       tile registers' arrival comes closest to the mean of the top's
+       registers, and a root buffer stands at the clk port (specification,
+       section Clock tree).
+     - scripts/clock_branches.py, runs/top_clock_1.rst, the clocks check of
+       the top's sign-off
+   * - K2
+     - Flat timing found the top's registers reaching tile inputs 0.011 ns after
+       the tile's clock edge, against an earliest budget of 0.2 ns, and the
+       reset and chain inputs 0.73 and 0.24 ns after their latest budgets.
+     - medium
+     - The budgets were derived again from the top's paths (specification,
+       section Tile budgets): every input is held against an arrival at 0.0 ns,
+       and the reset and chain inputs get what the top needs plus 0.75 ns.
+     - flat timing (make flat-timing), tile sign-off
