@@ -163,11 +163,39 @@ figures, which the run left out, and on the frozen top's die area
 (4,102,054 um2 against 3,370,000 um2), which signoff/pending carries for
 both configurations.
 
+On the frozen tile of tile sign-off 8
+-------------------------------------
+
+``make eco-tile ECO_FROZEN_TILE=`` in the checkout, on the frozen tile that the
+new port budgets gave (tile sign-off 8, the tile of rebuild 15), with the
+driver buffers of the stage, then ``signoff run signoff/eg_tile_eco.toml``
+(every check):
+
+::
+
+   eco: 2 changed points, 495 cells added, 489 removed
+   eco: 64 nets from frozen drivers buffered at the driver
+   eco: repaired, setup 0.552 ns, hold 0.054 ns, 1 frozen cells given their masters back
+   eco: antenna round 1, 18 nets over the rule
+   eco: antenna round 3, 0 nets over the rule
+   eco: cells added 609, removed 489, resized 0, moved 0, nets rerouted 811
+   eco: setup -0.104 ns, hold 0.053 ns
+   FAIL  slack        fail setup/func/ss_100C_1v60: -0.10601 ns (at least 0), u_ownership/own_sum35[7]$_DFF_P_/Q to u_sort_list/entry_word[152]$_DFFE_PP_/D; 27 of 5708 endpoints miss
+   FAIL  electrical   fail slew/func/ss_100C_1v60: 8 pins over; worst eco_10/A 1.528 ns (at most 1.5)
+                      fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_ownership/own_sum35[5]$_DFF_P_/Q 104.7 fF (at most 102.5)
+   FAIL  goals        fail cells_added: 583 (at most 521); fail nets_rerouted: 2396 (at most 1970)
+   SIGNOFF FAIL eg_tile_eco (not signed off): 26 passed; failed: slack, electrical, goals, record
+
+The stage's repair met setup at 0.552 ns on estimated wires of the new
+compare, but the routed compare (the 3x5 sums of u_ownership into the sort
+key of u_sort_list, across about 420 um) misses by 0.106 ns at sign-off, and
+the frozen registers that drive it keep their frozen sizes, so nine pins stay
+over the slew or capacitance limit. The goals were derived from the first run
+on rebuild 13's tile and do not hold for this one. Equivalence, LVS, DRC,
+antennas, the frozen outline and pins and the function checks passed.
+
 Not run
 -------
 
-The ECO on the frozen tile that the new port budgets (inputs held from
-0.0 ns, rst_n at 6.5 ns) rebuild, and so its sign-off with those budgets. The
-configuration's port entries are those of the frozen tile's configuration.
-The whole sign-off runs of both levels (the top's ``levels`` check needs a
-whole tile run that passes), and the top's drc and rtl checks.
+A repair of the ECO tile after its route (the misses above), and so the top's
+half on the frozen top of rebuild 15 and both whole sign-off runs of the ECO.
