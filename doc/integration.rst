@@ -268,11 +268,13 @@ Open items
 
 The block is signed off when one ``make signoff`` run gives SIGNOFF PASS at both
 levels, for the frozen design and the ECO, and the project's own checks pass.
-summary.txt of the hand-off gives each verdict. The project's own targets that
-are still missed stand in signoff/pending, each with its figure and cause. They
-cover top utilization against 44%, global-route overflow before detailed
-routing, the die area against its goal, and the tile port budgets that flat
-timing finds missed.
+summary.txt of the hand-off gives each verdict. On rebuild 15 the tile gives
+SIGNOFF PASS and the top SIGNOFF OPEN, open only on the die area of the locked
+outline (4,102,054 um2 against 3,370,000 um2), and flat timing holds every tile
+budget. signoff/pending lists the die area and top utilization (21.9% against
+44%) with their figures and cause. The ownership-rule ECO is not signed off:
+its tile misses setup by 0.106 ns on the routed 3x5 compare, and its top half
+was not run on rebuild 15, so the hand-off of rebuild 15 has no ECO views yet.
 
 The hand-off holds no abstract of the block itself and no file of the scan
 chain order. The chains are traced from the netlists by ``make scan-shift``.

@@ -515,7 +515,8 @@ and control, clocks, resets and test on the north edge. A link column along the
 full west edge holds link_input, link_align and the write logic of buffer_write.
 East of it, from south to north, are two rows of four SRAMs rotated by 90
 degrees with a gap between them, the distribution strip, the tile row (u_tile0
-to u_tile3 with plain channels of 40 um) and the north strip. The SRAM order in
+to u_tile3 with plain channels of 39.775 um, a whole number of sites under
+the limit of 40 um) and the north strip. The SRAM order in
 each row is R270, read channel, R90, write channel, R270, read channel, R90,
 east write channel, so each pair of SRAMs shares one read channel, every write
 face looks into a channel with rows, and the SRAM write and read registers are
@@ -550,7 +551,7 @@ write channel               30         write registers of two SRAMs
 east write channel          40         write registers of the two east SRAMs
 row gap                     44.62      SRAM address pins, write data heading east
 distribution strip          151.4      row_distribution, config_sync, buffer_read
-tile channel (3)            40         exchange wires, tile supply
+tile channel (3)            39.775     exchange wires, tile supply
 north strip                 110        merge_sort, ctrl_port, tile list wires
 south margin                10.88      address pins on the south row's south faces
 ==========================  =========  ==============================================

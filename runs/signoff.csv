@@ -3,19 +3,19 @@ eg_finder,bench_cycles_per_event,18
 eg_finder,bench_idle_end_ns,32200
 eg_finder,bench_idle_start_ns,2200
 eg_finder,bench_latency_cycles,13
-eg_finder,cell_area_um2,336411
+eg_finder,cell_area_um2,335272
 eg_finder,core_area_um2,4.06299e+06
 eg_finder,die_area_um2,4.10205e+06
-eg_finder,excepted_endpoints,1882
+eg_finder,excepted_endpoints,1838
 eg_finder,exceptions,16
-eg_finder,hold_slack_ns,0.0427
+eg_finder,hold_slack_ns,0.054496
 eg_finder,max_delays_ns,12.5
 eg_finder,period_ns,12.5
-eg_finder,power_mw,147.677
-eg_finder,setup_slack_ns,0.11419
+eg_finder,power_mw,147.969
+eg_finder,setup_slack_ns,0.244125
 eg_finder,synth_cells,17775
-eg_finder,timed_endpoints,30735
-eg_finder,wire_length_um,1.95478e+06
+eg_finder,timed_endpoints,30713
+eg_finder,wire_length_um,1.98354e+06
 eg_tile,cell_area_um2,141912
 eg_tile,core_area_um2,233968
 eg_tile,die_area_um2,249312

@@ -8,25 +8,28 @@ each event. The design is described in doc/specification.rst, its ports and
 registers in doc/interface.rst, and the review of its plan in
 doc/design_review.rst.
 
-![eg_finder, routed top of rebuild 12 (final GDS, ECO stage of commit 97f6530; rebuild 13 gives the same figures)](runs/eg_finder_routed.png)
+![eg_finder, routed top of rebuild 15 (final GDS)](runs/eg_finder_routed.png)
 
 ## Targets and results
 
-Both levels give **SIGNOFF PASS**: eg_tile with 26 checks passing and
-eg_finder with 29, in rebuild 13, one `make signoff` call in a fresh clone of
-commit 97f6530 with an empty build folder, from the RTL through both levels'
-GDS, both sign-off runs and the project's scripts (runs/top_eco_4.rst). The
-project's own targets still missed are listed under "Closed and open" below:
-top utilization (21.8% against 44%), global-route overflow before detailed
-routing, and the tile port budgets that flat timing measures.
+Rebuild 15 gives **SIGNOFF PASS** for eg_tile (27 checks) and **SIGNOFF OPEN**
+for eg_finder: 28 checks pass and the only item open is the die-area goal of
+the locked limits (4,102,054 um2 against 3,370,000 um2), which signoff/pending
+lists. Rebuild 15 is `make -k signoff` in a fresh clone of commit 8784081 with an
+empty build folder, whose top sign-off failed on one open net (scan_en), and a
+second `make -k signoff` in that clone at commit b26ebd7, which changed only the
+ECO stage, so every stage before it was kept by its content stamps
+(runs/top_rebuild_15.rst). A single `make signoff` call in a fresh clone of the
+final commit was not run. The lock check is not applicable in a clone and
+passes in the checkout.
 
-Rebuild 12, a fresh clone of commit a603e6f taken through the top's route
-stage and then brought to commit 97f6530 for the ECO stage and everything
-after it (three `make -k signoff` calls in the one clone), gave the same
-sign-off figures, runs/signoff.csv and flat-timing slacks to the last digit;
-its route database equals that of clean rebuild 10 (a fresh clone of commit
-5c7e2a8) byte for byte. The figures below name the run that made them. CI
-(`bash .ci/run`) passed in a clean clone with an empty HOME on commit 97f6530.
+Since rebuild 13 the tile's port budgets were derived again and the tile closed
+to them, the top's clock tree was built by design, the rows over the SRAM north
+faces were cut back (no global-route overflow), the tile channels were brought
+to 39.775 um, and the ECO stage gained a third round. Two other floorplan
+topologies were tried against the locked outline and recorded; neither reached
+it. The ownership-rule ECO has its scripts and function checks but is not
+signed off. The figures below name the run that made them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,37 +37,40 @@ its route database equals that of clean rebuild 10 (a fresh clone of commit
 | fixed latency, SRAM read of row 15 to first candidate | at most 14 cycles | 13 | bench workload |
 | bench runs | all pass | 10 of 10 top, 5 of 5 tile, also from random starts 1 to 30 (top) and 1 to 300 (tile) | `make ci-function`, runs/tile_signoff_2.rst |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels; tile 27 of 30 and 19 of 20 | `make ci-function`, runs/tile_mutants.rst |
-| four-state reset simulation | no control output unknown after reset | pass, 1,079 clk and 269 ctrl_clk cycles checked | rebuild 13, `make reset-x` |
+| four-state reset simulation | no control output unknown after reset | pass, 1,079 clk and 269 ctrl_clk cycles checked | rebuild 15, `make reset-x` |
 | tile cells (planned 17,000) | at most 1.5 x 34,000 | 18,562 | tile sign-off 5 |
 | tile outline | 1:2, 50% utilization, met1 to met4 | 353.06 x 706.11 um | runs/tile_first_trials.rst |
-| tile setup, ss 1.60 V 100 C, 12.5 ns, 5% OCV, 0.4 ns uncertainty | slack at least 0 | +0.616 ns (sign-off) | tile sign-off 5 |
-| tile hold, fast corner | slack at least 0 | +0.049 ns (sign-off) | tile sign-off 5 |
-| tile DRC, LVS, antennas, routing, slew, capacitance | clean | clean (sign-off) | tile sign-off 5 |
-| tile static IR drop | 1% | passes (sign-off, fed over its met4 pins) | tile sign-off 5 |
-| tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | `make scan-shift-tile` on tile sign-off 5's netlist |
-| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 26 checks (the lock check not applicable in a clone outside this checkout; it passes here), 13.71 mW | rebuild 13 (tile sign-off 7 and earlier: 27 checks with the lock) |
-| top cells (planned 12,000) | at most 1.5 x 24,000 | 17,775 synthesized, 24,963 placed as sign-off counts them | rebuild 13 |
-| top utilization of the area left by tiles, SRAMs and halos | 44% | 21.8%, missed: the channels and strips were widened until the top routed (22.0% before the east write channel) | rebuild 13, scripts/top_utilization.py, open |
-| top global route | no overflow | 27 overflows on the route stage's second full route (33 on its first), 26% of the resources used; the detailed route resolves them | rebuild 13 (its route stage equals rebuild 10's and 12's), open |
-| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | rebuild 13, `make scan-shift` |
-| top clock tree | built, timing repaired, port registers within 0.5 ns of their mean, clock-pin slew at most 150 ps | at sign-off port skew 0.169 ns (slow corner), clock-pin slew 143.3 ps (typical); the write clock gate clocked one clkbuf_16 later, clock nets over the slew limit split at their drivers, a clkbuf_16 at the clk port | rebuild 13 |
-| top detailed routing | no violation | 27 after the route stage's 30 rounds; the ECO stage's two rounds each ended clean; sign-off routing check clean | rebuild 13 |
-| top antennas | none | none at sign-off (68 nets on rebuild 10); the ECO stage's antenna rounds and a clkbuf_16 beside g_sram[2]'s clk0, whose long wire no diode could mend | rebuild 13 |
-| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | +0.114 ns (the write clock gate's enable; -0.051 ns on rebuild 10) | rebuild 13 |
-| top hold | slack at least 0 | +0.043 ns (fast corner, at g_sram[2]'s addr0) | rebuild 13 |
-| top slew and capacitance | Liberty's and the SDC's | no miss at any corner (181 slew misses at the slow corner on rebuild 10); worst slow-corner slew 0.41 ns at an SRAM address pin | rebuild 13 |
-| top DRC and LVS | clean | clean | rebuild 13 |
-| top static IR drop | 2% | 0.82% (14.7 mV), fed at the met5 strap ends on the core's west and east edges | rebuild 13 |
-| top power, sustained workload | (none) | 147.7 mW (112.2 mW of it in the SRAMs) | rebuild 13 |
-| flat timing across both levels | slack at least 0, tile port budgets held | setup +0.114 ns and hold +0.043 ns (func); tile budgets missed on row_* earliest (0.011 ns against 0.2, u_tile0, fast), rst_n latest (5.726 ns against 5.0), scan_* in func (latest 6.235 ns against 6.0, earliest 0.147 ns), cfg_* earliest (0.079 ns) and xchg_*_in earliest (0.190 ns) at the fast corner (runs/flat_timing_rebuild12.txt) | rebuild 13, scripts/flat_timing.py, open |
+| tile setup, ss 1.60 V 100 C, 12.5 ns, 5% OCV, 0.4 ns uncertainty | slack at least 0 | +0.326 ns (sign-off; scan_en into the tile clock gate, under the 7.0 ns chain budget) | rebuild 15 (tile sign-off 8) |
+| tile hold, fast corner | slack at least 0 | +0.051 ns (sign-off) | rebuild 15 |
+| tile DRC, LVS, antennas, routing, slew, capacitance | clean | clean (sign-off) | rebuild 15 |
+| tile static IR drop | 1% | 0.013% (sign-off, fed over its met4 pins) | rebuild 15 |
+| tile port budgets | derived from the top's paths, met by the tile | every input held from 0.0 ns, rst_n by 6.5 ns, scan_en and scan_in by 7.0 ns (specification, section Tile budgets); the tile meets them at sign-off | runs/tile_budgets_1.rst, rebuild 15 |
+| tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | rebuild 15, `make scan-shift` |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clone; it passes here), 13.85 mW | rebuild 15 |
+| top cells (planned 12,000) | at most 1.5 x 24,000 | 17,775 synthesized, 24,643 placed as sign-off counts them | rebuild 15 |
+| top utilization of the area left by tiles, SRAMs and halos | 44% | 21.9%, missed: three topologies tried; the signed-off one routes only with channels and strips this wide, outline B (unrotated SRAMs) routed globally at 19.8% and overflowed at 27.0%, outline C (tile-aligned SRAM columns) kept 1,075 overflows at 33.4% | rebuild 15, runs/top_outline_b.rst, runs/top_outline_c.rst, open |
+| top die area (the locked outline goal) | at most 3,370,000 um2 | 4,102,054 um2 (2,065.86 x 1,985.64 um); outline C reached 3,512,244 um2 with 1,075 global-route overflows, and 3,364,607 um2 with 19,321 | rebuild 15, open |
+| channels between tiles | at most 40 um | 39.775 um, all three (two were 40.235 um up to rebuild 14, review case B2) | rebuild 15, floorplan check |
+| top global route | no overflow | none on either full global route of the route stage (33 and 27 on rebuild 13), after the rows over the SRAM north faces were cut back to the next routing-cell boundary | rebuild 15, runs/top_route_6.rst |
+| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | rebuild 15, `make scan-shift` |
+| top clock tree | built by design, port registers within 0.5 ns of their mean, clock-pin slew at most 150 ps | tile and SRAM clock pins on branches of their own (12 delay buffers against 31 after the tree, runs/top_clock_1.rst); at sign-off port skew 0.284 ns (slow corner), clock-pin slew 124.6 ps (typical; set by the core configuration gate's group at u_status_sync/held_errors, 143.3 ps on rebuild 13) | rebuild 15 |
+| top detailed routing | no violation | 8 after the route stage's 30 rounds (27 on rebuild 13); each ECO round's route ended clean; sign-off routing check clean | rebuild 15 |
+| top antennas | none | none at sign-off | rebuild 15 |
+| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | +0.244 ns (between two link FIFO read pointers) | rebuild 15 |
+| top hold | slack at least 0 | +0.054 ns (fast corner, between two SRAM read registers) | rebuild 15 |
+| top slew and capacitance | Liberty's and the SDC's | no miss at any corner | rebuild 15 |
+| top DRC and LVS | clean | clean | rebuild 15 |
+| top static IR drop | 2% | 0.82% (14.7 mV), fed at the met5 strap ends on the core's west and east edges | rebuild 15 |
+| top power, sustained workload | (none) | 148.0 mW (112.7 mW of it in the SRAMs), clock 14.1 mW (14.5 mW on rebuild 13) | rebuild 15 |
+| flat timing across both levels | slack at least 0, tile port budgets held | setup +0.244 ns and hold +0.054 ns (func); every tile budget held at both corners in both modes, the least margin 0.067 ns (list_* earliest at u_tile1, fast) and 0.082 ns (row_* earliest at u_tile3, fast; rebuild 13 missed it by 0.189 ns against the old 0.2 ns budget) | rebuild 15, runs/flat_timing_rebuild15.txt |
 | idle power | at most 15% of the workload's | 5.6% (5.951 mW idle, 106.559 mW workload, standard cells), with the FIFO storage clock gate; 18.2% on rebuild 2, without it | rebuild 13, scripts/idle_power.py |
-| all cells of the design | about 80,000 | 88,724 logic cells as sign-off counts them over all levels (16,684 at the top and 18,010 in each tile, buffers and ties aside) | rebuild 13 sign-off |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock not applicable in the clone; it passes here) | rebuild 13 |
+| all cells of the design | about 80,000 | 88,724 logic cells as sign-off counts them over all levels (16,684 at the top and 18,010 in each tile, buffers and ties aside) | rebuild 15 sign-off |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open only the die-area goal, a pending row (lock not applicable in the clone) | rebuild 15 |
 
 ## Closed and open
 
-Closed: the specification, interface and review table (cases R1 to R12 and E1
-to E7); the full-size RTL of both levels; the reference model and the benches;
+Closed: the specification, interface and review table (cases R1 to R12, E1
+to E7, B1 to B4, C1 to C4, K1 and K2; E8 is open); the full-size RTL of both levels; the reference model and the benches;
 coverage and mutants at both levels; the ECO trial (`make eco-trial`); the tile
 from RTL to GDS with scan, clock gating and its power grid, signed off at its
 level, and its hand-off views (GDS, abstract LEF with the antenna values of
@@ -74,47 +80,53 @@ own without port drivers); the project's own scripts for the scan shift
 (scripts/scan_shift.py), the four-state reset simulation (scripts/reset_x.sh),
 flat timing (scripts/flat_timing.py), idle power (scripts/idle_power.py), top
 utilization and the floorplan and scan-chain check, each with a failing case in
-tests/.
+tests/; `make handoff`, which collects the hand-off views with checks of its
+own, and the integration notes (doc/integration.rst).
 
 RTL freeze is declared at commit ff187b4. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit message; the
 specification lists those made (RTL freeze section).
 
 Closed since rebuild 2: top hold; top DRC; clock-pin slew; port skew; the
-supply shorts and met5 faults at the SRAM rows' faces (met5 straps ended 12 um
-short of the rows, met5 keep-outs in the ECO stage); the SRAM write faces that
-looked into the die margin (an east write channel with rows, rebuild 10); idle
-power (5.6% against 15%, with the alignment FIFO storage behind its own clock
-gate, re-applied in commit 5af6e8e); `make signoff` from a clean checkout to its
-end in one call (rebuild 8, commit 3ce3687; rebuild 13, commit 97f6530, with
-SIGNOFF PASS at both levels).
+supply shorts and met5 faults at the SRAM rows' faces; the SRAM write faces that
+looked into the die margin (rebuild 10); idle power, with the alignment FIFO
+storage behind its own clock gate; top setup, slew, capacitance, antennas,
+routing and LVS by the ECO stage (rebuilds 12 and 13, runs/top_eco_4.rst).
 
-Closed in rebuilds 12 and 13, by the ECO stage of commits a603e6f, f4c287f
-and 97f6530 (runs/top_eco_4.rst), with every earlier stage as in rebuild 10: top setup
-(+0.114 ns; the write clock gate, whose gated registers were clocked 0.6 ns
-before the registers that launch its enable, is clocked one clkbuf_16 later);
-slew and capacitance (the write_clk SRAM nets and other clock nets over the
-limit split at their drivers, repairs free of the platform's footprint rule, a
-buffer beside each driver that has no larger size, and a second ECO round that
-repairs on the first round's extracted wires); antennas (up to three antenna
-rounds a round, and a buffer beside the one SRAM clock input that no diode
-could mend); routing and LVS (the cells of every net that the route names kept
-12 um off macro edges). The top gives SIGNOFF PASS.
+Closed in rebuild 15 (runs/top_rebuild_15.rst): the tile port budgets, derived
+again from the top's paths, met by the tile at its sign-off and by the top in
+flat timing at both corners and in both modes; the clock tree by design (tile
+and SRAM clock pins on branches of their own, the tile trunk tapped where the
+tile's registers meet the mean of the top's, a root buffer at the clk port;
+specification, section Clock tree); no overflow on the route stage's full
+global routes, after the rows over the SRAM north faces were cut back to the
+next routing-cell boundary (runs/top_route_6.rst); tile channels of 39.775 um;
+a third ECO round, which times and repairs the second round's clock changes;
+`make signoff-tile` kept by a content stamp, so `make signoff` no longer repeats
+it.
 
-Open, the project's own targets: top utilization (21.8% against 44%; the
-channels and strips were widened until the top routed, since vertical wires
-exist only there); 27 global-route overflows on the route stage's second full
-route, against the project's rule of none before detailed routing (the
-detailed route resolves them); the tile port budgets that flat timing misses
-(row_*, cfg_*, scan_* and xchg_*_in earliest at the fast corner, rst_n and
-scan_* latest at the slow one), though flat timing meets setup and hold across
-both levels. signoff/pending lists them with their figures. Weaknesses: the
-clock-pin slew is 143.3 ps against 150 at the typical corner; the top's
-register tree carries about ten delay buffers to match the tile's clock-port
-latency; the ECO stage now takes about 35 to 55 minutes (two rounds, each
-with its antenna rounds) against about 20. The rotated SRAMs' pins are
-reached in every routed top: LVS finds no open at the SRAMs' edges, which stands in for a detailed-route trial
-of one SRAM row on its own, not run.
+Open, the project's own targets and the locked outline goal: top utilization
+(21.9% against 44%) and the die area (4,102,054 um2 against 3,370,000 um2).
+Three topologies were tried (runs/top_trials_3.rst, runs/top_outline_b.rst,
+runs/top_outline_c.rst): over every macro only met5 is open, so the strips and
+channels carry every vertical wire, and at 44% they are too thin for their
+cells and wiring. signoff/pending lists both with the best figure of each
+attempt. Weaknesses: the row_* and list_* budgets hold with 0.08 and 0.07 ns of
+margin at the fast corner; the tile trunk is tapped in whole buffer stages and
+on a net of the register tree's delay buffers, so the tiles share that padding;
+four delay buffers still stand ahead of the configuration gate and two ahead of
+the read gate (runs/top_clock_1.rst); the ECO stage takes about 25 minutes
+(three rounds at 8 threads). A
+single `make signoff` call in a fresh clone of the final commit was not run.
+
+Ownership-rule ECO, not signed off: its patch, design files, benches, directed
+cases and mutants passed lock, design, bench, coverage and mutants at both
+levels, run with configurations of their own before the ECO's sign-off
+configurations existed (`make eco-function` on those was not run); the physical stage (`make eco-tile eco-top eco-signoff`)
+patches the changed cones into the frozen routed tile and keeps the top's
+route. On the frozen tile of rebuild 15 the ECO tile fails sign-off on setup
+(-0.106 ns on the routed 3x5 compare), nine slew and capacitance pins and its
+size goals (runs/tile_eco_1.rst); the top half has not been run on rebuild 15.
 
 Under the ownership-rule ECO the card edge is approximate: a card-edge seed's
 3x5 sum lacks the column that the card does not receive, and it counts as a
