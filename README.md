@@ -63,7 +63,7 @@ signed off. The figures below name the run that made them.
 | top static IR drop | 2% | 0.82% (14.7 mV), fed at the met5 strap ends on the core's west and east edges | rebuild 15 |
 | top power, sustained workload | (none) | 148.0 mW (112.7 mW of it in the SRAMs), clock 14.1 mW (14.5 mW on rebuild 13) | rebuild 15 |
 | flat timing across both levels | slack at least 0, tile port budgets held | setup +0.244 ns and hold +0.054 ns (func); every tile budget held at both corners in both modes, the least margin 0.067 ns (list_* earliest at u_tile1, fast) and 0.082 ns (row_* earliest at u_tile3, fast; rebuild 13 missed it by 0.189 ns against the old 0.2 ns budget) | rebuild 15, runs/flat_timing_rebuild15.txt |
-| idle power | at most 15% of the workload's | 5.6% (5.951 mW idle, 106.559 mW workload, standard cells), with the FIFO storage clock gate; 18.2% on rebuild 2, without it | rebuild 13, scripts/idle_power.py |
+| idle power | at most 15% of the workload's | 5.2% (5.586 mW idle, 106.899 mW workload, standard cells) | rebuild 15, scripts/idle_power.py |
 | all cells of the design | about 80,000 | 88,724 logic cells as sign-off counts them over all levels (16,684 at the top and 18,010 in each tile, buffers and ties aside) | rebuild 15 sign-off |
 | top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open only the die-area goal, a pending row (lock not applicable in the clone) | rebuild 15 |
 
