@@ -29,7 +29,8 @@ faces were cut back (no global-route overflow), the tile channels were brought
 to 39.775 um, and the ECO stage gained a third round. Two other floorplan
 topologies were tried against the locked outline and recorded; neither reached
 it. The ownership-rule ECO has its scripts and function checks but is not
-signed off. The figures below name the run that made them.
+signed off. The figures below name the run that made them. CI (`bash .ci/run`)
+passed in a clean clone with an empty HOME on commit a0d4177.
 
 | target | limit | measured | run |
 |---|---|---|---|
