@@ -189,7 +189,9 @@ signoff-tile: tile-abstract
 signoff-top: signoff-tile top-final
 	signoff run signoff/eg_finder.toml --record
 
-signoff: signoff-top scan-shift reset-x top-utilization flat-timing idle-power
+# The frozen design first, with its scripts, then the ownership-rule ECO on its databases
+# and flat timing of the ECO top. With -j2 the ECO tile runs beside the top's flow.
+signoff: signoff-top scan-shift reset-x top-utilization flat-timing idle-power eco-signoff flat-timing-eco
 
 # flat timing of the top and its four tiles from both levels' sign-off outputs
 flat_timing_out = $(PROJECT_ROOT)/build/flat_timing
@@ -198,6 +200,13 @@ idle_power_out = $(PROJECT_ROOT)/build/idle_power
 .PHONY: flat-timing idle-power
 flat-timing: kit-views
 	python3 scripts/flat_timing.py --out $(flat_timing_out)
+
+# the same on the ECO top and tile, against the ECO tile's budgets
+.PHONY: flat-timing-eco
+flat-timing-eco: kit-views eco-signoff
+	python3 scripts/flat_timing.py --top $(PROJECT_ROOT)/build/signoff/eg_finder_eco --top-module eg_finder \
+	  --block eg_tile=$(PROJECT_ROOT)/build/signoff/eg_tile_eco --budgets eg_tile=$(PROJECT_ROOT)/signoff/eg_tile_eco.toml \
+	  --out $(flat_timing_out)_eco
 
 # standard-cell power of the flat final netlist, all links idle against the workload
 idle-power: kit-views

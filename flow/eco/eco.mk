@@ -119,10 +119,16 @@ eco-top: eco-tile $(ECO_FROZEN_TOP) kit-views
 	  $(eco_top_stamp)-final $(PROJECT_ROOT)/flow/eg_finder/signoff_db.tcl $(eco_tile_views) \
 	  -- $(eco_top_run) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eg_finder/signoff_db.tcl RUN_LOG_NAME_STEM=6_signoff_db
 
-# both ECO sign-off runs, each in a folder of its own
-eco-signoff: eco-top
-	signoff run signoff/eg_tile_eco.toml -j $(NUM_CORES) --out $(PROJECT_ROOT)/build/signoff/eg_tile_eco
-	signoff run signoff/eg_finder_eco.toml -j $(NUM_CORES) --out $(PROJECT_ROOT)/build/signoff/eg_finder_eco
+# both ECO sign-off runs, each in a folder of its own (build/signoff/NAME), recorded in
+# runs/signoff.csv like the frozen ones; the top's runs even when the tile's fails (make -k)
+.PHONY: eco-signoff-tile eco-signoff-top
+eco-signoff-tile: eco-tile
+	signoff run signoff/eg_tile_eco.toml -j $(NUM_CORES) --record
+
+eco-signoff-top: eco-top
+	signoff run signoff/eg_finder_eco.toml -j $(NUM_CORES) --record
+
+eco-signoff: eco-signoff-tile eco-signoff-top
 
 eco-clean:
 	rm -rf $(eco_tile_results) $(eco_tile_reports) $(eco_tile_logs) $(WORK_HOME)/objects/$(PLATFORM)/eg_tile/eco $(eco_tile_stamp)-*

@@ -99,7 +99,6 @@ foreach cell $eco_cells {
   }
 }
 set removed {}
-set slots {}
 while {[llength $sweep] > 0} {
   set inst [lindex $sweep 0]
   set sweep [lrange $sweep 1 end]
@@ -135,7 +134,6 @@ while {[llength $sweep] > 0} {
     }
   }
   lappend removed [$inst getName]
-  lappend slots [$inst getLocation]
   odb::dbInst_destroy $inst
   foreach net $outputs {
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -228,36 +226,47 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
 }
 
-# Each new cell then takes the free place of the removed gate nearest to it. Left at their
-# mean places, the new cells formed a block at full density, and the detailed route still
-# had 858 violations after eight rounds of about eight minutes.
+# The global placer then spreads the new cells from there into the free sites around,
+# with every frozen cell locked. New cells left at their mean places formed a block at full
+# density (858 detailed-route violations after eight rounds); placed on the free sites of
+# the removed gates nearest to them, the 3x5 compare was strewn over the whole tile
+# (x 5 to 345 um, y 11 to 691 um), and its routed path missed setup by 0.106 ns through four
+# repeaters.
 foreach inst $added {
   lassign [dict get $place [$inst getName]] x y
-  set best -1
-  set best_distance 0
-  set index 0
-  foreach slot $slots {
-    lassign $slot sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$best < 0 || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  if {$best >= 0} {
-    lassign [lindex $slots $best] x y
-    set slots [lreplace $slots $best $best]
-  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -overflow 0.1
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set spread {}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  lappend spread [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+set xs [lsort -real [lmap point $spread {lindex $point 0}]]
+set ys [lsort -real [lmap point $spread {lindex $point 1}]]
+set tenth [expr {[llength $xs] / 10}]
+puts [format "eco: new cells placed in x %.0f to %.0f um, y %.0f to %.0f um (10th to 90th percentile)" \
+  [lindex $xs $tenth] [lindex $xs end-$tenth] [lindex $ys $tenth] [lindex $ys end-$tenth]]
 
 # long nets from frozen drivers
 # A frozen register that drives new gates far away gets a buf_4 beside it for those gates.
 # Repair would upsize the register instead, which the legalizer then moves, and without
 # either, three nets of about 420 um from an sdfrbp_1 broke the slew and capacitance limits.
-set buffer_distance [expr {[info exists ::env(ECO_BUFFER_DISTANCE)] ? $::env(ECO_BUFFER_DISTANCE) : 150}]
+# At 150 um, the net from u_ownership/west_above[24] to loads 123 um away was routed long
+# enough that sign-off read 120.9 fF at the register (at most 115.4) and 1.57 ns of slew at
+# its loads (at most 1.5), which the estimates before the route did not show; hence 100 um.
+set buffer_distance [expr {[info exists ::env(ECO_BUFFER_DISTANCE)] ? $::env(ECO_BUFFER_DISTANCE) : 100}]
 set added_names {}
 foreach inst $added {
   dict set added_names [$inst getName] 1
@@ -309,8 +318,10 @@ puts "eco: $buffered nets from frozen drivers buffered at the driver"
 
 # repair of the new logic
 # Frozen cells and the nets that no new cell touches are held, so that repair sizes and
-# buffers only the new logic. The frozen tile's extracted parasitics stand for its
-# unchanged nets and estimates for the rest.
+# buffers only the new logic. Every net gets estimated parasitics: with the frozen tile's
+# extracted ones read over them, the nets from frozen registers to the new compare kept the
+# wires of the old compare, and after the route four pins broke the slew limit and one
+# register output the capacitance limit (120.9 fF against 115.4).
 set new_nets {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -344,9 +355,6 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
-}
 puts "eco: patched, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -151,8 +151,8 @@ sign-off; only its SIGNOFF PASS counts as signed off. pytest comes from PyPI.
 | `make eco-function`, `eco-depths` | lock, design, bench, coverage and mutants of both ECO levels, and the ECO top bench at LIST_DEPTH 4 and 8 |
 | `make tile-synth` ... `tile-final`, `tile-abstract` | tile stages at 6 threads, each redone only when the content of its inputs changes |
 | `make top-synth`, `top-place`, `top-grt`, `top-cts`, `top-route`, `top-eco`, `top-final` | top stages at 8 threads; top-final also writes the sign-off database (6_signoff.odb) |
-| `make signoff` | both levels to GDS, `signoff run --record` on each, and the scripts below |
-| `make eco-tile`, `eco-top`, `eco-signoff` | the ownership-rule ECO (FLOW_VARIANT eco) on the frozen tile and top, and `signoff run` of signoff/eg_tile_eco.toml and signoff/eg_finder_eco.toml; ECO_FROZEN_TILE= and ECO_FROZEN_TOP= take the frozen results as they stand |
+| `make signoff` | both levels to GDS, `signoff run --record` on each and the scripts below, then the ownership-rule ECO of both levels, its two sign-off runs (`--record`) and flat timing of the ECO top; with -j2 the ECO tile runs beside the top's flow |
+| `make eco-tile`, `eco-top`, `eco-signoff`, `flat-timing-eco` | the ownership-rule ECO (FLOW_VARIANT eco) on the frozen tile and top, `signoff run --record` of signoff/eg_tile_eco.toml and signoff/eg_finder_eco.toml, and flat timing of the ECO top; ECO_FROZEN_TILE= and ECO_FROZEN_TOP= take the frozen results as they stand |
 | `make scan-shift`, `reset-x`, `flat-timing`, `idle-power`, `top-utilization` | the project's own checks |
 | `make handoff` | the hand-off views of the frozen design and the ECO in build/handoff, from what `make signoff` made (doc/integration.rst) |
 
