@@ -11,29 +11,13 @@ blue, and one with both magenta; the brighter, the larger the overflow (full at 
 """
 
 import re
-import struct
 import sys
-import zlib
 from collections import defaultdict
 
 import numpy
 import odb
 
-
-def write_png(path, image):
-    height, width, _ = image.shape
-    rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n")
-        stream.write(chunk(b"IHDR", header))
-        stream.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        stream.write(chunk(b"IEND", b""))
+from png_image import write_png
 
 
 def main():

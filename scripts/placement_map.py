@@ -4,12 +4,12 @@
 # gcell that it lists is drawn over the map, red for a single overflow to bright magenta
 # for eight or more.
 import re
-import struct
 import sys
-import zlib
 
 import numpy
 import odb
+
+from png_image import write_png
 
 UNIT_COLOURS = {
     "u_link_input": (230, 80, 60),
@@ -25,22 +25,6 @@ UNIT_COLOURS = {
 MACRO_COLOUR = (90, 90, 90)
 REPAIR_COLOUR = (255, 255, 255)
 OTHER_COLOUR = (150, 150, 150)
-
-
-def write_png(path, image):
-    height, width, _ = image.shape
-    rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n")
-        stream.write(chunk(b"IHDR", header))
-        stream.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        stream.write(chunk(b"IEND", b""))
 
 
 def colour_of(inst):

@@ -11,33 +11,16 @@ map reads high. Black is empty, green half full, yellow three quarters and red f
 macros are drawn in grey where their demand is nil.
 """
 
-import struct
 import sys
-import zlib
 
 import numpy
 import odb
 
+from png_image import write_png
 from wire_budget import HORIZONTAL, VERTICAL
 
 LAYERS = {**{name: "horizontal" for name in HORIZONTAL}, **{name: "vertical" for name in VERTICAL}}
 MACRO_COLOUR = (70, 70, 70)
-
-
-def write_png(path, image):
-    height, width, _ = image.shape
-    rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n")
-        stream.write(chunk(b"IHDR", header))
-        stream.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        stream.write(chunk(b"IEND", b""))
 
 
 def colour(ratio):
