@@ -190,7 +190,8 @@ signoff-top: signoff-tile top-final
 	signoff run signoff/eg_finder.toml --record
 
 # The frozen design first, with its scripts, then the ownership-rule ECO on its databases
-# and flat timing of the ECO top. With -j2 the ECO tile runs beside the top's flow.
+# and flat timing of the ECO top. Run it without -j: the scripts' targets (scan-shift-top,
+# flat-timing, idle-power) read the top's results but do not name its stages.
 signoff: signoff-top scan-shift reset-x top-utilization flat-timing idle-power eco-signoff flat-timing-eco
 
 # flat timing of the top and its four tiles from both levels' sign-off outputs

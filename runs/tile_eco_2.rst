@@ -45,9 +45,10 @@ The net from u_ownership/west_above[24] existed in the frozen tile (3.7 fF of
 extracted capacitance) and now reaches two new gates 123 um away (112 fF
 extracted after the ECO). The repair had read the frozen tile's SPEF over the
 estimates, so it saw the old net. Repair now uses estimates for every net.
-The run gave the same cells, nets and sign-off misses as run A: repair found
-three slew violations and resized three new gates, and the estimate of this
-net stayed under the limits with their 50% margins.
+The stage gave the same cells and nets as run A, and sign-off's electrical
+check alone (the only check run on it) the same misses: repair found three slew
+violations and resized three new gates, and the estimate of this net stayed
+under the limits with their 50% margins.
 
 Run C: buffers at frozen drivers from 100 um
 --------------------------------------------
@@ -113,5 +114,6 @@ neighbourhood.
 Not run here
 ------------
 
-The top half and both ECO sign-off runs with --record belong to the clean
-rebuild; their figures are in the release record.
+The top half, the run with --record and flat timing of the ECO top were run in
+the clean rebuild of the release (runs/release_1.rst), which repeated run C on
+the same frozen tile with the same cells, nets and slack.

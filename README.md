@@ -8,29 +8,41 @@ each event. The design is described in doc/specification.rst, its ports and
 registers in doc/interface.rst, and the review of its plan in
 doc/design_review.rst.
 
-![eg_finder, routed top of rebuild 15 (final GDS)](runs/eg_finder_routed.png)
+![eg_finder, routed top of rebuild 17 (final GDS of the frozen design; the ECO changes only the inside of the four tiles)](runs/eg_finder_routed.png)
+
+**Release 1.0**: commit 7610396. Its figures come from rebuild 17, one
+`make -k signoff` call in a fresh clone of that commit with an empty build
+folder at the default thread counts, which built the frozen design and the
+ownership-rule ECO and ran all four sign-off configurations and the project's
+scripts (runs/release_1.rst). Later commits change only documents, records,
+analysis scripts that the flow does not run, and a comment of the Makefile.
 
 ## Targets and results
 
-Rebuild 15 gives **SIGNOFF PASS** for eg_tile (27 checks) and **SIGNOFF OPEN**
-for eg_finder: 28 checks pass and the only item open is the die-area goal of
-the locked limits (4,102,054 um2 against 3,370,000 um2), which signoff/pending
-lists. Rebuild 15 is `make -k signoff` in a fresh clone of commit 8784081 with an
-empty build folder, whose top sign-off failed on one open net (scan_en), and a
-second `make -k signoff` in that clone at commit b26ebd7, which changed only the
-ECO stage, so every stage before it was kept by its content stamps
-(runs/top_rebuild_15.rst). A single `make signoff` call in a fresh clone of the
-final commit was not run. The lock check is not applicable in a clone and
-passes in the checkout.
+| design | `signoff run --record` (rebuild 17) | `signoff run --release` |
+|---|---|---|
+| eg_tile, frozen | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks |
+| eg_finder, frozen | SIGNOFF OPEN, 28 checks passed; open only the die-area goal (pending row) | SIGNOFF FAIL, 30 checks passed; failed only the die-area goal |
+| eg_tile_eco, ownership-rule ECO | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
+| eg_finder_eco, ownership-rule ECO | SIGNOFF OPEN, 29 checks passed; open only the die-area goal (pending row) | SIGNOFF FAIL, 31 checks passed; failed only the die-area goal |
 
-Since rebuild 13 the tile's port budgets were derived again and the tile closed
-to them, the top's clock tree was built by design, the rows over the SRAM north
-faces were cut back (no global-route overflow), the tile channels were brought
-to 39.775 um, and the ECO stage gained a third round. Two other floorplan
-topologies were tried against the locked outline and recorded; neither reached
-it. The ownership-rule ECO has its scripts and function checks but is not
-signed off. The figures below name the run that made them. CI (`bash .ci/run`)
-passed in a clean clone with an empty HOME on commit a0d4177.
+The tile is signed off, frozen and with the ECO. The top is not signed off, in
+either design, at one item: the die-area goal of the locked limits (4,102,054
+um2 against at most 3,370,000 um2), which goes with the project's own top
+utilization target (21.9% against 44%); signoff/pending lists both with the best
+figure of each floorplan attempt and the cause. Every other check of the top
+passes, so `signoff run --record` gives OPEN, and `--release`, which allows
+nothing open, gives FAIL on that item alone. The `--release` runs were made in
+the checkout, where the lock check can run (it is not applicable in a clone),
+with build/ linked to rebuild 17's build folder and rebuild 17's sign-off rows
+in runs/signoff.csv; the checkout then differed from the release commit only in
+documents, records and analysis scripts.
+
+The frozen design is the one built from the frozen RTL; the figures below name
+the run that made them. Rebuild 16, one `make signoff` call in a fresh clone of
+commit bdc5937 (the same flow without the ECO), gave the same verdicts and
+figures for the frozen design. CI (`bash .ci/run`) passed in a clean clone
+with an empty HOME on commit 7610396.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,35 +50,60 @@ passed in a clean clone with an empty HOME on commit a0d4177.
 | fixed latency, SRAM read of row 15 to first candidate | at most 14 cycles | 13 | bench workload |
 | bench runs | all pass | 10 of 10 top, 5 of 5 tile, also from random starts 1 to 30 (top) and 1 to 300 (tile) | `make ci-function`, runs/tile_signoff_2.rst |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels; tile 27 of 30 and 19 of 20 | `make ci-function`, runs/tile_mutants.rst |
-| four-state reset simulation | no control output unknown after reset | pass, 1,079 clk and 269 ctrl_clk cycles checked | rebuild 15, `make reset-x` |
+| four-state reset simulation | no control output unknown after reset | pass, 1,079 clk and 269 ctrl_clk cycles checked | rebuild 17, `make reset-x` |
 | tile cells (planned 17,000) | at most 1.5 x 34,000 | 18,562 | tile sign-off 5 |
 | tile outline | 1:2, 50% utilization, met1 to met4 | 353.06 x 706.11 um | runs/tile_first_trials.rst |
-| tile setup, ss 1.60 V 100 C, 12.5 ns, 5% OCV, 0.4 ns uncertainty | slack at least 0 | +0.326 ns (sign-off; scan_en into the tile clock gate, under the 7.0 ns chain budget) | rebuild 15 (tile sign-off 8) |
-| tile hold, fast corner | slack at least 0 | +0.051 ns (sign-off) | rebuild 15 |
-| tile DRC, LVS, antennas, routing, slew, capacitance | clean | clean (sign-off) | rebuild 15 |
-| tile static IR drop | 1% | 0.013% (sign-off, fed over its met4 pins) | rebuild 15 |
-| tile port budgets | derived from the top's paths, met by the tile | every input held from 0.0 ns, rst_n by 6.5 ns, scan_en and scan_in by 7.0 ns (specification, section Tile budgets); the tile meets them at sign-off | runs/tile_budgets_1.rst, rebuild 15 |
-| tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | rebuild 15, `make scan-shift` |
-| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clone; it passes here), 13.85 mW | rebuild 15 |
-| top cells (planned 12,000) | at most 1.5 x 24,000 | 17,775 synthesized, 24,643 placed as sign-off counts them | rebuild 15 |
-| top utilization of the area left by tiles, SRAMs and halos | 44% | 21.9%, missed: three topologies tried; the signed-off one routes only with channels and strips this wide, outline B (unrotated SRAMs) routed globally at 19.8% and overflowed at 27.0%, outline C (tile-aligned SRAM columns) kept 1,075 overflows at 33.4% | rebuild 15, runs/top_outline_b.rst, runs/top_outline_c.rst, open |
-| top die area (the locked outline goal) | at most 3,370,000 um2 | 4,102,054 um2 (2,065.86 x 1,985.64 um); outline C reached 3,512,244 um2 with 1,075 global-route overflows, and 3,364,607 um2 with 19,321 | rebuild 15, open |
-| channels between tiles | at most 40 um | 39.775 um, all three (two were 40.235 um up to rebuild 14, review case B2) | rebuild 15, floorplan check |
-| top global route | no overflow | none on either full global route of the route stage (33 and 27 on rebuild 13), after the rows over the SRAM north faces were cut back to the next routing-cell boundary | rebuild 15, runs/top_route_6.rst |
-| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | rebuild 15, `make scan-shift` |
-| top clock tree | built by design, port registers within 0.5 ns of their mean, clock-pin slew at most 150 ps | tile and SRAM clock pins on branches of their own (12 delay buffers against 31 after the tree, runs/top_clock_1.rst); at sign-off port skew 0.284 ns (slow corner), clock-pin slew 124.6 ps (typical; set by the core configuration gate's group at u_status_sync/held_errors, 143.3 ps on rebuild 13) | rebuild 15 |
-| top detailed routing | no violation | 8 after the route stage's 30 rounds (27 on rebuild 13); each ECO round's route ended clean; sign-off routing check clean | rebuild 15 |
-| top antennas | none | none at sign-off | rebuild 15 |
-| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | +0.244 ns (between two link FIFO read pointers) | rebuild 15 |
-| top hold | slack at least 0 | +0.054 ns (fast corner, between two SRAM read registers) | rebuild 15 |
-| top slew and capacitance | Liberty's and the SDC's | no miss at any corner | rebuild 15 |
-| top DRC and LVS | clean | clean | rebuild 15 |
-| top static IR drop | 2% | 0.82% (14.7 mV), fed at the met5 strap ends on the core's west and east edges | rebuild 15 |
-| top power, sustained workload | (none) | 148.0 mW (112.7 mW of it in the SRAMs), clock 14.1 mW (14.5 mW on rebuild 13) | rebuild 15 |
-| flat timing across both levels | slack at least 0, tile port budgets held | setup +0.244 ns and hold +0.054 ns (func); every tile budget held at both corners in both modes, the least margin 0.067 ns (list_* earliest at u_tile1, fast) and 0.082 ns (row_* earliest at u_tile3, fast; rebuild 13 missed it by 0.189 ns against the old 0.2 ns budget) | rebuild 15, runs/flat_timing_rebuild15.txt |
-| idle power | at most 15% of the workload's | 5.2% (5.586 mW idle, 106.899 mW workload, standard cells) | rebuild 15, scripts/idle_power.py |
-| all cells of the design | about 80,000 | 88,724 logic cells as sign-off counts them over all levels (16,684 at the top and 18,010 in each tile, buffers and ties aside) | rebuild 15 sign-off |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open only the die-area goal, a pending row (lock not applicable in the clone) | rebuild 15 |
+| tile setup, ss 1.60 V 100 C, 12.5 ns, 5% OCV, 0.4 ns uncertainty | slack at least 0 | +0.326 ns (sign-off; scan_en into the tile clock gate, under the 7.0 ns chain budget) | rebuild 17 (as tile sign-off 8) |
+| tile hold, fast corner | slack at least 0 | +0.051 ns (sign-off) | rebuild 17 |
+| tile DRC, LVS, antennas, routing, slew, capacitance | clean | clean (sign-off) | rebuild 17 |
+| tile static IR drop | 1% | 0.013% (sign-off, fed over its met4 pins) | rebuild 17 |
+| tile port budgets | derived from the top's paths, met by the tile | every input held from 0.0 ns, rst_n by 6.5 ns, scan_en and scan_in by 7.0 ns (specification, section Tile budgets); the tile meets them at sign-off | runs/tile_budgets_1.rst, rebuild 17 |
+| tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | rebuild 17, `make scan-shift` |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clone; it passes here), 13.85 mW | rebuild 17 |
+| top cells (planned 12,000) | at most 1.5 x 24,000 | 17,775 synthesized, 24,641 placed as sign-off counts them | rebuild 17 |
+| top utilization of the area left by tiles, SRAMs and halos | 44% | 21.9%, missed: three topologies tried; the signed-off one routes only with channels and strips this wide, outline B (unrotated SRAMs) routed globally at 19.8% and overflowed at 27.0%, outline C (tile-aligned SRAM columns) kept 1,075 overflows at 33.4% | rebuild 17, runs/top_outline_b.rst, runs/top_outline_c.rst, open |
+| top die area (the locked outline goal) | at most 3,370,000 um2 | 4,102,054 um2 (2,065.86 x 1,985.64 um); outline C reached 3,512,244 um2 with 1,075 global-route overflows, and 3,364,607 um2 with 19,321 | rebuild 17, open |
+| channels between tiles | at most 40 um | 39.775 um, all three (two were 40.235 um up to rebuild 14, review case B2) | rebuild 17, floorplan check |
+| top global route | no overflow | none on either full global route of the route stage (33 and 27 on rebuild 13), after the rows over the SRAM north faces were cut back to the next routing-cell boundary | rebuild 17, runs/top_route_6.rst |
+| top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | rebuild 17, `make scan-shift` |
+| top clock tree | built by design, port registers within 0.5 ns of their mean, clock-pin slew at most 150 ps | tile and SRAM clock pins on branches of their own (12 delay buffers against 31 after the tree, runs/top_clock_1.rst); at sign-off port skew 0.285 ns (slow corner), clock-pin slew 124.6 ps (typical; set by the core configuration gate's group at u_status_sync/held_errors, 143.3 ps on rebuild 13) | rebuild 17 |
+| top detailed routing | no violation | 8 after the route stage's 30 rounds (27 on rebuild 13); each ECO round's route ended clean; sign-off routing check clean | rebuild 17 |
+| top antennas | none | none at sign-off | rebuild 17 |
+| top setup, ss 1.60 V 100 C, 12.5 ns | slack at least 0 | +0.242 ns (between two stream buffers of the merge sort) | rebuild 17 |
+| top hold | slack at least 0 | +0.057 ns (fast corner, from a link FIFO's storage to the aligned data) | rebuild 17 |
+| top slew and capacitance | Liberty's and the SDC's | no miss at any corner | rebuild 17 |
+| top DRC and LVS | clean | clean | rebuild 17 |
+| top static IR drop | 2% | 0.82% (14.7 mV), fed at the met5 strap ends on the core's west and east edges | rebuild 17 |
+| top power, sustained workload | (none) | 148.0 mW (112.7 mW of it in the SRAMs), clock 14.1 mW (14.5 mW on rebuild 13) | rebuild 17 |
+| flat timing across both levels | slack at least 0, tile port budgets held | setup +0.242 ns and hold +0.057 ns (func); every tile budget held at both corners in both modes, the least margin 0.067 ns (list_* earliest at u_tile1, fast) and 0.083 ns (row_* earliest at u_tile3, fast; rebuild 13 missed it by 0.189 ns against the old 0.2 ns budget) | rebuild 17, runs/flat_timing_rebuild17.txt |
+| idle power | at most 15% of the workload's | 5.2% (5.586 mW idle, 106.900 mW workload, standard cells) | rebuild 17, scripts/idle_power.py |
+| all cells of the design | about 80,000 | 88,724 logic cells as sign-off counts them over all levels (16,684 at the top and 18,010 in each tile, buffers and ties aside) | rebuild 17 sign-off |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open only the die-area goal, a pending row (lock not applicable in the clone) | rebuild 17 |
+
+The ownership-rule ECO (specification, section Border exchange and ownership:
+the facing seed wins when it is a tile local maximum with the larger 3x5 sum,
+ties to the lower eta, then the lower phi) is eco/ownership_rule.patch, applied
+by make to a copy of rtl/; the frozen RTL, scripts and targets are unchanged.
+Its sign-off configurations, signoff/eg_tile_eco.toml and
+signoff/eg_finder_eco.toml, include the same locked limits and add a [frozen]
+table and size goals.
+
+| ECO target | limit | measured | run |
+|---|---|---|---|
+| patch | the changed registers' fan-in cones only | 2 changed points (owned_valid[0] and [1]); the 495 gates of the new 3x5 compare added and the 489 gates of the old one removed, every other cell where it was | rebuild 17, runs/tile_eco_2.rst |
+| tile bench, coverage, mutants under the new rule | as the frozen tile's | pass; 100% lines and branches, 90% mutants, with the directed ownership cases (both inner borders, ties above, level and below, review case E1, card edges) | rebuild 17 (eg_tile_eco sign-off) |
+| equivalence, ECO tile netlist against the patched RTL | proved | 90 outputs and 1,784 registers' next states, clocks and resets proved equal | rebuild 17 |
+| tile frozen: outline, pins, pin order, ports, clock tree, placement | unchanged, except the old compare's gates | no change; the abstract's outline and 276 pins equal the frozen ones | rebuild 17 |
+| tile cells added, nets rerouted | at most 577 and 1,547 (run C of runs/tile_eco_2.rst plus 5%) | 549 added (495 gates, 54 buffers at frozen drivers), 489 removed, 0 resized or moved; 1,473 nets rerouted | rebuild 17 |
+| tile setup and hold | slack at least 0 | setup +0.311 ns (the frozen scan_en path; the new compare's worst path +1.00 ns in the stage's own extraction), hold +0.050 ns (fast corner) | rebuild 17 |
+| tile DRC, LVS, antennas, slew, capacitance, IR drop | clean, 1% | clean, 0.013% | rebuild 17 |
+| tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | rebuild 17 |
+| top frozen: netlist, logic, placement, clock tree, wiring on every layer, pins, outline | unchanged; only the tile master's views differ | no change (cells added, removed, resized and moved 0, nets rerouted 0) | rebuild 17 (eg_finder_eco sign-off) |
+| top bench, coverage, mutants under the new rule | as the frozen top's | pass; 18 cycles per event, latency 13 cycles, 100% lines, 99.2% branches, 86.7% mutants | rebuild 17 |
+| top setup and hold with the ECO tile views | slack at least 0 | +0.242 ns and +0.057 ns, as with the frozen views; the top needed no repair round (the ECO stage's timing of the routed top gave setup +0.243 ns and hold +0.058 ns with either tile view) | rebuild 17 |
+| top DRC, LVS, antennas, slew, capacitance, IR drop, power | as the frozen top's | clean; IR drop 0.82%; 148.4 mW | rebuild 17 |
+| flat timing across both levels, ECO | slack at least 0, tile port budgets held | setup +0.242 ns, hold +0.057 ns; every budget held, the least margin 0.066 ns (list_* earliest at u_tile1, fast) | rebuild 17, runs/flat_timing_eco_rebuild17.txt |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; open only the die-area goal of the frozen floorplan, a pending row | rebuild 17 |
 
 ## Closed and open
 
@@ -116,23 +153,49 @@ attempt. Weaknesses: the row_* and list_* budgets hold with 0.08 and 0.07 ns of
 margin at the fast corner; the tile trunk is tapped in whole buffer stages and
 on a net of the register tree's delay buffers, so the tiles share that padding;
 four delay buffers still stand ahead of the configuration gate and two ahead of
-the read gate (runs/top_clock_1.rst); the ECO stage takes about 25 minutes
-(three rounds at 8 threads). A
-single `make signoff` call in a fresh clone of the final commit was not run.
+the read gate (runs/top_clock_1.rst); the top's ECO stage takes about 25
+minutes (three rounds at 8 threads).
 
-Ownership-rule ECO, not signed off: its patch, design files, benches, directed
-cases and mutants passed lock, design, bench, coverage and mutants at both
-levels, run with configurations of their own before the ECO's sign-off
-configurations existed (`make eco-function` on those was not run); the physical stage (`make eco-tile eco-top eco-signoff`)
-patches the changed cones into the frozen routed tile and keeps the top's
-route. On the frozen tile of rebuild 15 the ECO tile fails sign-off on setup
-(-0.106 ns on the routed 3x5 compare), nine slew and capacitance pins and its
-size goals (runs/tile_eco_1.rst); the top half has not been run on rebuild 15.
+Closed in release 1.0 (rebuild 17, runs/release_1.rst): one `make -k signoff`
+call in a fresh clone with an empty build folder builds and signs off the
+frozen design and the ownership-rule ECO; the ECO tile, whose new 3x5 compare
+had been placed on the sites of the old one all over the tile and missed setup
+by 0.106 ns, now has its new gates spread by the global placer among the
+locked frozen cells and buffers at frozen drivers from 100 um
+(runs/tile_eco_2.rst).
+
+Ownership-rule ECO: the tile is signed off (SIGNOFF PASS) and the top is open
+only on the die area that it keeps from the frozen floorplan. `make
+eco-function` (lock, design, bench, coverage and mutants of both ECO levels
+alone) was not run on the committed configurations; the whole ECO sign-off runs
+of rebuild 17 ran those checks and passed them. Weaknesses: the ECO's size
+goals were derived from run C of runs/tile_eco_2.rst and rebuild 17 repeated
+that run on the same frozen tile, so they bound later runs but were not judged
+on an independent one; the tile stage repairs on estimated wires and has no
+repair round after its route (the routed compare has 1.00 ns, and the estimate
+before ECO run 2 was 0.66 ns more optimistic than the route); the 72 registers
+that only the frozen rule read stay in the tile, on the scan chains.
 
 Under the ownership-rule ECO the card edge is approximate: a card-edge seed's
 3x5 sum lacks the column that the card does not receive, and it counts as a
 local maximum, so a cluster on the boundary between two cards can be kept by
 both or lost by both (specification, section Card edges; review case E8, open).
+
+## Hand-off views
+
+`make handoff` collects, from what `make signoff` made, into build/handoff/frozen
+and build/handoff/eco: the GDS of the top (tiles and SRAMs merged in) and of the
+tile; the tile abstract (LEF, with the antenna values of its own database) and
+its Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95; the netlists of both
+levels with and without supply pins; the SDC of both levels in the modes func and
+shift; the tile's port budgets as its SDC and as a table; the SPEF of both levels
+at each corner; flat timing across both levels; and each level's sign-off
+report. It checks the abstract's outline and pins against the tile GDS, the
+tile cell inside the top GDS against the tile GDS, the netlists against
+sign-off's and each SDC read back alone, and writes summary.txt and
+manifest.tsv (size, SHA-256 and source of every file). doc/integration.rst is
+the chip team's guide to the views, supplies, clocks, resets, scan chains, port
+timing and tile budgets. On rebuild 17, `make handoff` built every view of both designs (81 files) and passed all its checks (runs/release_1.rst).
 
 ## Using the repository
 
@@ -151,7 +214,7 @@ sign-off; only its SIGNOFF PASS counts as signed off. pytest comes from PyPI.
 | `make eco-function`, `eco-depths` | lock, design, bench, coverage and mutants of both ECO levels, and the ECO top bench at LIST_DEPTH 4 and 8 |
 | `make tile-synth` ... `tile-final`, `tile-abstract` | tile stages at 6 threads, each redone only when the content of its inputs changes |
 | `make top-synth`, `top-place`, `top-grt`, `top-cts`, `top-route`, `top-eco`, `top-final` | top stages at 8 threads; top-final also writes the sign-off database (6_signoff.odb) |
-| `make signoff` | both levels to GDS, `signoff run --record` on each and the scripts below, then the ownership-rule ECO of both levels, its two sign-off runs (`--record`) and flat timing of the ECO top; with -j2 the ECO tile runs beside the top's flow |
+| `make signoff` | both levels to GDS, `signoff run --record` on each and the scripts below, then the ownership-rule ECO of both levels, its two sign-off runs (`--record`) and flat timing of the ECO top, in that order (run it without -j; about two hours at the default thread counts) |
 | `make eco-tile`, `eco-top`, `eco-signoff`, `flat-timing-eco` | the ownership-rule ECO (FLOW_VARIANT eco) on the frozen tile and top, `signoff run --record` of signoff/eg_tile_eco.toml and signoff/eg_finder_eco.toml, and flat timing of the ECO top; ECO_FROZEN_TILE= and ECO_FROZEN_TOP= take the frozen results as they stand |
 | `make scan-shift`, `reset-x`, `flat-timing`, `idle-power`, `top-utilization` | the project's own checks |
 | `make handoff` | the hand-off views of the frozen design and the ECO in build/handoff, from what `make signoff` made (doc/integration.rst) |
