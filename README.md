@@ -42,7 +42,8 @@ The frozen design is the one built from the frozen RTL; the figures below name
 the run that made them. Rebuild 16, one `make signoff` call in a fresh clone of
 commit bdc5937 (the same flow without the ECO), gave the same verdicts and
 figures for the frozen design. CI (`bash .ci/run`) passed in a clean clone
-with an empty HOME on commit 7610396.
+with an empty HOME on commit 7610396 and on commit 3215461; the commit after
+it changes only this sentence.
 
 | target | limit | measured | run |
 |---|---|---|---|
