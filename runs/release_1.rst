@@ -16,6 +16,15 @@ UTC, gave the same frozen verdicts and the same sign-off figures to the last
 digit, the RTL simulation time aside; its flat timing excerpt was the same line
 for line.
 
+That holds on one machine. A ``make -k signoff`` in a fresh clone of commit
+fa2c32c with an empty build folder, on another machine of the same kind, ran 127
+minutes and gave the same four verdicts, the project's scripts passing, and the
+tile and tile ECO figures to the last digit; its top had 24,643 placed cells
+against 24,641 (41,511 flat-timing endpoints against 41,509), setup +0.244 ns
+against +0.242 ns and hold +0.054 ns against +0.057 ns. The top therefore repeats
+within a few ps and a few cells across machines, and this record keeps the
+figures of rebuild 17.
+
 Verdicts
 --------
 

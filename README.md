@@ -39,9 +39,14 @@ in runs/signoff.csv; the checkout then differed from the release commit only in
 documents, records and analysis scripts.
 
 The frozen design is the one built from the frozen RTL; the figures below name
-the run that made them. Rebuild 16, one `make signoff` call in a fresh clone of
-commit bdc5937 (the same flow without the ECO), gave the same verdicts and
-figures for the frozen design. CI (`bash .ci/run`) passed in a clean clone
+the run that made them, rebuild 17. Rebuild 16, one `make signoff` call in a
+fresh clone of commit bdc5937 (the same flow without the ECO) on the same
+machine, gave the same verdicts and figures for the frozen design. Across
+machines the top repeats within a few ps and a few cells, not to the last digit:
+a `make -k signoff` in a fresh clone of commit fa2c32c on another machine of the
+same kind gave the same four verdicts and the same tile and tile ECO figures, and
+a top with 24,643 placed cells against 24,641, setup +0.244 ns against +0.242 ns
+and hold +0.054 ns against +0.057 ns. CI (`bash .ci/run`) passed in a clean clone
 with an empty HOME on commit 7610396 and on commit 3215461; the commit after
 it changes only this sentence.
 
