@@ -7,10 +7,10 @@ E1 to E5 came from a second reading of the plan and were settled in the
 specification before the RTL was written. Case E6 was found by the first
 bench runs on the RTL, and E7 by bench runs from random start states. Case E8
 was found with the reference model of two neighbouring cards under the
-ownership-rule ECO. Cases B1 to B4 and C1 to C4 came from readings of two
-other top floorplans (outlines B and C, runs/top_outline_b.rst and
-runs/top_outline_c.rst) and their wire budgets before their first placement,
-by readers who had no part in them. B2 holds for the signed-off floorplan as
+ownership-rule ECO. Cases B1 to B4, C1 to C4 and D1 to D6 came from readings
+of three other top floorplans (outlines B, C and D, runs/top_outline_b.rst,
+runs/top_outline_c.rst and runs/top_outline_d.rst) and their wire budgets
+before their first placement, by readers who had no part in them. B2 holds for the signed-off floorplan as
 well. Cases K1 and K2 came from flat timing and the clock tree of the signed-off
 top (rebuilds 10 to 13). Each row gives the failing case, its
 severity, the fix and the test or run that covers it.
@@ -240,6 +240,50 @@ Findings
      - low
      - Corrected in the record.
      - runs/top_outline_c.rst
+   * - D1
+     - In outline D the distribution strip's budget stood at 88%, 98% and 64%
+       of its tracks at the three tile-channel cuts, and outline C's trial 2
+       had overflowed at 91% of its tracks, so a track ratio does not tell a
+       routable strip from one that is not.
+     - high
+     - None in the plan, since the die limit left no height. Each trial is
+       judged by its global-route overflow; the tile channels stay plain.
+     - global route of outline D's trials 1 and 2
+   * - D2
+     - Outline D's floorplan database held 253,901 um2 of cells in 740,765 um2
+       of rows, 34.3%, against the 44% target.
+     - low
+     - None: the target is measured on the routed top, whose cells (0.3364 mm2
+       on rebuild 13) give 44.2% at that die.
+     - scripts/top_utilization.py
+   * - D3
+     - The core reset is one net of 588 sinks, and outline C's trial 4 placed
+       the path to u_tile0 at -0.37 ns against the tiles' 6.5 ns rst_n budget.
+     - medium
+     - In outline D the reset synchronizer is fenced into the distribution
+       strip, under the four rst_n pins.
+     - placed timing of outline D's trials
+   * - D4
+     - With merge_sort's search as a tree, the loop from stream buffer 0's head
+       to the last compare and back as a pop is about 2.5 mm if the last
+       compare stands at the east end.
+     - low
+     - The tree was given up after its first placement, whose two compares in
+       series failed the cycle by 2.62 ns.
+     - runs/top_outline_d.rst, trial 1
+   * - D5
+     - The specification gave 0.8 ns for the exchange channel and the skew
+       between tiles, while its own budgets give 6.5 - 6.0 = 0.5 ns.
+     - low
+     - Corrected in the specification, section Tile budgets.
+     - flat timing (make flat-timing)
+   * - D6
+     - Tie cells stood at the tile's own pin coordinates in outline D's
+       floorplan database, on top of SRAM 0.
+     - low
+     - None needed: the cells are movable and global placement puts them in
+       rows.
+     - placed database of outline D's trials
    * - K1
      - The tree builder balanced the tile clock ports against the tiles' 2.2 ns
        of internal latency and hung the SRAMs on the same macro tree, so the

@@ -189,16 +189,16 @@ it see clock edges during the reset like the ungated ones. The reset then clears
 them even when it has no falling edge, as at power-up with the synchronizer
 output already low.
 
-=============================  ===================================================
-gated group                    enable
-=============================  ===================================================
-tile (at its clock port)       row_early, or the tile still holds an event
-buffer write                   an aligned row is being written
-SRAM read clock, read register a read is issued or in the read register
-distribution and merge         a row or a list word is in flight
-core configuration registers   a configuration transfer or status snapshot
-alignment FIFO storage         any unmasked link delivers a word
-=============================  ===================================================
+==============================  ===================================================
+gated group                     enable
+==============================  ===================================================
+tile (at its clock port)        row_early, or the tile still holds an event
+buffer write                    an aligned row is being written
+SRAM read clock, read register  a read is issued or in the read register
+distribution and merge          a row or a list word is in flight
+core configuration registers    a configuration transfer or status snapshot
+alignment FIFO storage          any unmasked link delivers a word
+==============================  ===================================================
 
 The link input registers, the FIFO pointers and the alignment control stay
 ungated. The FIFO storage (2,080 flip-flops) has a gate of its own, because
@@ -599,10 +599,10 @@ tiles, and the chain inputs come from the top's chain ports, which the top's
 constraints allow 5.0 ns in function mode, through wire across the top. The
 reset and chain budgets are the arrival that the top's distribution needs on the
 routed top of clean rebuild 13 (5.73 ns for rst_n and 6.24 ns for scan_in at
-u_tile0, slow corner) with about 0.75 ns of margin. The exchange splits the
-cycle between the sender and the receiver, 5.6 ns each after the 0.4 ns setup
-uncertainty, which leaves 0.8 ns for the 40 um channel and the skew between the
-tiles.
+u_tile0, slow corner) with about 0.75 ns of margin. The exchange output is due
+6.0 ns after the sender's clock edge and may arrive up to 6.5 ns after the
+receiver's, which leaves 0.5 ns for the channel and the skew between the clock
+pins of two neighbouring tiles.
 
 =====================  ==========  ==========  ====================================
 ports                  earliest    latest      path at the top

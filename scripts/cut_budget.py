@@ -11,8 +11,8 @@ A net crosses a horizontal cut when it has pins more than 3 um below it (so that
 cut do not count) and above it, and
 it is counted in the channel nearest to the mean x of its pins below the cut. A net
 crosses a vertical cut in a strip when it joins two fences, or a fence and a fixed cell,
-macro or port, has pins on both sides and has all of them in the strip's band. Nets inside
-one fence are left to the placer, which keeps them short. The script fails when the database holds no SRAM or tile.
+macro or port, has pins on both sides and has all of them in the strip's band; nets inside
+one fence are counted too, and the nets between fences alone are given beside them. The script fails when the database holds no SRAM or tile.
 """
 
 import argparse
@@ -138,13 +138,17 @@ def main():
     strips = (("distribution strip", north_top, tile_bottom), ("north strip", tile_top, um(core.yMax())))
     cuts = [um(tiles[0].getBBox().xMin()) - 1] + [
         (um(tiles[k].getBBox().xMax()) + um(tiles[k + 1].getBBox().xMin())) / 2 for k in range(3)]
+    # Nets inside one fence count as well: outline C's placed strips carried twice the nets
+    # between fences, because the placer spread the slot multiplexer, the row gating and the
+    # stream buffers along them. The line ends with the count of nets between fences alone.
     for title, low, high in strips:
         for x in cuts:
-            count = sum(1 for _, points, between in nets
-                        if between and all(low - 6 <= p[1] <= high + 6 for p in points)
-                        and min(p[0] for p in points) < x < max(p[0] for p in points))
+            crossing = [between for _, points, between in nets
+                        if all(low - 6 <= p[1] <= high + 6 for p in points)
+                        and min(p[0] for p in points) < x < max(p[0] for p in points)]
+            count = len(crossing)
             tracks = (high - low) * HORIZONTAL
-            print(f"{title:24} x {x:8.1f}     {count:6d} {tracks:7.0f} {100 * count / tracks:5.0f}%")
+            print(f"{title:24} x {x:8.1f}     {count:6d} {tracks:7.0f} {100 * count / tracks:5.0f}%  ({sum(crossing)} between fences)")
 
     # met5 over the SRAM rows, east to west, over the middle of each SRAM column
     for x in [(c[0] + c[1]) / 2 for c in columns]:

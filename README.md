@@ -67,8 +67,8 @@ it changes only this sentence.
 | tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | rebuild 17, `make scan-shift` |
 | tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clone; it passes here), 13.85 mW | rebuild 17 |
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,775 synthesized, 24,641 placed as sign-off counts them | rebuild 17 |
-| top utilization of the area left by tiles, SRAMs and halos | 44% | 21.9%, missed: three topologies tried; the signed-off one routes only with channels and strips this wide, outline B (unrotated SRAMs) routed globally at 19.8% and overflowed at 27.0%, outline C (tile-aligned SRAM columns) kept 1,075 overflows at 33.4% | rebuild 17, runs/top_outline_b.rst, runs/top_outline_c.rst, open |
-| top die area (the locked outline goal) | at most 3,370,000 um2 | 4,102,054 um2 (2,065.86 x 1,985.64 um); outline C reached 3,512,244 um2 with 1,075 global-route overflows, and 3,364,607 um2 with 19,321 | rebuild 17, open |
+| top utilization of the area left by tiles, SRAMs and halos | 44% | 21.9%, missed: four topologies tried; the signed-off one routes only with channels and strips this wide, outline B (unrotated SRAMs) routed globally at 19.8% and overflowed at 27.0%, outline C (tile-aligned SRAM columns) kept 1,075 overflows at 33.4%, outline D (outline C redrawn) 2,644 at 39.5% placed | rebuild 17, runs/top_outline_b.rst, runs/top_outline_c.rst, runs/top_outline_d.rst, open |
+| top die area (the locked outline goal) | at most 3,370,000 um2 | 4,102,054 um2 (2,065.86 x 1,985.64 um); at the limit outline D placed at 3,365,709 um2 with setup met and 2,644 global-route overflows, outline C at 3,364,607 um2 with 19,321 | rebuild 17, runs/top_outline_d.rst, open |
 | channels between tiles | at most 40 um | 39.775 um, all three (two were 40.235 um up to rebuild 14, review case B2) | rebuild 17, floorplan check |
 | top global route | no overflow | none on either full global route of the route stage (33 and 27 on rebuild 13), after the rows over the SRAM north faces were cut back to the next routing-cell boundary | rebuild 17, runs/top_route_6.rst |
 | top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | rebuild 17, `make scan-shift` |
@@ -151,10 +151,14 @@ it.
 
 Open, the project's own targets and the locked outline goal: top utilization
 (21.9% against 44%) and the die area (4,102,054 um2 against 3,370,000 um2).
-Three topologies were tried (runs/top_trials_3.rst, runs/top_outline_b.rst,
-runs/top_outline_c.rst): over every macro only met5 is open, so the strips and
-channels carry every vertical wire, and at 44% they are too thin for their
-cells and wiring. signoff/pending lists both with the best figure of each
+Four topologies were tried (runs/top_trials_3.rst, runs/top_outline_b.rst,
+runs/top_outline_c.rst, runs/top_outline_d.rst): over every macro only met5 is
+open, so the strips and channels carry every vertical wire. The best at the
+limit, outline D's second trial, placed at 3,365,709 um2 with setup met and
+routed its strips, but left 2,644 global-route overflows over the north SRAMs
+beside the link column, where the write data of all four SRAM columns leaves
+it at the heights of the din0 pins; the record names the write path that
+would be tried next. signoff/pending lists both with the best figure of each
 attempt. Weaknesses: the row_* and list_* budgets hold with 0.08 and 0.07 ns of
 margin at the fast corner; the tile trunk is tapped in whole buffer stages and
 on a net of the register tree's delay buffers, so the tiles share that padding;
