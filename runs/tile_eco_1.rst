@@ -78,14 +78,14 @@ router also moved wires of neighbouring nets; the configuration's goals are
 these two figures. The stage, from the patch to the checked abstract, took
 about 35 minutes at 2 threads, most of it in the detailed route.
 
-=======================  ================  ================  ===============  ===============
-slack, ns                frozen, flow      ECO, flow         frozen, sign-off ECO, sign-off
-=======================  ================  ================  ===============  ===============
-setup, slow corner       +0.62             +0.14             +0.616           +0.139
-hold, slow corner        +0.49             +0.49             +0.492           +0.494
-setup, fast corner       +3.59             +3.58             +3.591           +3.574
-hold, fast corner        +0.11             +0.11             +0.112           +0.111
-=======================  ================  ================  ===============  ===============
+=======================  ================  ================  ================  ===============
+slack, ns                frozen, flow      ECO, flow         frozen, sign-off  ECO, sign-off
+=======================  ================  ================  ================  ===============
+setup, slow corner       +0.62             +0.14             +0.616            +0.139
+hold, slow corner        +0.49             +0.49             +0.492            +0.494
+setup, fast corner       +3.59             +3.58             +3.591            +3.574
+hold, fast corner        +0.11             +0.11             +0.112            +0.111
+=======================  ================  ================  ================  ===============
 
 "flow" is the extraction of flow/eco/extract.tcl (5_4_eco_before.log and
 6_eco_after.log), "sign-off" the function mode of tile sign-off 7 and of the

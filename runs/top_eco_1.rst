@@ -65,7 +65,9 @@ figures differ from those recorded for route r1. Run again with --record and the
 new pending rows::
 
     SIGNOFF OPEN eg_finder (not signed off): 24 passed; open: routing, antenna,
-    drc, lvs, slack, electrical The open items are those of r1 (setup -1.856 ns, hold -0.867 ns,
+    drc, lvs, slack, electrical
+
+The open items are those of r1 (setup -1.856 ns, hold -0.867 ns,
 removal -0.059 ns at the typical corner, 606 antenna nets, 5,278 slew misses
 from the unbuffered scan enable, one LVS short, one m5.2 marker), with 80 met4
 spacing markers at the SRAM edges.

@@ -1,5 +1,5 @@
 eg_finder ECO stage: route in sessions of its own, SRAM edge strips, diodes of rerouted nets
-=========================================================================================
+============================================================================================
 
 Cause
 -----

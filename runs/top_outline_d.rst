@@ -452,14 +452,21 @@ repair nets 1,826 gcell hits, write_data 1,324) and the read data of channel 0
 (runs/top_outline_d_trial2.png). The write registers of all four columns stand
 in the link column at the heights of their din0 pins, and the din0 pins of the
 four columns lie at the same heights, since every SRAM is R270 at the same y.
-The 96 din0 nets of the north row's columns 1 to 3 must therefore run east over
-SRAM 1 on met5 inside the 181.6 um band of the din0 pins, which has 53 met5
-tracks; the rest must leave the band with vertical jogs in the link column or
-channel 0, which carry the 258 write data nets down and 95 nets up against 302
-and 107 tracks. The global router puts the jogs that find no track over the
-SRAMs, where no vertical layer is open. The review of outline C (case C2) had
-counted 37 such jogs over SRAM 0; the placed design needs more, and outline C's
-trial 4 cleared the same spot only with a link column 30 um wider.
+The din0 nets of columns 1 to 3 must therefore run east over the SRAMs of
+column 0 on met5 inside the 181.6 um band of the din0 pins, which has 53 met5
+tracks. scripts/cut_budget.py now counts them, through the sink and repair
+buffers back to the write register: 93 nets cross SRAM 1 (and SRAM 0) inside
+the band and 64 cross SRAM 3, against 53 tracks, in this trial as in outline
+C's trial 4. About 40 of them in each row must leave the band with vertical
+jogs, and only the link column and channel 0 have a vertical layer. In the
+south row the lower link column has room for them. In the north row the jogs
+meet the 258 write data nets coming down the link column and the 95 nets in
+channel 0, against 302 and 107 tracks, and the global router puts those that
+find no track over the SRAMs, where no vertical layer is open. Outline C's
+trial 4 cleared the same spot only with a link column 30 um wider. The plan's
+budget, like outline C's, counted the met5 nets over each SRAM row as a whole
+(92 of 141 tracks), not inside the band of the din0 pins, and the review of
+outline C (case C2) had estimated 37 such jogs over SRAM 0.
 
 What limits it
 --------------

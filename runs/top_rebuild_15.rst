@@ -1,5 +1,5 @@
 Rebuilds 14 and 15: tile budgets, clock tree by design, the SRAM face rows and tile channels
-==========================================================================================
+============================================================================================
 
 Runs
 ----

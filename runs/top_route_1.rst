@@ -1,5 +1,5 @@
 eg_finder detailed route, first attempts
-=======================================
+========================================
 
 Route 1: diodes after detailed routing
 --------------------------------------

@@ -50,16 +50,16 @@ Trials
 x1 and x2 ran from synthesis of the clean rebuild's netlist at 7 threads,
 with the place stage's scan enable change; x3 took x2's tree.
 
-==========  ===========================  ==============================  ====================
-trial       change                       global route, before repair     result
-==========  ===========================  ==============================  ====================
+==========  ===========================  ===============================  ========================
+trial       change                       global route, before repair      result
+==========  ===========================  ===============================  ========================
 x1          tree with -apply_ndr half    -1.529 / -0.464 ns, 23 overflow  repair stopped, GRT-0232
 x2          global route                 -1.543 / -0.500 ns, 19 overflow  repair stopped, GRT-0232
             -resistance_aware
 x3          x2's tree, default route,    -1.529 / -0.464 ns               see below
             congestion allowed in the
             repair's incremental route
-==========  ===========================  ==============================  ====================
+==========  ===========================  ===============================  ========================
 
 Neither the non-default rule on half the tree nor the resistance-aware layer
 assignment changed the global route's timing by more than 0.02 ns, so the

@@ -36,7 +36,7 @@ pins on rebuild 4; 2,580 um of wire in rebuild 4's detailed route), and
 clknet_0_write_clk_regs went the same way.
 
 Trials t6a and t6b (distribution strip 151.4 um, was 110)
---------------------------------------------------------
+---------------------------------------------------------
 
 Both are the whole flow from synthesis in fresh clones (top at 4 threads,
 the tile abstract of rebuild 5), with the distribution strip six gcells

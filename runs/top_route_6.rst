@@ -101,7 +101,7 @@ overflow, first route                      33            0
 overflow, route with the diodes            27            0
 router time, first route                   3:00          0:26
 gcells over capacity, 5_0 / 5_1 database   31 / 27       2 / 1
-diodes, first / second session            449 / 228     362 / 152
+diodes, first / second session             449 / 228     362 / 152
 setup after the repair                     -0.060 ns     -0.466 ns
 hold after the repair                      +0.051 ns     +0.070 ns
 setup after the last antenna repair        -0.072 ns     -0.368 ns

@@ -162,7 +162,9 @@ their unit)::
     top                      181 nets over 300 um,   87837 um
     u_link_align             136 nets over 300 um,   60104 um
     u_event_buffer            98 nets over 300 um,   45663 um
-    u_config_sync             88 nets over 300 um,   39961 um The next series has to bring the
+    u_config_sync             88 nets over 300 um,   39961 um
+
+The next series has to bring the
 demand down before it adds capacity, by counting the long nets by unit and by
 placing the units that they join next to each other.
 

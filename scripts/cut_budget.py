@@ -12,7 +12,10 @@ cut do not count) and above it, and
 it is counted in the channel nearest to the mean x of its pins below the cut. A net
 crosses a vertical cut in a strip when it joins two fences, or a fence and a fixed cell,
 macro or port, has pins on both sides and has all of them in the strip's band; nets inside
-one fence are counted too, and the nets between fences alone are given beside them. The script fails when the database holds no SRAM or tile.
+one fence are counted too, and the nets between fences alone are given beside them. The
+din0 band lines count the nets that reach a din0 pin east of a column from a driver west of
+it, traced back through buffers, against the met5 tracks in the band of the din0 pins. The
+script fails when the database holds no SRAM or tile, or an SRAM row has no din0 pin.
 """
 
 import argparse
@@ -158,6 +161,43 @@ def main():
                         and min(p[0] for p in points) < x - 1 and max(p[0] for p in points) > x + 1)
             tracks = (high - low) * OVER_MACRO
             print(f"{title + ' met5':24} x {x:8.1f}     {count:6d} {tracks:7.0f} {100 * count / tracks:5.0f}%")
+
+    # The din0 nets of the SRAMs east of a column cross it on met5 inside the band of their
+    # own pins unless they jog, and a jog needs a vertical layer, which exists only in the
+    # link column and the channels (outline D, trial 2).
+    for title, row in (("south din0 band", [i for i in srams if um(i.getBBox().yMax()) <= south_top + 1]),
+                       ("north din0 band", [i for i in srams if um(i.getBBox().yMin()) >= north_bottom - 1])):
+        pins = [(iterm, centre_of(iterm.getBBox(), um)) for i in row for iterm in i.getITerms()
+                if iterm.getMTerm().getName().startswith("din0")]
+        if not pins:
+            fail(f"no din0 pin in the {title.split()[0]} SRAM row")
+        low = min(point[1] for _, point in pins)
+        high = max(point[1] for _, point in pins)
+        west = {id(iterm): min(p[0] for p in driver_chain(iterm, iterm_point)) for iterm, _ in pins}
+        for x in [(c[0] + c[1]) / 2 for c in columns]:
+            count = sum(1 for iterm, point in pins if point[0] > x and west[id(iterm)] < x)
+            tracks = (high - low) * OVER_MACRO
+            print(f"{title:24} x {x:8.1f}     {count:6d} {tracks:7.0f} {100 * count / tracks:5.0f}%")
+
+
+def driver_chain(iterm, iterm_point):
+    """Points of the nets from a pin back through buffers to the first driver that is not one."""
+    points = []
+    net = iterm.getNet()
+    for _ in range(16):
+        if net is None:
+            break
+        points += [iterm_point(other) for other in net.getITerms()]
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if not drivers or "__buf_" not in drivers[0].getInst().getMaster().getName():
+            break
+        inputs = [other for other in drivers[0].getInst().getITerms() if other.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+    return points or [iterm_point(iterm)]
+
+
+def centre_of(box, um):
+    return um(box.xMin() + box.xMax()) / 2, um(box.yMin() + box.yMax()) / 2
 
 
 def place_movable(block, movable, fixed, fences, um):

@@ -47,8 +47,8 @@ a `make -k signoff` in a fresh clone of commit fa2c32c on another machine of the
 same kind gave the same four verdicts and the same tile and tile ECO figures, and
 a top with 24,643 placed cells against 24,641, setup +0.244 ns against +0.242 ns
 and hold +0.054 ns against +0.057 ns. CI (`bash .ci/run`) passed in a clean clone
-with an empty HOME on commit 7610396 and on commit 3215461; the commit after
-it changes only this sentence.
+with an empty HOME on commit 7610396 (the release commit) and on commit 26f7ff0,
+which adds the record of outline D and changes no RTL or flow script.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -177,8 +177,9 @@ locked frozen cells and buffers at frozen drivers from 100 um
 Ownership-rule ECO: the tile is signed off (SIGNOFF PASS) and the top is open
 only on the die area that it keeps from the frozen floorplan. `make
 eco-function` (lock, design, bench, coverage and mutants of both ECO levels
-alone) was not run on the committed configurations; the whole ECO sign-off runs
-of rebuild 17 ran those checks and passed them. Weaknesses: the ECO's size
+alone) passed on its own on commit 26f7ff0 (eg_tile_eco 9 bench items,
+eg_finder_eco 15, 18 cycles per event, latency 13 cycles), as the whole ECO
+sign-off runs of rebuild 17 had. Weaknesses: the ECO's size
 goals were derived from run C of runs/tile_eco_2.rst and rebuild 17 repeated
 that run on the same frozen tile, so they bound later runs but were not judged
 on an independent one; the tile stage repairs on estimated wires and has no
