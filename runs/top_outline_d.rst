@@ -12,7 +12,10 @@ under the tile row and the north strip above it. At the die limit (trial 2) the
 global route overflowed 19,321, almost all in the two strips and over the
 macros beside them. The SRAM channels and the link column held their wires.
 
-Counted on the placed database of trial 2 by the unit that drives each net, the
+Counted on the placed database of trial 2 by the unit that drives each net (a
+query in OpenROAD's Python whose strip band reached 4 um beyond each strip; the
+--by-unit lines that scripts/cut_budget.py gained after the run reach 6 um and
+count up to 8 nets more), the
 nets along the distribution strip at its three tile-channel cuts were 177, 152
 and 84, of which buffer_read drove 66, 39 and 2 (its slot multiplexer and the
 wires to it) and buffer_write 27, 0 and 0 (the slot registers); along the north
@@ -354,23 +357,24 @@ buffers (5,194) and config_sync (6,033 in two groups). The north strip
 overflowed by 40 to 180 in every 200 um of its length, almost all horizontal,
 on merge_sort's stream buffers and search (runs/top_outline_d_trial1.png).
 
-Placed cut counts (scripts/cut_budget.py --placed and the count by driver):
+Placed cut counts (scripts/cut_budget.py --placed, whose strip band reaches
+6 um beyond the strip and counts up to 8 nets more than the plan's query):
 
 =========================  ==============  ======  =======  ======
 cut                        place           budget  placed   tracks
 =========================  ==============  ======  =======  ======
 top of the north SRAM row  link column     246     337      302
 top of the north SRAM row  channel 0       71      102      107
-distribution strip         tile 0 to 1     121     143      137
-distribution strip         tile 1 to 2     135     86       137
-distribution strip         tile 2 to 3     88      90       137
-north strip                tile 0 to 1     66      95       170
-north strip                tile 1 to 2     48      93       170
-north strip                tile 2 to 3     84      93       170
+distribution strip         tile 0 to 1     121     147      137
+distribution strip         tile 1 to 2     135     89       137
+distribution strip         tile 2 to 3     88      93       137
+north strip                tile 0 to 1     66      103      170
+north strip                tile 1 to 2     48      94       170
+north strip                tile 2 to 3     84      97       170
 =========================  ==============  ======  =======  ======
 
-The tree halved merge_sort's nets at the middle of the north strip (91 against
-trial 2's 160), but the north strip still overflowed at 59.16 um, because the
+The tree halved merge_sort's nets at the middle of the north strip (92 against
+trial 2's 166 by the same count), but the north strip still overflowed at 59.16 um, because the
 stream buffers and their search fill it and their own wiring runs along it. At
 the top of the link column 64 of the 337 nets were link pins and their port
 buffers: legalization had put 33 buffers of the link pins into the link column
@@ -440,9 +444,10 @@ over tiles 2 and 3, tile channels      43        0           43
 =====================================  ========  ==========  ========
 
 The strips now route: the distribution strip overflows by 207 and the north
-strip by 94, against 1,190 and 673 in trial 1, with 112, 91 and 90 nets along
-the distribution strip and 134, 129 and 128 along the north strip at the three
-tile-channel cuts. Placed timing at the slow corner with ideal clocks met setup
+strip by 94, against 1,190 and 673 in trial 1, with 117, 91 and 91 nets along
+the distribution strip and 138, 130 and 130 along the north strip at the three
+tile-channel cuts (scripts/cut_budget.py --placed --by-unit, merge_sort driving
+129, 126 and 123 of the north strip's). Placed timing at the slow corner with ideal clocks met setup
 with 1.39 ns of slack, and the global route's own timing read setup +0.168 ns;
 hold read -0.88 ns on the tiles' scan outputs, with ideal clocks.
 

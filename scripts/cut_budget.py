@@ -2,7 +2,7 @@
 
 Run with OpenROAD's Python on a database whose fences are set (unit_regions.tcl) or placed:
 
-    openroad -python -exit scripts/cut_budget.py DB [--placed]
+    openroad -python -exit scripts/cut_budget.py DB [--placed] [--by-unit]
 
 Without --placed, a cell that is neither fixed nor placed by hand stands at the mean of
 the points that it connects to, clamped to its fence, found in a few rounds from the
@@ -20,6 +20,7 @@ script fails when the database holds no SRAM or tile, or an SRAM row has no din0
 
 import argparse
 import sys
+from collections import Counter
 from pathlib import Path
 
 import odb
@@ -40,6 +41,7 @@ def main():
     parser = argparse.ArgumentParser(description="nets across the cut lines of the top floorplan")
     parser.add_argument("design", type=Path)
     parser.add_argument("--placed", action="store_true", help="take every cell where it stands")
+    parser.add_argument("--by-unit", action="store_true", help="split the strip lines by the unit that drives each net")
     arguments = parser.parse_args()
     if not arguments.design.is_file():
         fail(f"{arguments.design} not found")
@@ -100,6 +102,7 @@ def main():
         return fixed[inst.getName()]
 
     nets = []
+    driver_unit = {}
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
             continue
@@ -112,6 +115,8 @@ def main():
                 units.add(bterm.getName())
         if len(points) > 1:
             nets.append((net.getName(), points, len(units) > 1))
+            drivers = [iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
+            driver_unit[net.getName()] = drivers[0].split("/")[0] if drivers and "/" in drivers[0] else "top level"
 
     def horizontal_cut(y, channels=channels):
         counts = [0] * len(channels)
@@ -146,12 +151,17 @@ def main():
     # stream buffers along them. The line ends with the count of nets between fences alone.
     for title, low, high in strips:
         for x in cuts:
-            crossing = [between for _, points, between in nets
+            crossing = [(name, between) for name, points, between in nets
                         if all(low - 6 <= p[1] <= high + 6 for p in points)
                         and min(p[0] for p in points) < x < max(p[0] for p in points)]
             count = len(crossing)
             tracks = (high - low) * HORIZONTAL
-            print(f"{title:24} x {x:8.1f}     {count:6d} {tracks:7.0f} {100 * count / tracks:5.0f}%  ({sum(crossing)} between fences)")
+            between_count = sum(between for _, between in crossing)
+            print(f"{title:24} x {x:8.1f}     {count:6d} {tracks:7.0f} {100 * count / tracks:5.0f}%  ({between_count} between fences)")
+            if arguments.by_unit:
+                units = Counter(driver_unit[name] for name, _ in crossing)
+                for unit_name, unit_count in units.most_common():
+                    print(f"{'':24}   {unit_name:26} {unit_count:6d}")
 
     # met5 over the SRAM rows, east to west, over the middle of each SRAM column
     for x in [(c[0] + c[1]) / 2 for c in columns]:
