@@ -485,11 +485,17 @@ at this height, 1.6% of the die, which the die limit does not leave (4,291 um2
 remain). The strips cannot give the height back: the north fence is at 53.3%
 and overflowed by 94 at 71.22 um, and the distribution strip by 207 at 47.89 um.
 
-The next step, not tried, is a write path that does not bind the din0 nets to
-their pin heights over the macros: the write registers of column j (j = 1 to 3)
-beside its din0 pins in channel j-1, fed by masked data that crosses the SRAMs
-on met5 at any height (141 tracks over each row instead of 53), with channel j-1
-then carrying the vertical moves to the register heights.
+The next step, not tried, must give those jogs vertical tracks that the die
+limit already pays for. The estimate of scripts/cut_budget.py on the fenced
+floorplan of trial 2 already reads 93, 64 and 32 din0 nets against 53 tracks in
+each band, so the din0 band lines can judge a plan before its run. Levers that
+were weighed but not budgeted: SRAM orientations that put the din0 bands of
+neighbouring columns at different heights (a column mirrored in y moves its band
+by 192 um along the 479.78 um face), the write registers of columns 1 to 3 in
+channels 0 to 2 beside their din0 pins, which moves the jogs into the channel
+east of each target column (channels 1 and 2 had 29 and 42 free tracks at the
+top of the north row in trial 2), and a channel 0 wider at the cost of the north
+strip.
 
 ==================================  ====================  ====================  ====================
 figure                              outline C, trial 4    outline D, trial 1    outline D, trial 2
