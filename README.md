@@ -159,8 +159,8 @@ routed its strips, but left 2,644 global-route overflows over the north SRAMs
 beside the link column, where the write data of all four SRAM columns leaves
 it at the heights of the din0 pins (93 din0 nets against 53 met5 tracks in
 their band over the west SRAMs, with too few vertical tracks for the jogs); the
-record gives the count and the levers for a next attempt. signoff/pending lists both with the best figure of each
-attempt. Weaknesses: the row_* and list_* budgets hold with 0.08 and 0.07 ns of
+record gives the count and the levers for a next attempt. signoff/pending
+lists both with the best figure of each attempt. Weaknesses: the row_* and list_* budgets hold with 0.08 and 0.07 ns of
 margin at the fast corner; the tile trunk is tapped in whole buffer stages and
 on a net of the register tree's delay buffers, so the tiles share that padding;
 four delay buffers still stand ahead of the configuration gate and two ahead of
