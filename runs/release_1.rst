@@ -25,6 +25,14 @@ against +0.242 ns and hold +0.054 ns against +0.057 ns. The top therefore repeat
 within a few ps and a few cells across machines, and this record keeps the
 figures of rebuild 17.
 
+Rebuild 18, one ``make -k signoff`` call in a fresh clone of commit 26f7ff0
+(the record of outline D, which changes no RTL or flow script) on the machine
+of rebuild 17, started at 20:17 UTC and ended with exit 0 about two hours
+later. It gave the same four verdicts, every figure of the four sign-off
+reports equal to rebuild 17's, the same flat timing excerpts apart from the
+run times, and the project's scripts passing (scan shift, reset-x, 21.9% top
+utilization, idle power 5.2%). Release 1.0 therefore still rebuilds from main.
+
 Verdicts
 --------
 
