@@ -7,10 +7,11 @@ E1 to E5 came from a second reading of the plan and were settled in the
 specification before the RTL was written. Case E6 was found by the first
 bench runs on the RTL, and E7 by bench runs from random start states. Case E8
 was found with the reference model of two neighbouring cards under the
-ownership-rule ECO. Cases B1 to B4, C1 to C4 and D1 to D6 came from readings
-of three other top floorplans (outlines B, C and D, runs/top_outline_b.rst,
-runs/top_outline_c.rst and runs/top_outline_d.rst) and their wire budgets
-before their first placement, by readers who had no part in them. B2 holds for the signed-off floorplan as
+ownership-rule ECO. Cases B1 to B4, C1 to C4, D1 to D6 and F1 to F9 came from
+readings of four other top floorplans (outlines B, C, D and E,
+runs/top_outline_b.rst, runs/top_outline_c.rst, runs/top_outline_d.rst and
+runs/top_outline_e.rst) and their wire budgets before their first placement,
+by readers who had no part in them. B2 holds for the signed-off floorplan as
 well. Cases K1 and K2 came from flat timing and the clock tree of the signed-off
 top (rebuilds 10 to 13). Each row gives the failing case, its
 severity, the fix and the test or run that covers it.
@@ -284,6 +285,80 @@ Findings
      - None needed: the cells are movable and global placement puts them in
        rows.
      - placed database of outline D's trials
+   * - F1
+     - In outline E's fenced floorplan 184 of the 360 track buffers stood in R0
+       on MX rows, so their rails lay on the other supply's rail, and 97 write
+       registers overlapped tap cells. Held cells are not legalized, and the
+       placement check does not test orientation.
+     - high
+     - Every held cell takes the orientation of its row and a site clear of the
+       tap cells and the other held cells, and write_tracks.tcl fails when one
+       does not.
+     - the check of write_tracks.tcl on the fenced floorplan (make top-budget of
+       runs/top_outline_e.patch)
+   * - F2
+     - A write register drove the 450 um of met5 to its first track buffer at
+       1.2 ns of slew at the slow corner, against the 0.75 ns limit, so repair
+       after placement would buffer all 180 nets off their assigned rows. The
+       tag net (one register, SRAM 0's din0[31] and seven buffers in both rows)
+       has 0.66 pF and 9.5 ns of slew.
+     - high
+     - A buf_4 driver beside each write register on its row. The tag net is not
+       fixed and would need a tree of its own on its kept gcell rows.
+     - a slew check of the fenced floorplan, not run
+   * - F3
+     - The first budget table took its clean fills from a hand-written script
+       (47% and 62% for the link column and the channels), not from
+       scripts/budget_calibration.py (52% and 71%), and said that the lines the
+       plan changes were all inside; under the script the north row's write
+       tracks have no clean fill above 4%.
+     - medium
+     - The table is the script's output, and the record says which changed
+       lines are outside.
+     - runs/top_outline_e.rst
+   * - F4
+     - Fill does not separate clean lines from overflowed ones in 7 of 13 kinds
+       of line (the distribution strip was clean at 35% and overflowed at 18%),
+       the pooled ratios mark four lines that outline D's trial 2 routed clean
+       as outside, a new kind of line can never be inside, and the clean fills,
+       which are mostly the signed-off floorplan's, imply the signed-off die.
+       The rule that no placement starts before every line is inside would stop
+       any plan at the die limit.
+     - medium
+     - None within the attempt: its rule forbids a placement run. The review
+       proposed to judge unchanged lines against trial 2's overflow and to
+       allow one global-route run when the changed lines have no record.
+     - a global-route run of outline E, not run
+   * - F5
+     - Row registers kept apart for each tile cannot lower the 48 row data nets
+       that cross each tile channel, and added 144 registers and 144 gates; the
+       estimate's drop (232 to 188 nets) lay within the ratio spread.
+     - medium
+     - The change was dropped from the plan.
+     - runs/top_outline_e.rst
+   * - F6
+     - The tile channels were not plain: outline D's trial 2 placed 47 cells,
+       8 of them registers, between tiles 0 and 1.
+     - medium
+     - Hard placement blockages over the three tile channels.
+     - the floorplan check on a placed database, not run
+   * - F7
+     - Four write nets had their pins in two adjacent gcell rows, which put 2.5
+       nets on one gcell row over column 0.
+     - low
+     - Only cell rows that lie inside one gcell row are assigned.
+     - the write track lines of scripts/cut_budget.py
+   * - F8
+     - The tie cells of the constant din0 bits stood at the core origin.
+     - low
+     - Each starts beside its buffer.
+     - fenced floorplan database
+   * - F9
+     - scripts/cut_budget.py counted met5 in the strips at three quarters of its
+       tracks, where the flow gives it its whole capacity.
+     - low
+     - met5 counts at seven eighths, one track in eight being under a strap.
+     - scripts/cut_budget.py
    * - K1
      - The tree builder balanced the tile clock ports against the tiles' 2.2 ns
        of internal latency and hung the SRAMs on the same macro tree, so the

@@ -203,7 +203,10 @@ met5 over the south row    over SRAM 0     90        97              141
 (a) The estimate counts 552 nets through the middle of the tile row west of
 tile 0 because it puts every link cell on one point of the fence; the placed
 trial 2 gave 428, and config_sync's 48 nets to ctrl_port come on top, 476
-against 918 tracks.
+against 918 tracks. The two tile-row estimates (552, and 2 to 7 in the tile
+channels) were taken on an earlier floorplan of the attempt. Trial 1's own
+fenced floorplan gives 165, and 5, 56 and 2 (runs/top_outline_e.rst, where the
+estimate was calibrated).
 
 The SRAM columns, channels and link column are outline C's and carry the same
 nets: the read data of each column (64 bits) up its channel, the write data
@@ -409,7 +412,7 @@ trial of the attempt:
 - The height for the strips comes from the row gap, one 6.9 um routing cell
   lower (10.12 um, the same offset of the north row to the routing grid), and
   from channel 3, which carries only column 3's read data and addresses, cut to
-  32 um. The tile channels are 20 um (19.975 um on the site grid), which widens
+  32 um. The tile channels are 20 um (19.995 um on the site grid), which widens
   the link fence to hold the slot logic at the fence check's limit. The
   distribution strip stays at 47.89 um and the north strip gets 69.98 um
   (71.22 um after the die is rounded to whole rows).
@@ -491,11 +494,12 @@ floorplan of trial 2 already reads 93, 64 and 32 din0 nets against 53 tracks in
 each band, so the din0 band lines can judge a plan before its run. Levers that
 were weighed but not budgeted: SRAM orientations that put the din0 bands of
 neighbouring columns at different heights (a column mirrored in y moves its band
-by 192 um along the 479.78 um face), the write registers of columns 1 to 3 in
+from 191.5 to 373.0 um above the SRAM's lower edge to 106.8 to 288.3 um, by
+84.7 um; this record first gave 192 um), the write registers of columns 1 to 3 in
 channels 0 to 2 beside their din0 pins, which moves the jogs into the channel
-east of each target column (channels 1 and 2 had 29 and 42 free tracks at the
-top of the north row in trial 2), and a channel 0 wider at the cost of the north
-strip.
+beside each column's write face (channels 1 and 2 had 29 and 42 free tracks at
+the top of the north row in trial 2), and a channel 0 wider at the cost of the
+north strip. Outline E (runs/top_outline_e.rst) took up the write path.
 
 ==================================  ====================  ====================  ====================
 figure                              outline C, trial 4    outline D, trial 1    outline D, trial 2

@@ -2,20 +2,25 @@
 
 Run with OpenROAD's Python on a database whose fences are set (unit_regions.tcl) or placed:
 
-    openroad -python -exit scripts/cut_budget.py DB [--placed] [--by-unit]
+    openroad -python -exit scripts/cut_budget.py DB [--placed] [--by-unit] [--no-scan]
 
-Without --placed, a cell that is neither fixed nor placed by hand stands at the mean of
-the points that it connects to, clamped to its fence, found in a few rounds from the
-fixed pins outwards. With --placed, every cell stands where the database puts it.
-A net crosses a horizontal cut when it has pins more than 3 um below it (so that pins on the faces of the SRAMs below the
-cut do not count) and above it, and
-it is counted in the channel nearest to the mean x of its pins below the cut. A net
-crosses a vertical cut in a strip when it joins two fences, or a fence and a fixed cell,
-macro or port, has pins on both sides and has all of them in the strip's band; nets inside
-one fence are counted too, and the nets between fences alone are given beside them. The
-din0 band lines count the nets that reach a din0 pin east of a column from a driver west of
-it, traced back through buffers, against the met5 tracks in the band of the din0 pins. The
-script fails when the database holds no SRAM or tile, or an SRAM row has no din0 pin.
+Without --placed, a cell that is neither fixed nor placed by hand stands at the mean of the
+points that it connects to, clamped to its fence, found in a few rounds from the fixed pins
+outwards. With --placed, every cell stands where the database puts it. The estimate runs
+before scan stitching, so --no-scan leaves the chains and the scan enable out of a placed
+count as well.
+
+A net crosses a horizontal cut when it has pins more than 3 um below it (so that pins on the
+faces of the SRAMs below the cut do not count) and above it, and it is charged to the one
+channel nearest to the mean x of its pins below the cut, even when those lie in several. Over
+the SRAM rows this is done at every gcell row, and the highest count of each channel is given.
+A net crosses a vertical cut in a strip, or over an SRAM row on met5, when it has pins in the
+band on both sides of the cut, wherever its other pins are. Nets inside one fence count too,
+and the nets between fences (between units, on a placed database, which has no fences) are
+given beside them. The din0 band and write track lines count the nets that reach a din0 pin
+east of a column from a driver west of it, traced back through buffers, inside the band of the
+din0 pins and at any height. The script fails when the database holds no SRAM or tile, or an
+SRAM row has no din0 pin.
 """
 
 import argparse
@@ -26,9 +31,11 @@ from pathlib import Path
 import odb
 
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
-# usable tracks per um, after the layer adjustments of the flow and the supply straps
+# Usable tracks per um, after the layer adjustments of the flow (route_layers.tcl gives
+# met5 its whole capacity) and the supply straps: a met5 strap every 27.2 um takes one of
+# eight tracks, and over the SRAM rows there are none.
 VERTICAL = (1 / 0.46) * 0.85 + (1 / 0.92) * 0.95 * (11.8 / 14.8)
-HORIZONTAL = (1 / 0.34) * 0.5 + (1 / 0.68) * 0.8 + (1 / 3.4) * 0.75
+HORIZONTAL = (1 / 0.34) * 0.5 + (1 / 0.68) * 0.8 + (1 / 3.4) * 7 / 8
 OVER_MACRO = 1 / 3.4
 
 
@@ -42,6 +49,7 @@ def main():
     parser.add_argument("design", type=Path)
     parser.add_argument("--placed", action="store_true", help="take every cell where it stands")
     parser.add_argument("--by-unit", action="store_true", help="split the strip lines by the unit that drives each net")
+    parser.add_argument("--no-scan", action="store_true", help="leave out the scan chains and scan enable, as the estimate does")
     arguments = parser.parse_args()
     if not arguments.design.is_file():
         fail(f"{arguments.design} not found")
@@ -101,13 +109,23 @@ def main():
             return um(box.xMin() + box.xMax()) / 2, um(box.yMin() + box.yMax()) / 2
         return fixed[inst.getName()]
 
+    # A placed database has no fences (detail_place.tcl removes them before legalization),
+    # so there a net is between units when it joins cells of two top-level instances.
+    def unit_of(inst):
+        if fences:
+            return fence_names.get(inst.getName(), inst.getName())
+        return inst.getName().split("/")[0] if "/" in inst.getName() else inst.getName()
+
     nets = []
     driver_unit = {}
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
             continue
+        sinks = [iterm.getMTerm().getName() for iterm in net.getITerms() if iterm.isInputSignal()]
+        if arguments.no_scan and sinks and all(sink in ("SCD", "SCE") for sink in sinks):
+            continue
         points = [iterm_point(iterm) for iterm in net.getITerms()]
-        units = {fence_names.get(iterm.getInst().getName(), iterm.getInst().getName()) for iterm in net.getITerms()}
+        units = {unit_of(iterm.getInst()) for iterm in net.getITerms()}
         for bterm in net.getBTerms():
             placed, x, y = bterm.getFirstPinLocation()
             if placed:
@@ -115,8 +133,15 @@ def main():
                 units.add(bterm.getName())
         if len(points) > 1:
             nets.append((net.getName(), points, len(units) > 1))
-            drivers = [iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
-            driver_unit[net.getName()] = drivers[0].split("/")[0] if drivers and "/" in drivers[0] else "top level"
+            drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if not drivers:
+                driver_unit[net.getName()] = "ports"
+            elif drivers[0].getMaster().getName() == "eg_tile":
+                driver_unit[net.getName()] = "tiles"
+            elif "/" in drivers[0].getName():
+                driver_unit[net.getName()] = drivers[0].getName().split("/")[0]
+            else:
+                driver_unit[net.getName()] = "top level"
 
     def horizontal_cut(y, channels=channels):
         counts = [0] * len(channels)
@@ -152,12 +177,12 @@ def main():
     for title, low, high in strips:
         for x in cuts:
             crossing = [(name, between) for name, points, between in nets
-                        if all(low - 6 <= p[1] <= high + 6 for p in points)
-                        and min(p[0] for p in points) < x < max(p[0] for p in points)]
+                        if on_both_sides([p for p in points if low - 6 <= p[1] <= high + 6], x)]
             count = len(crossing)
             tracks = (high - low) * HORIZONTAL
             between_count = sum(between for _, between in crossing)
-            print(f"{title:24} x {x:8.1f}     {count:6d} {tracks:7.0f} {100 * count / tracks:5.0f}%  ({between_count} between fences)")
+            kind = "fences" if fences else "units"
+            print(f"{title:24} x {x:8.1f}     {count:6d} {tracks:7.0f} {100 * count / tracks:5.0f}%  ({between_count} between {kind})")
             if arguments.by_unit:
                 units = Counter(driver_unit[name] for name, _ in crossing)
                 for unit_name, unit_count in units.most_common():
@@ -166,44 +191,83 @@ def main():
     # met5 over the SRAM rows, east to west, over the middle of each SRAM column
     for x in [(c[0] + c[1]) / 2 for c in columns]:
         for title, low, high in (("south SRAM row", um(core.yMin()), south_top), ("north SRAM row", north_bottom, north_top)):
-            count = sum(1 for _, points, between in nets
-                        if between and all(low - 3 <= p[1] <= high + 3 for p in points)
-                        and min(p[0] for p in points) < x - 1 and max(p[0] for p in points) > x + 1)
+            count = sum(1 for _, points, _ in nets
+                        if on_both_sides([p for p in points if low - 3 <= p[1] <= high + 3], x, 1))
             tracks = (high - low) * OVER_MACRO
             print(f"{title + ' met5':24} x {x:8.1f}     {count:6d} {tracks:7.0f} {100 * count / tracks:5.0f}%")
 
-    # The din0 nets of the SRAMs east of a column cross it on met5 inside the band of their
-    # own pins unless they jog, and a jog needs a vertical layer, which exists only in the
-    # link column and the channels (outline D, trial 2).
-    for title, row in (("south din0 band", [i for i in srams if um(i.getBBox().yMax()) <= south_top + 1]),
-                       ("north din0 band", [i for i in srams if um(i.getBBox().yMin()) >= north_bottom - 1])):
+    # Vertical load of the link column and the channels over the height of the SRAM rows,
+    # one line per channel at the gcell row where it is highest. The jogs of the write data
+    # (write_tracks.tcl) and the read data going up to the distribution strip both count.
+    rows = [(um(core.yMin()), south_top), (north_bottom, north_top)]
+    peaks = [(0, 0.0)] * len(channels)
+    y = 6.9 * (int(um(core.yMin()) / 6.9) + 1)
+    while y < north_top:
+        if any(low + 3 < y < high - 1 for low, high in rows):
+            for k, count in enumerate(horizontal_cut(y)):
+                if count > peaks[k][0]:
+                    peaks[k] = (count, y)
+        y += 6.9
+    for name, channel, (count, height) in zip(names, channels, peaks):
+        tracks = (channel[1] - channel[0]) * VERTICAL
+        print(f"{'SRAM rows, highest':24} {name:14} {count:6d} {tracks:7.0f} {100 * count / tracks:5.0f}%  (y {height:.1f})")
+
+    # The write data that crosses a column runs over it on met5, so two nets at most may
+    # share a 6.9 um gcell row there. The din0 band lines count the nets that cross inside
+    # the band of the din0 pins, where outline D ran out of tracks; the write track lines
+    # count them at any height, against the met5 tracks over the row and the fullest gcell
+    # row. A net is traced from its din0 pin back through buffers, and the wire between two
+    # cells of the chain counts at the mean height of the two.
+    for title, row in (("south", [i for i in srams if um(i.getBBox().yMax()) <= south_top + 1]),
+                       ("north", [i for i in srams if um(i.getBBox().yMin()) >= north_bottom - 1])):
         pins = [(iterm, centre_of(iterm.getBBox(), um)) for i in row for iterm in i.getITerms()
                 if iterm.getMTerm().getName().startswith("din0")]
         if not pins:
-            fail(f"no din0 pin in the {title.split()[0]} SRAM row")
+            fail(f"no din0 pin in the {title} SRAM row")
         low = min(point[1] for _, point in pins)
         high = max(point[1] for _, point in pins)
-        west = {id(iterm): min(p[0] for p in driver_chain(iterm, iterm_point)) for iterm, _ in pins}
+        row_low = min(um(i.getBBox().yMin()) for i in row)
+        row_high = max(um(i.getBBox().yMax()) for i in row)
+        chains = [[(point, None)] + driver_chain(iterm, iterm_point) for iterm, point in pins]
         for x in [(c[0] + c[1]) / 2 for c in columns]:
-            count = sum(1 for iterm, point in pins if point[0] > x and west[id(iterm)] < x)
+            crossing = {}
+            for chain in chains:
+                for (near, _), (far, net) in zip(chain, chain[1:]):
+                    if min(near[0], far[0]) < x < max(near[0], far[0]):
+                        crossing[net.getName()] = (near[1] + far[1]) / 2
+                        break
+            heights = list(crossing.values())
+            in_band = sum(1 for h in heights if low - 1 <= h <= high + 1)
             tracks = (high - low) * OVER_MACRO
-            print(f"{title:24} x {x:8.1f}     {count:6d} {tracks:7.0f} {100 * count / tracks:5.0f}%")
+            print(f"{title + ' din0 band':24} x {x:8.1f}     {in_band:6d} {tracks:7.0f} {100 * in_band / tracks:5.0f}%")
+            fullest = max(Counter(int(h / 6.9) for h in heights).values(), default=0)
+            tracks = (row_high - row_low) * OVER_MACRO
+            print(f"{title + ' write tracks':24} x {x:8.1f}     {len(heights):6d} {tracks:7.0f} "
+                  f"{100 * len(heights) / tracks:5.0f}%  (fullest gcell row {fullest} of 2)")
+
+
+def on_both_sides(points, x, margin=0):
+    """True when the points lie on both sides of x, so that the net runs along the band past it."""
+    return any(p[0] < x - margin for p in points) and any(p[0] > x + margin for p in points)
 
 
 def driver_chain(iterm, iterm_point):
-    """Points of the nets from a pin back through buffers to the first driver that is not one."""
+    """Drivers from a pin back through buffers to the first one that is not a buffer, each as its
+    point and the net that it drives."""
     points = []
     net = iterm.getNet()
     for _ in range(16):
         if net is None:
             break
-        points += [iterm_point(other) for other in net.getITerms()]
         drivers = [other for other in net.getITerms() if other.isOutputSignal()]
-        if not drivers or "__buf_" not in drivers[0].getInst().getMaster().getName():
+        if not drivers:
+            break
+        points.append((iterm_point(drivers[0]), net))
+        if "__buf_" not in drivers[0].getInst().getMaster().getName():
             break
         inputs = [other for other in drivers[0].getInst().getITerms() if other.isInputSignal()]
         net = inputs[0].getNet() if inputs else None
-    return points or [iterm_point(iterm)]
+    return points
 
 
 def centre_of(box, um):
