@@ -49,8 +49,9 @@ a top with 24,643 placed cells against 24,641, setup +0.244 ns against +0.242 ns
 and hold +0.054 ns against +0.057 ns. Rebuild 18, one `make -k signoff` in a
 fresh clone of commit 26f7ff0 on rebuild 17's machine, gave every sign-off
 figure of rebuild 17 again (runs/release_1.rst). CI (`bash .ci/run`) passed in a clean clone
-with an empty HOME on commit 7610396 (the release commit) and on commit 26f7ff0,
-which adds the record of outline D and changes no RTL or flow script.
+with an empty HOME on commit 7610396 (the release commit), on commit 26f7ff0,
+which adds the record of outline D, and on commit adb0102, which adds that of
+outline E; neither changes an RTL or flow script.
 
 | target | limit | measured | run |
 |---|---|---|---|
