@@ -303,9 +303,13 @@ Findings
        tag net (one register, SRAM 0's din0[31] and seven buffers in both rows)
        has 0.66 pF and 9.5 ns of slew.
      - high
-     - A buf_4 driver beside each write register on its row. The tag net is not
-       fixed and would need a tree of its own on its kept gcell rows.
-     - a slew check of the fenced floorplan, not run
+     - A buf_4 driver beside each write register on its row, and for the tag
+       net a tree of eight buf_6 on its kept gcell rows, one in the link column
+       on each row and one in each channel crossed (write_tracks.tcl of
+       runs/top_outline_e.patch).
+     - scripts/held_slew.tcl of the patch on outline E trial 2's fenced
+       floorplan: 819 pins of the held write path and the din0 pins, worst
+       0.529 ns at the slow corner (runs/top_outline_e.rst)
    * - F3
      - The first budget table took its clean fills from a hand-written script
        (47% and 62% for the link column and the channels), not from
@@ -325,10 +329,11 @@ Findings
        The rule that no placement starts before every line is inside would stop
        any plan at the die limit.
      - medium
-     - None within the attempt: its rule forbids a placement run. The review
-       proposed to judge unchanged lines against trial 2's overflow and to
-       allow one global-route run when the changed lines have no record.
-     - a global-route run of outline E, not run
+     - The rule was dropped: the budget stays a diagnostic, and outline E was
+       judged by placement and global route, region by region against outline
+       D's trial 2.
+     - outline E's trials 1 and 2, placed and globally routed at the die limit
+       (runs/top_outline_e.rst): 1,853 and 5,759 overflows
    * - F5
      - Row registers kept apart for each tile cannot lower the 48 row data nets
        that cross each tile channel, and added 144 registers and 144 gates; the

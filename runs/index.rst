@@ -93,6 +93,10 @@ top outline C trial 6       global route        -1.30     -2.90    .        5,05
 top outline D trial 1       global route        -2.62     -1,892   .        9,689      not run     38.6% util
 top outline D trial 2       global route        +1.39     0        .        2,644      not run     39.5% util
 top outline E budget        wire budget         not run   .        .        not run    not run     3,365,709 um2
+top outline E trial 1       global route        +1.95     0        .        1,853      not run     38.7% util
+top outline E trial 2 run 1 global route        +1.60     0        .        65,770     not run     .
+top outline E trial 2 run 2 global route        +1.57     0        .        9,128      not run     .
+top outline E trial 2       global route        +0.93     0        .        5,759      not run     39.8% util
 tile ECO 1 sign-off         sign-off (FAIL)     +0.139    0        +0.050   .          0           142,120 um2
 top ECO 1 sign-off          sign-off (FAIL)     +0.114    0        +0.043   .          not run     336,411 um2
 tile ECO 2 run A            sign-off (FAIL)     +0.316    0        +0.050   .          0           142,290 um2
@@ -110,11 +114,15 @@ Records: tile_first_trials.rst, tile_eco_1.rst, tile_signoff_1.rst, tile_signoff
 top_first_trials.rst, top_trials_2.rst,
 top_trials_3.rst, top_route_1.rst, top_eco_1.rst, top_route_2.rst, top_eco_2.rst,
 top_route_3.rst, top_route_4.rst, top_eco_3.rst, top_route_5.rst, top_eco_4.rst, tile_mutants.rst,
-handoff_rebuild13.rst (the hand-off views of rebuild 13, no flow run), top_clock_1.rst, top_route_6.rst, top_outline_c.rst, top_outline_d.rst, top_outline_e.rst, top_outline_b.rst, tile_budgets_1.rst (tile sign-off 8), top_rebuild_15.rst, tile_eco_2.rst, release_1.rst. Rebuild 18 is one `make -k signoff` call in a fresh clone of commit 26f7ff0, with every sign-off figure of rebuild 17 (runs/release_1.rst). Rebuild 16 is one `make signoff` call in a fresh clone of commit bdc5937, rebuild 17 (release 1.0) one `make -k signoff` call in a fresh clone of commit 7610396, which also built and signed off the ownership-rule ECO (runs/release_1.rst); the two agree on every frozen figure. The tile ECO 2 rows are the three runs of the tile ECO stage on the frozen tile of rebuild 15, each signed off with every check (runs/tile_eco_2.rst); run B was judged by the electrical check of sign-off alone, and its stage gave the same cells and nets as run A. Rebuild 14 is `make -k signoff` in a fresh clone of commit 09c2b35, rebuild 15 one of commit 8784081 followed by a second call in the same clone at commit b26ebd7 (the ECO stage and after), and rebuild 15b the first call with the tree builder's own clock tree (runs/top_rebuild_15.rst); the setup of rebuild 14 is flat timing's, and the open of the two failing calls is scan_en. The outline B rows give placed slack with ideal clocks (no hold before a clock tree) and the overflow of flow/eg_finder/placed_route.tcl (runs/top_outline_b.rst; the attempt's flow changes are runs/top_outline_b.patch, on commit 41730b8). The outline C rows give placed setup at the slow corner with ideal clocks and the overflow of the global route of the placed design (runs/top_outline_c.rst; the flow changes of the attempt are runs/top_outline_c.patch, on commit 41730b8). The outline D rows give the same figures for outline D (runs/top_outline_d.rst; its RTL and flow changes as trial 2 ran them are runs/top_outline_d.patch, on commit fa2c32c), at dies of 3,369,689 and 3,365,709 um2. The outline E row is the wire budget of
+handoff_rebuild13.rst (the hand-off views of rebuild 13, no flow run), top_clock_1.rst, top_route_6.rst, top_outline_c.rst, top_outline_d.rst, top_outline_e.rst, top_outline_b.rst, tile_budgets_1.rst (tile sign-off 8), top_rebuild_15.rst, tile_eco_2.rst, release_1.rst. Rebuild 18 is one `make -k signoff` call in a fresh clone of commit 26f7ff0, with every sign-off figure of rebuild 17 (runs/release_1.rst). Rebuild 16 is one `make signoff` call in a fresh clone of commit bdc5937, rebuild 17 (release 1.0) one `make -k signoff` call in a fresh clone of commit 7610396, which also built and signed off the ownership-rule ECO (runs/release_1.rst); the two agree on every frozen figure. The tile ECO 2 rows are the three runs of the tile ECO stage on the frozen tile of rebuild 15, each signed off with every check (runs/tile_eco_2.rst); run B was judged by the electrical check of sign-off alone, and its stage gave the same cells and nets as run A. Rebuild 14 is `make -k signoff` in a fresh clone of commit 09c2b35, rebuild 15 one of commit 8784081 followed by a second call in the same clone at commit b26ebd7 (the ECO stage and after), and rebuild 15b the first call with the tree builder's own clock tree (runs/top_rebuild_15.rst); the setup of rebuild 14 is flat timing's, and the open of the two failing calls is scan_en. The outline B rows give placed slack with ideal clocks (no hold before a clock tree) and the overflow of flow/eg_finder/placed_route.tcl (runs/top_outline_b.rst; the attempt's flow changes are runs/top_outline_b.patch, on commit 41730b8). The outline C rows give placed setup at the slow corner with ideal clocks and the overflow of the global route of the placed design (runs/top_outline_c.rst; the flow changes of the attempt are runs/top_outline_c.patch, on commit 41730b8). The outline D rows give the same figures for outline D (runs/top_outline_d.rst; its RTL and flow changes as trial 2 ran them are runs/top_outline_d.patch, on commit fa2c32c), at dies of 3,369,689 and 3,365,709 um2. The outline E budget row is the wire budget of
 its fenced floorplan, calibrated on outline C's trials 2 and 4, outline D's
-trials 1 and 2 and the signed-off floorplan; by the attempt's rule it was not
-placed (runs/top_outline_e.rst; its RTL and flow changes are
-runs/top_outline_e.patch, on commit b038f96). The g1 and g2 rows (runs/top_route_6.rst) are the rows over the SRAM north faces cut back: g1 is rebuild 13's clock-tree database so cut and routed once, g2 the flow through the route stage and its detailed route (30 rounds), with the stock clock tree. The two clock rows (runs/top_clock_1.rst) are the global route of the clock tree database, before the route stage's repair, of the stock tree and of the tree built by design. The e11 rows (runs/top_eco_4.rst) are ECO trials on rebuild 10's route database, judged by the routing, antenna, slack, electrical, LVS and clocks checks of sign-off only, with the routing check's markers; e11c and e11f are second rounds alone, on the first rounds of e11b and e11e. Rebuild 12 is a fresh clone of commit a603e6f whose `make -k signoff` was stopped as its ECO stage began; its route database equals rebuild 10's byte for byte, and its ECO stage and everything after it ran at commit 97f6530 in the same clone (a third `make -k signoff`, after a second at f4c287f stopped in the ECO stage; the stages before it kept by their stamps), giving the top SIGNOFF PASS. Rebuild 13 is one `make signoff` call in a fresh clone of commit 97f6530, with the same figures. The t10, t11, rebuild 9 and rebuild 10 rows (runs/top_route_5.rst) give the route stage's figures after its last antenna repair, with the detailed route's violations after 30 rounds (t11 was stopped in it); rebuild 9 is `make signoff` in a fresh clone of commit 56c4df4, rebuild 10 one of commit 5c7e2a8, and the two ECO rows of rebuild 10 are its ECO stage and sign-off run again in its clone at those commits. The e9a row is the ECO stage of c3f0c83 on rebuild 9's route database, judged by the routing, antenna, slack, electrical, LVS and clocks checks of sign-off only (its route's count after the stage). The WNS of m5c is at placement, that of m5i at global route as the stage reported it. Route 1 gives the violations after its 64 rounds and after the antenna repair that followed, when it was stopped. The r1 sign-off row is a whole sign-off run of the unrepaired first routed top (hold -1.284 ns at the slow corner). Tile sign-off 7 is the tile rebuilt by the flow of commit 123fe44 (abstract with the tile's own antenna values), with the same sign-off figures as sign-off 6. The rebuild rows come from `make signoff` in a clean checkout of commit c9cfb91 (route stage, 8 router violations) and the sign-off run of that route (variant rel, hold -0.867 ns at the slow corner); the c2 row is the ECO stage's trial on it (hold at the fast corner, the worst -0.046 ns at the typical one). The rebuild 2 rows come from `make signoff` in a clean checkout (runs/top_route_2.rst): the route row gives the route stage's figures on the global route after repair and antenna diodes, and its detailed route's violations after 64 rounds; the sign-off row is the whole sign-off run of that route (the ECO stage's route stopped and left it unchanged). Rebuild 3 (runs/top_route_3.rst) carried the FIFO storage clock gate and was stopped in its detailed route; its row and rebuild 4's give the route stage's figures after its antenna diodes. The e14 row is the ECO stage of commit 92de401 on rebuild 2's route database, judged by the routing, antenna, slack, electrical and LVS checks of sign-off only (hold at the typical corner; runs/top_eco_2.rst). Rebuild 5 and the t6 trials (runs/top_route_4.rst) give the route stage's
+trials 1 and 2 and the signed-off floorplan. The outline E trial rows give the
+same figures as the outline D rows, at the die of outline D's trial 2; the first
+two runs of trial 2 stopped on flow faults (port buffers and the tie cells of the
+tile inputs placed below the north SRAM row), and the overflow of run 1 is the
+layer total of the global route, since its congestion report lists only 20,000
+gcells (runs/top_outline_e.rst; its RTL and flow changes as trial 2 ran them are
+runs/top_outline_e.patch, on commit 5094fbc). The g1 and g2 rows (runs/top_route_6.rst) are the rows over the SRAM north faces cut back: g1 is rebuild 13's clock-tree database so cut and routed once, g2 the flow through the route stage and its detailed route (30 rounds), with the stock clock tree. The two clock rows (runs/top_clock_1.rst) are the global route of the clock tree database, before the route stage's repair, of the stock tree and of the tree built by design. The e11 rows (runs/top_eco_4.rst) are ECO trials on rebuild 10's route database, judged by the routing, antenna, slack, electrical, LVS and clocks checks of sign-off only, with the routing check's markers; e11c and e11f are second rounds alone, on the first rounds of e11b and e11e. Rebuild 12 is a fresh clone of commit a603e6f whose `make -k signoff` was stopped as its ECO stage began; its route database equals rebuild 10's byte for byte, and its ECO stage and everything after it ran at commit 97f6530 in the same clone (a third `make -k signoff`, after a second at f4c287f stopped in the ECO stage; the stages before it kept by their stamps), giving the top SIGNOFF PASS. Rebuild 13 is one `make signoff` call in a fresh clone of commit 97f6530, with the same figures. The t10, t11, rebuild 9 and rebuild 10 rows (runs/top_route_5.rst) give the route stage's figures after its last antenna repair, with the detailed route's violations after 30 rounds (t11 was stopped in it); rebuild 9 is `make signoff` in a fresh clone of commit 56c4df4, rebuild 10 one of commit 5c7e2a8, and the two ECO rows of rebuild 10 are its ECO stage and sign-off run again in its clone at those commits. The e9a row is the ECO stage of c3f0c83 on rebuild 9's route database, judged by the routing, antenna, slack, electrical, LVS and clocks checks of sign-off only (its route's count after the stage). The WNS of m5c is at placement, that of m5i at global route as the stage reported it. Route 1 gives the violations after its 64 rounds and after the antenna repair that followed, when it was stopped. The r1 sign-off row is a whole sign-off run of the unrepaired first routed top (hold -1.284 ns at the slow corner). Tile sign-off 7 is the tile rebuilt by the flow of commit 123fe44 (abstract with the tile's own antenna values), with the same sign-off figures as sign-off 6. The rebuild rows come from `make signoff` in a clean checkout of commit c9cfb91 (route stage, 8 router violations) and the sign-off run of that route (variant rel, hold -0.867 ns at the slow corner); the c2 row is the ECO stage's trial on it (hold at the fast corner, the worst -0.046 ns at the typical one). The rebuild 2 rows come from `make signoff` in a clean checkout (runs/top_route_2.rst): the route row gives the route stage's figures on the global route after repair and antenna diodes, and its detailed route's violations after 64 rounds; the sign-off row is the whole sign-off run of that route (the ECO stage's route stopped and left it unchanged). Rebuild 3 (runs/top_route_3.rst) carried the FIFO storage clock gate and was stopped in its detailed route; its row and rebuild 4's give the route stage's figures after its antenna diodes. The e14 row is the ECO stage of commit 92de401 on rebuild 2's route database, judged by the routing, antenna, slack, electrical and LVS checks of sign-off only (hold at the typical corner; runs/top_eco_2.rst). Rebuild 5 and the t6 trials (runs/top_route_4.rst) give the route stage's
 figures after the antenna diodes of its first session (rebuild 5, t6a) or
 after its last antenna round (t6b, rebuild 6), with the overflow of the
 route they stand on. The rebuild 6 sign-off row is the whole sign-off run of

@@ -196,10 +196,11 @@ link column at 84 to 109% against 52%, the channels over the north row at up to
 87% against 71%, the distribution strip at 62 to 202% against 35% and the north
 strip at up to 72% against 59%. These are outline D's own lines, with its nets,
 and trial 2 overflowed near every one of them but the north strip's west end.
-By the rule of the attempt no placement run starts, and none was run.
+By the rule of the attempt no placement run started then. The rule was dropped
+afterwards (review case F4 below) and the plan was placed twice (Placed trials).
 
-What limits it
---------------
+What the budget said
+--------------------
 
 At the die limit the topology runs every kind of cut line at fills that no
 floorplan has routed without overflow. The fills that have routed clean come
@@ -223,9 +224,8 @@ all run where the macros leave only met5, and at the die limit each of them
 gets between a sixth (the distribution strip) and four fifths (the channels) of
 the width that has routed.
 
-Outline E is not adopted. The best figure at the die limit stays outline D's
-trial 2 (2,644 global-route overflows at 3,365,709 um2, setup met at placement),
-and the released floorplan (4,102,054 um2, 21.9%) stands.
+On the budget alone outline E was not adopted. The placed trials below test
+the plan itself.
 
 Review of the plan
 ------------------
@@ -267,16 +267,239 @@ data but not for the tag net, and the budget was taken again.
 
 The review proposed to judge the unchanged lines against trial 2's measured
 overflow and to allow one global-route run when the changed lines have no
-record. The attempt's rule does not allow a placement run before every line is
-inside, so that was not done. The tag net of F2 still has no tree of its own.
+record. The attempt's rule did not allow a placement run before every line was
+inside, so that was not done at first. The placed trials below are that run,
+and the tag net of F2 got its tree before them.
+
+
+Placed trials
+-------------
+
+The budget was kept as a diagnostic, read beside the reports, and no longer
+stopped a run. Each trial ran ``make top-place``, ``make top-grt`` and ``make
+top-timing`` on the synthesized netlist of the plan (17,748 cells) and the tile
+views of rebuild 17, at eight threads and the die of outline D's trial 2
+(1,860.70 x 1,808.84 um, 3,365,709 um2). The figures below come from the saved
+databases and reports of each run through scripts/top_utilization.py,
+scripts/overflow_regions.py (global-route overflow by region of the floorplan,
+with the cells that stand in the tile channels), scripts/repair_buffers.py
+(repair buffers by the unit and the kind of net that they drive) and
+scripts/cut_budget.py ``--placed``, the same scripts on outline D's trial 2.
+overflow_regions.py fails on a report with a block that it cannot parse (seen on
+a copy of outline D trial 2's congestion report with one line altered) and
+repair_buffers.py on a database with no repair buffer (seen on a floorplan);
+runs/top_outline_e_trials.txt holds the excerpts. runs/top_outline_e.patch holds
+the scripts as trial 2 ran them; the budget table above was taken on the plan as
+reviewed, before the tag tree and trial 2's changes, which the patch's ``make
+top-budget`` no longer reproduces to the net.
+
+Before the first trial
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tag bit (din0[31] of all eight SRAMs, review case F2) got a tree on its
+kept gcell rows in write_tracks.tcl: a buf_6 in the link column on each SRAM
+row's tag row, the north one beside the register and driving the south one
+down the link column, and one in each channel beside the buffers of the tag
+pins of columns 1 to 3, eight in all. Every long wire of the tree ends at one
+of them, which sink_buffers.tcl leaves alone as it does the track buffers.
+scripts/held_slew.tcl takes the slew at every input of the held write path
+(drivers, track buffers, the tag tree, the buffers at the din0 pins) and at the
+din0 pins on the fenced floorplan, with placement parasitics at the slow
+corner. On trial 2's fenced floorplan it read 819 pins, none over 0.75 ns, the
+worst 0.529 ns at the south tag buffer in the link column; with a limit of
+0.3 ns it fails (402 pins over), as it must.
+
+Trial 1
+~~~~~~~
+
+Trial 1 is outline E as reviewed, with the tag tree. Its first run stopped at
+legalization: the 390 tap cells under the placement blockages of the tile
+channels failed the legalizer's row check (DPL-0004). tapcell.tcl then removed
+the channels' row pieces and their taps (786 pieces and 393 taps, with the
+pieces in the tiles' halos, which its own tap-reach check found without a tap
+in two floorplan runs), and the blockages stayed. The next run placed 21,527 cells (0.2847 mm2 with taps of
+0.0116 mm2) at 38.7% top utilization, with 649 sink buffers, 1,668 repair
+buffers and 381 port buffers, and no cell in a tile channel. The global route
+ended with 1,853 overflows (met4 1,008). Placed timing met setup with 1.95 ns of
+slack at the slow corner (OCV derates and clock uncertainty of func.sdc) and
+read hold -0.89 ns with ideal clocks, on the tiles' scan outputs as in outline
+D. No repair buffer stood on the write data (187 in outline D's trial 2).
+
+The din0 bands, the cause that outline D's trial 2 named, fell from 644 and 286
+overflows over SRAMs 1 and 3 to 112 and 48 (runs/top_outline_e_trial1.png, made
+by scripts/placement_map.py: macros grey, cells coloured by unit, repair buffers
+white, congested gcells red for one overflow to magenta for eight or more).
+Trial 1's reports named three causes of what was left:
+
+- The global placer took the area of the blockages off every fence. The north
+  fence had 69,714 um2 of free area (GPL-1003) against 112,655 in outline D's
+  trial 2, a minimum density of 0.91, and its placement reverted to iteration
+  379 at 25% overflow (GPL-0999) with no routability inflation (GPL-1014,
+  +0.00% against +62.1%). The north strip overflowed by 259 and the tops of
+  tiles 1 and 2 by 514, on merge_sort's nets, and the global route's own timing
+  read -7.59 ns on a merge_sort path whose last gate drove a 7.6 ns wire.
+- The top of the link column carried 261 nets against 302 tracks (86%), 240 of
+  them the data into the write registers, and the nets that found no track went
+  down over SRAM 1, where no vertical layer is free (458 overflows there, 93 in
+  the link column).
+- Channel 0 carried 86 nets against 107 tracks (80%) and spilled over SRAM 3
+  (193). Channel 2 carried 61 (57%), the only line with tracks to spare.
+
+Since the north fence did not converge, trial 1's count of 1,853 comes from a
+placement that the placer itself gave up on; the nets of a converged placement
+are in trial 2.
+
+Trial 2
+~~~~~~~
+
+Trial 2 answers the three causes:
+
+- The tile channels are plain by their missing rows alone, without blockages,
+  so the placer counts them as unusable sites and takes nothing off the fences.
+- 10 um of channel 2 go to the link column (113 to 118 um) and to channel 0 (40
+  to 45 um); channel 2 is 30 um. The die is unchanged.
+
+Its first run left 65,770 overflows (layer total; the congestion report lists
+only 20,000 gcells). The global placer keeps the port buffers out of every
+fence, and it had put 240 of the link pins' buffers in the link column down to
+the south SRAM row; sink_buffers.tcl gave each a load-end buffer there, the
+move of each port buffer to the cells that it serves, which ran before
+legalization, followed that buffer, and the link data crossed every SRAM of
+columns 0 and 1. The move now runs before the load-end buffers
+(port_buffers.tcl). The second run left 9,128: the 64 tie cells of the tile
+inputs (cfg_tile_id, xchg_west_in of tile 0, xchg_east_in of tile 3), which
+belong to no fence and had found rows only in the tile channels before, went
+below the north SRAM row, and their nets crossed its top, up to 32 at a
+channel. They now stand on the rows of their pins beside the faces that hold
+them and are released for legalization, which keeps their padding (held, 52 of
+them failed the legalizer's padding check). Neither run is a trial of the plan;
+both figures are flow faults, fixed as named.
+
+The third run placed 22,093 cells (0.2934 mm2) at 39.8% top utilization, with a
+routability inflation of 53.5%, 365 port buffers moved, 787 sink buffers and
+2,100 repair buffers, and no cell in a tile channel. The global route ended with
+5,759 overflows (met4 3,618). Placed setup met with 0.93 ns at the slow corner,
+hold read -0.89 ns with ideal clocks, and the global route's own timing read
+-1.66 ns on a merge_sort path over detoured wires. With the north fence
+converged, the north strip and the tiles' tops fell from 773 to 701 overflows,
+but the top of the north SRAM row overflowed across all four columns, vertical,
+in the upper 150 to 200 um of the SRAMs (runs/top_outline_e_trial2.png). That
+overflow reaches down into the din0 bands of SRAMs 1 and 3 (1,329), on the nets
+of the SRAM inputs and of the data into the write registers, not on the write
+tracks:
+
+=================================  ====================  ==============  ==============
+nets across the top of the north   outline D, trial 2    outline E,      outline E,
+SRAM row, placed (used tracks)                           trial 1         trial 2
+=================================  ====================  ==============  ==============
+link column                        258 of 302 (85%)      261 (86%)       325 of 315 (103%)
+channel 0                          95 of 107 (89%)       86 (80%)        104 of 120 (87%)
+channel 1                          78 of 107 (73%)       78 (73%)        92 of 107 (86%)
+channel 2                          65 of 107 (61%)       61 (57%)        68 of 80 (85%)
+channel 3                          66 of 86 (77%)        66 (77%)        67 of 86 (78%)
+all five                           562 of 709 (79%)      552 (78%)       656 of 708 (93%)
+=================================  ====================  ==============  ==============
+
+The converged placement brought 104 more nets across that line than trial 1 did,
+64 of them at the link column: besides the 240 write data nets, scan enables,
+resets and repair buffers of cells that belong to no fence came down the link
+column, and the 5 um that it gained from channel 2 held none of them. Channel 2,
+narrowed, rose from 57% to 85% and overflowed over SRAM 5 (758).
+
+Overflow by region
+~~~~~~~~~~~~~~~~~~
+
+scripts/overflow_regions.py, by the region that holds the centre of each
+congested gcell. A din0 band is the height of an SRAM's din0 pins over its
+width, which holds its write tracks; the rest of the SRAM holds the others.
+
+====================================  ==================  ==========  ==========
+region                                outline D, trial 2  outline E,  outline E,
+                                                          trial 1     trial 2
+====================================  ==================  ==========  ==========
+over SRAM 1 (north, column 0), band   644                 112         777
+over SRAM 1, rest                     372                 346         754
+over SRAM 3 (north, column 1), band   286                 48          552
+over SRAM 3, rest                     180                 145         618
+over SRAM 5 (north, column 2)         46                  21          758
+over SRAM 7 (north, column 3)         18                  25          629
+over the south SRAMs                  23                  15          33
+link column                           169                 93          280
+west of tile 0                        0                   4           0
+channels 0, 1, 2, 3                   51, 26, 20, 18      51, 20, 8,  130, 65, 36,
+                                                          17          45
+row gap and south margin              9                   9           19
+distribution strip                    207                 112         222
+tile channels                         2                   4           1
+over tiles 0, 1, 2, 3                 141, 297, 38, 3     16, 199,    135, 430,
+                                                          315, 34     113, 4
+north strip                           94                  259         158
+all                                   2,644               1,853       5,759
+====================================  ==================  ==========  ==========
+
+==================================  ====================  ====================  ====================
+figure                              outline D, trial 2    outline E, trial 1    outline E, trial 2
+==================================  ====================  ====================  ====================
+die (um2)                           3,365,709             3,365,709             3,365,709
+top utilization, placed             39.5%                 38.7%                 39.8%
+placed cells                        21,726                21,527                22,093
+routability inflation               +62.1%                +0.0% (reverted)      +53.5%
+sink and repair buffers             974, 2,104            649, 1,668            787, 2,100
+repair buffers on the write data    187                   0                     0
+global-route overflow               2,644                 1,853                 5,759
+placed setup, slow corner (ns)      +1.39                 +1.95                 +0.93
+placed hold, ideal clocks (ns)      -0.88                 -0.89                 -0.89
+global-route timing, setup (ns)     +0.168                -7.59                 -1.66
+cells in the tile channels          60                    0                     0
+==================================  ====================  ====================  ====================
+
+The repair buffers by kind are in runs/top_outline_e_trials.txt: in trial 2
+481 on buffer_write's own nets (the data into the write registers), 327 at the
+top level, 261 in link_align, 247 in merge_sort, 228 on the other SRAM inputs,
+205 in buffer_read and 139 on tile inputs.
+
+What limits it
+--------------
+
+Every vertical wire between the SRAM rows and the strips above them passes
+through five gaps: the link column and the four channels, 708 tracks in all,
+whose widths add up to the die width less four SRAM widths. Over the SRAMs
+and the tiles only met5 is free, and it runs east and west. The top of the
+north SRAM row has to carry the data into the 240 write registers, the read
+data of the 240 read registers, the SRAMs' addresses and controls, and the scan
+enables and resets of the registers below it: 552 to 656 placed nets in
+outlines D and E, 78 to 93% of the tracks, where the fills that have routed
+without overflow are 52% in the link column and 71% in a channel. The write
+data alone take 240 of the link column's 315 tracks (76%). Trial 2 moved width
+from the one gap with tracks to spare, and the overflow moved with it: the
+narrowed channel went from 57% to 85%. The die limit leaves 4,291 um2 over this
+die, about 2.4 um of width at its height, and outline C's trial 4 cleared the
+corner of the link column only with 30 um more. So the line overflows for a
+cause that no move within the die can answer, and by the attempt's rule the
+attempt stops after trial 2: no third trial was run.
+
+The north strip and the tops of the tiles under it overflowed in every trial at
+this die (429 in outline D's trial 2, 773 in trial 1 and 701 in trial 2 here,
+counting tiles 1 and 2), on merge_sort's
+nets, and the distribution strip by 112 to 222; neither strip can grow within
+the die either.
+
+Outline E is not adopted. At the die limit the fewest overflows, 1,853, came
+from trial 1, whose north fence did not converge; the best converged placement
+stays outline D's trial 2 (2,644). The released floorplan (4,102,054 um2,
+21.9%) stands, and main's flow and RTL are release 1.0's.
 
 Not run
 -------
 
-No placement, global route or timing of outline E was run, by the rule above,
-so the budget's figures for the write path are estimates that no placed
-database checks, and the write path's timing was analysed only on the first
-version of the plan (without the drivers). No IR-drop analysis was made for
-this floorplan. The attempt's changes are kept as runs/top_outline_e.patch (RTL
-of outline D, flow and the budget target, against commit b038f96); main's RTL
-and flow are release 1.0's.
+No clock tree, detailed route, IR-drop analysis or sign-off of outline E was
+run; its timing figures are placed and global-route figures with ideal clocks.
+The budget's calibrated table above was not taken again on the placed trials.
+Trial 2's runs kept their databases outside the repository; the scripts of
+trial 1 are those of the patch with these differences: link column 113 um and
+channels 40, 40, 40 and 32 um, placement blockages over the tile channels,
+the port buffers moved in detail_place.tcl just before legalization, no tie
+cells held beside the tile pins, and the write registers held within 20 sites
+of their first site. runs/top_outline_e.patch (against commit 5094fbc) applies
+to main; ``make top-place`` and ``make top-grt`` then run trial 2 in about 15
+minutes at eight threads.

@@ -70,8 +70,8 @@ outline E; neither changes an RTL or flow script.
 | tile scan shift, 2 chains at 40 ns | every chain end to end | 916 and 916 flip-flops, pass | rebuild 17, `make scan-shift` |
 | tile sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clone; it passes here), 13.85 mW | rebuild 17 |
 | top cells (planned 12,000) | at most 1.5 x 24,000 | 17,775 synthesized, 24,641 placed as sign-off counts them | rebuild 17 |
-| top utilization of the area left by tiles, SRAMs and halos | 44% | 21.9%, missed: four topologies tried; the signed-off one routes only with channels and strips this wide, outline B (unrotated SRAMs) routed globally at 19.8% and overflowed at 27.0%, outline C (tile-aligned SRAM columns) kept 1,075 overflows at 33.4%, outline D (outline C redrawn) 2,644 at 39.5% placed, outline E (outline D with the write data on assigned tracks) stopped at its wire budget | rebuild 17, runs/top_outline_b.rst, runs/top_outline_c.rst, runs/top_outline_d.rst, runs/top_outline_e.rst, open |
-| top die area (the locked outline goal) | at most 3,370,000 um2 | 4,102,054 um2 (2,065.86 x 1,985.64 um); at the limit outline D placed at 3,365,709 um2 with setup met and 2,644 global-route overflows, outline C at 3,364,607 um2 with 19,321; outline E's calibrated wire budget puts the topology's lines at the fills that have routed only at about the signed-off die | rebuild 17, runs/top_outline_d.rst, runs/top_outline_e.rst, open |
+| top utilization of the area left by tiles, SRAMs and halos | 44% | 21.9%, missed: four topologies tried; the signed-off one routes only with channels and strips this wide, outline B (unrotated SRAMs) routed globally at 19.8% and overflowed at 27.0%, outline C (tile-aligned SRAM columns) kept 1,075 overflows at 33.4%, outline D (outline C redrawn) 2,644 at 39.5% placed, outline E (outline D with the write data on assigned tracks) 1,853 at 38.7% with its north fence unconverged and 5,759 at 39.8% converged | rebuild 17, runs/top_outline_b.rst, runs/top_outline_c.rst, runs/top_outline_d.rst, runs/top_outline_e.rst, open |
+| top die area (the locked outline goal) | at most 3,370,000 um2 | 4,102,054 um2 (2,065.86 x 1,985.64 um); at the limit outline D placed at 3,365,709 um2 with setup met and 2,644 global-route overflows, outline C at 3,364,607 um2 with 19,321; outline E placed there twice, 1,853 overflows with its north fence unconverged and 5,759 converged, the top of the north SRAM row carrying 78 to 93% of its vertical tracks | rebuild 17, runs/top_outline_d.rst, runs/top_outline_e.rst, open |
 | channels between tiles | at most 40 um | 39.775 um, all three (two were 40.235 um up to rebuild 14, review case B2) | rebuild 17, floorplan check |
 | top global route | no overflow | none on either full global route of the route stage (33 and 27 on rebuild 13), after the rows over the SRAM north faces were cut back to the next routing-cell boundary | rebuild 17, runs/top_route_6.rst |
 | top scan shift, 11 chains at 40 ns | every chain end to end | 12,481 flip-flops, all 11 chains pass on the final netlist | rebuild 17, `make scan-shift` |
@@ -165,15 +165,16 @@ beside the link column, where the write data of all four SRAM columns leaves
 it at the heights of the din0 pins (93 din0 nets against 53 met5 tracks in
 their band over the west SRAMs, with too few vertical tracks for the jogs).
 Outline E (runs/top_outline_e.rst) put that write data on met5 tracks of its
-own over the whole height of each SRAM row, with every jog in a channel, and its
-din0 bands fell to about half of their tracks in the budget. The budget, now
-calibrated on four placed trials and the signed-off floorplan
-(scripts/budget_calibration.py), puts the topology's other lines (the top of
-the link column, the SRAM channels and both strips) at 1.2 to 4.7 times the
-highest fills that have routed without overflow, and those fills would need
-about the signed-off die, so by the attempt's rule outline E was not placed and
-no further area attempt follows. signoff/pending lists both with the best
-figure of each attempt. Weaknesses: the row_* and list_* budgets hold with 0.08 and 0.07 ns of
+own over the whole height of each SRAM row, with every jog in a channel, and was
+placed and globally routed twice at the same die. In trial 1 the din0 bands'
+overflow fell from 930 to 160, but its count of 1,853 owed much to a north fence
+whose placement did not converge, and trial 2, converged, left 5,759: the top of
+the north SRAM row, which every vertical wire between the SRAM rows and the
+strips crosses in the link column or a channel, carried 656 nets on 708 tracks,
+the write data alone 76% of the link column, and width moved between those gaps
+moved the overflow with it. No move within the die answers that, so the attempt
+stopped after two trials and no further area attempt follows. signoff/pending
+lists both with the best figure of each attempt. Weaknesses: the row_* and list_* budgets hold with 0.08 and 0.07 ns of
 margin at the fast corner; the tile trunk is tapped in whole buffer stages and
 on a net of the register tree's delay buffers, so the tiles share that padding;
 four delay buffers still stand ahead of the configuration gate and two ahead of
