@@ -502,4 +502,6 @@ the port buffers moved in detail_place.tcl just before legalization, no tie
 cells held beside the tile pins, and the write registers held within 20 sites
 of their first site. runs/top_outline_e.patch (against commit 5094fbc) applies
 to main; ``make top-place`` and ``make top-grt`` then run trial 2 in about 15
-minutes at eight threads.
+minutes at eight threads. Applied to commit 22689ec in a fresh worktree with an
+empty build folder and the tile views of rebuild 17, they gave trial 2's 39.8%
+top utilization and 5,759 overflows again.

@@ -50,8 +50,9 @@ and hold +0.054 ns against +0.057 ns. Rebuild 18, one `make -k signoff` in a
 fresh clone of commit 26f7ff0 on rebuild 17's machine, gave every sign-off
 figure of rebuild 17 again (runs/release_1.rst). CI (`bash .ci/run`) passed in a clean clone
 with an empty HOME on commit 7610396 (the release commit), on commit 26f7ff0,
-which adds the record of outline D, and on commit adb0102, which adds that of
-outline E; neither changes an RTL or flow script.
+which adds the record of outline D, on commit adb0102, which adds that of
+outline E, and on commit 22689ec, which adds outline E's placed trials; none
+changes an RTL or flow script.
 
 | target | limit | measured | run |
 |---|---|---|---|
