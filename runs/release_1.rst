@@ -33,6 +33,15 @@ reports equal to rebuild 17's, the same flat timing excerpts apart from the
 run times, and the project's scripts passing (scan shift, reset-x, 21.9% top
 utilization, idle power 5.2%). Release 1.0 therefore still rebuilds from main.
 
+Rebuild 19, one ``make -k signoff`` call in a fresh clone of commit 1ecbca3
+(the placed trials of outline E, which change no RTL or flow script) on the
+same machine, with an empty build folder, started at 02:59 UTC and ended with
+exit 0 at 05:40 UTC. Its four sign-off reports give the same verdicts and every
+figure of rebuild 17's but the bench's RTL simulation time, and the project's
+scripts passed (scan shift of both levels, reset-x, 21.9% top utilization, flat
+timing of both tops met in every session, idle power 5.2% at 18 cycles per
+event). Release 1.0 still rebuilds from main at that commit.
+
 Verdicts
 --------
 

@@ -317,9 +317,10 @@ legalization: the 390 tap cells under the placement blockages of the tile
 channels failed the legalizer's row check (DPL-0004). tapcell.tcl then removed
 the channels' row pieces and their taps (786 pieces and 393 taps, with the
 pieces in the tiles' halos, which its own tap-reach check found without a tap
-in two floorplan runs), and the blockages stayed. The next run placed 21,527 cells (0.2847 mm2 with taps of
-0.0116 mm2) at 38.7% top utilization, with 649 sink buffers, 1,668 repair
-buffers and 381 port buffers, and no cell in a tile channel. The global route
+in two floorplan runs), and the blockages stayed. The next run placed 21,527
+cells (0.2847 mm2 with taps of 0.0116 mm2) at 38.7% top utilization, with 649
+sink buffers, 1,668 repair buffers and 381 port buffers, and no cell in a tile
+channel. The global route
 ended with 1,853 overflows (met4 1,008). Placed timing met setup with 1.95 ns of
 slack at the slow corner (OCV derates and clock uncertainty of func.sdc) and
 read hold -0.89 ns with ideal clocks, on the tiles' scan outputs as in outline
@@ -401,9 +402,10 @@ all five                           562 of 709 (79%)      552 (78%)       656 of 
 =================================  ====================  ==============  ==============
 
 The converged placement brought 104 more nets across that line than trial 1 did,
-64 of them at the link column: besides the 240 write data nets, scan enables,
-resets and repair buffers of cells that belong to no fence came down the link
-column, and the 5 um that it gained from channel 2 held none of them. Channel 2,
+64 of them at the link column: besides the 240 write data nets, nets of the
+scan enable tree, of the resets and of repair buffers, none of which belongs to
+a fence, came down the link column, and the 5 um that it gained from channel 2
+held none of them. Channel 2,
 narrowed, rose from 57% to 85% and overflowed over SRAM 5 (758).
 
 Overflow by region
@@ -480,9 +482,8 @@ attempt stops after trial 2: no third trial was run.
 
 The north strip and the tops of the tiles under it overflowed in every trial at
 this die (429 in outline D's trial 2, 773 in trial 1 and 701 in trial 2 here,
-counting tiles 1 and 2), on merge_sort's
-nets, and the distribution strip by 112 to 222; neither strip can grow within
-the die either.
+counting tiles 1 and 2), on merge_sort's nets, and the distribution strip by
+112 to 222; neither strip can grow within the die either.
 
 Outline E is not adopted. At the die limit the fewest overflows, 1,853, came
 from trial 1, whose north fence did not converge; the best converged placement
@@ -495,7 +496,7 @@ Not run
 No clock tree, detailed route, IR-drop analysis or sign-off of outline E was
 run; its timing figures are placed and global-route figures with ideal clocks.
 The budget's calibrated table above was not taken again on the placed trials.
-Trial 2's runs kept their databases outside the repository; the scripts of
+The runs kept their databases outside the repository; the scripts of
 trial 1 are those of the patch with these differences: link column 113 um and
 channels 40, 40, 40 and 32 um, placement blockages over the tile channels,
 the port buffers moved in detail_place.tcl just before legalization, no tie

@@ -48,7 +48,8 @@ same kind gave the same four verdicts and the same tile and tile ECO figures, an
 a top with 24,643 placed cells against 24,641, setup +0.244 ns against +0.242 ns
 and hold +0.054 ns against +0.057 ns. Rebuild 18, one `make -k signoff` in a
 fresh clone of commit 26f7ff0 on rebuild 17's machine, gave every sign-off
-figure of rebuild 17 again (runs/release_1.rst). CI (`bash .ci/run`) passed in a clean clone
+figure of rebuild 17 again, and so did rebuild 19, one of commit 1ecbca3, but
+for the bench's simulation time (runs/release_1.rst). CI (`bash .ci/run`) passed in a clean clone
 with an empty HOME on commit 7610396 (the release commit), on commit 26f7ff0,
 which adds the record of outline D, on commit adb0102, which adds that of
 outline E, and on commit 22689ec, which adds outline E's placed trials; none
