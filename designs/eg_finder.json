@@ -73,6 +73,7 @@
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=resets",
+      "+test=ctrl_transfer",
       "+test=links",
       "+test=control"
     ]

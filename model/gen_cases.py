@@ -518,6 +518,19 @@ def plain_case(name, seed, sets, count, differ=None):
     return case
 
 
+def transfer_case():
+    # every event tells the reset values, the old set and the committed set apart
+    rng = random.Random(12)
+    case = TopCase("ctrl_transfer", [(30, 200, 0), (50, 100, 0)])
+    while len(case.events) < 12:
+        rows = random_event(rng, clusters=rng.randrange(3, 12))
+        pairs = ((0, 1), (0, 2), (1, 2))
+        if all(model.event_stream(rows, *entry, 6) for entry in case.sets) and all(
+                streams_differ(rows, case.sets[first], case.sets[second]) for first, second in pairs):
+            case.add(rows)
+    return case
+
+
 def top_cases():
     return [
         workload_case(),
@@ -528,6 +541,7 @@ def top_cases():
         plain_case("core_reset", 6, [(22, 60, 0), (40, 20, 0)], 40, differ=(1, 2)),
         plain_case("ctrl_reset", 7, [(45, 100, 0)], 40, differ=(0, 1)),
         plain_case("resets", 8, [(35, 80, 0), (60, 10, 0)], 100, differ=(0, 1)),
+        transfer_case(),
         plain_case("links", 9, [(20, 40, 0), (20, 40, 1 << 6), (20, 40, 1 << 6 | 1 << 17), (20, 40, 1 << 2)], 40),
         plain_case("control", 10, [(50, 30, 0), (70, 200, 0x0A000), (25, 200, 0x0A000)], 16),
         ownership_case(),

@@ -29,6 +29,7 @@ module config_sync
   logic                      acknowledge_sync;
   logic                      commit_pending;
   logic                      resend_pending;
+  logic                      defaults_pending;
   logic                      transfer_start;
   logic [THRESHOLD_BITS-1:0] committed_threshold;
   logic [FRACTION_BITS-1:0]  committed_fraction;
@@ -48,18 +49,29 @@ module config_sync
 
   assign transfer_start = core_active && !request && !acknowledge_sync && (commit_pending || resend_pending);
 
-  // the committed set may change only between transfers, so it is stable while the request is up
-  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
-    if (!ctrl_rst_n) begin
-      committed_threshold <= DEFAULT_THRESHOLD;
-      committed_fraction <= DEFAULT_FRACTION;
-      committed_mask <= '0;
-      committed_delay <= '0;
-    end else if (transfer_start && commit_pending) begin
+  // The committed set has no reset, so that a control reset never changes it while the core
+  // may still capture it on a request that the reset has cut. It changes only at the start
+  // of a transfer; the first transfer after a control reset loads the reset values, unless
+  // a COMMIT asks for the staged set.
+  always_ff @(posedge ctrl_clk) begin
+    if (transfer_start && commit_pending) begin
       committed_threshold <= staged_threshold;
       committed_fraction <= staged_fraction;
       committed_mask <= staged_mask;
       committed_delay <= staged_delay;
+    end else if (transfer_start && defaults_pending) begin
+      committed_threshold <= DEFAULT_THRESHOLD;
+      committed_fraction <= DEFAULT_FRACTION;
+      committed_mask <= '0;
+      committed_delay <= '0;
+    end
+  end
+
+  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
+    if (!ctrl_rst_n) begin
+      defaults_pending <= 1'b1;
+    end else if (transfer_start) begin
+      defaults_pending <= 1'b0;
     end
   end
 

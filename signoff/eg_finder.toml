@@ -62,7 +62,7 @@ reason = "request and acknowledge of the configuration transfer and of the statu
 scheme = "qualified"
 from = ["u_config_sync.committed_threshold", "u_config_sync.committed_fraction", "u_config_sync.committed_mask", "u_config_sync.committed_delay"]
 to = ["u_config_sync.threshold", "u_config_sync.fraction", "u_config_sync.link_mask", "u_config_sync.read_delay"]
-reason = "the committed set changes only between transfers and is captured in clk on the synchronized request"
+reason = "the committed set has no reset and changes only at the ctrl_clk edge that raises the request, so it is stable while the core captures it in clk on the synchronized request; the next change waits for the acknowledge to return, and after a control reset for the reset's minimum length, by which the core has seen the request fall"
 
 [[crossing]]
 scheme = "qualified"

@@ -595,10 +595,17 @@ module eg_finder_tb;
 
   int ctrl_release_cycle = 0;
 
-  task automatic ctrl_reset(int length, real phase = 0.5);
-    @(posedge ctrl_clk);
-    #(safe_phase(phase) * CTRL_PERIOD);
+  // asserted at a phase of ctrl_clk, or at once where the caller has timed it
+  real ctrl_assert_time = 0.0;
+  real ctrl_release_time = 0.0;
+
+  task automatic ctrl_reset(int length, real phase = 0.5, bit now = 1'b0);
+    if (!now) begin
+      @(posedge ctrl_clk);
+      #(safe_phase(phase) * CTRL_PERIOD);
+    end
     ctrl_rst_n = 1'b0;
+    ctrl_assert_time = $realtime;
     // a transfer still in flight may or may not reach the core
     for (int j = 0; j < change_count; j++)
       if (change_time[j] + change_window[j] > $realtime)
@@ -606,6 +613,7 @@ module eg_finder_tb;
     repeat (length) @(posedge ctrl_clk);
     #(0.35 * CTRL_PERIOD);
     ctrl_rst_n = 1'b1;
+    ctrl_release_time = $realtime;
     ctrl_release_cycle = ctrl_cycle + 1;
     staged_set = 0;
     add_change(0, $realtime, 4.0 * CTRL_PERIOD + transfer_window());
@@ -982,6 +990,75 @@ module eg_finder_tb;
     end
   endtask
 
+  // A control reset at each clk cycle of the transfer that follows a COMMIT, with events at
+  // the full rate whose streams differ under the reset values (set 0), the old set (1) and
+  // the committed set (2). An event written while ctrl_rst_n is low may see set 1 or set 2
+  // only; set 0 is allowed from the release on. The reset is held 6 ctrl_clk cycles, over
+  // 18 clk cycles, so that at least one event of each offset is written while it is low.
+  localparam int TRANSFER_CYCLES = 30;
+  localparam int TRANSFER_EVENTS = 10;
+
+  task automatic run_ctrl_transfer();
+    int file = 0;
+    int during = 0;
+    int written_low;
+    load_case("ctrl_transfer");
+    start_up(1);
+    random_skews(7);
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++) begin
+      int first_entry;
+      int base;
+      if (offset > 0)
+        commit_set(1);
+      write_set(2, 0);
+      first_entry = entry_count;
+      base = cycle + 4;
+      fork
+        for (int k = 0; k < TRANSFER_EVENTS; k++) begin
+          wait_cycle(base + 18 * k - 2);
+          send(file, base + 18 * k);
+          file = (file + 1) % event_count;
+        end
+        begin
+          // the COMMIT by hand, since the reset may cut its acknowledge
+          wait_cycle(base + 18);
+          @(negedge ctrl_clk);
+          ctrl_req <= 1'b1;
+          ctrl_write <= 1'b1;
+          ctrl_addr <= COMMIT;
+          ctrl_wdata <= 16'($urandom);
+          @(posedge ctrl_ack);
+          commit_seen($realtime);
+          fork
+            begin
+              @(negedge ctrl_clk);
+              ctrl_req <= 1'b0;
+            end
+            begin
+              // offset 0 is the first clk edge after the edge at which ctrl_ack rose
+              @(posedge clk);
+              #((real'(offset) + 0.3) * period);
+              ctrl_reset(6, 0.0, 1'b1);
+            end
+          join
+        end
+      join
+      drain();
+      // events whose row 0 was written between the assertion and the release
+      written_low = 0;
+      for (int entry = first_entry; entry < entry_count; entry++)
+        if (edge_time(entry_first_write[entry]) > ctrl_assert_time &&
+            edge_time(entry_first_write[entry] + 1) < ctrl_release_time)
+          written_low++;
+      if (written_low == 0)
+        fail($sformatf("offset %0d: no event written while ctrl_rst_n was low", offset));
+      during += written_low;
+      expect_register(CONTROL_STATUS, 16'h0002);
+    end
+    $display("ctrl_transfer: %0d events written while ctrl_rst_n was low, at %0d offsets", during,
+             TRANSFER_CYCLES);
+  endtask
+
   task automatic run_links();
     int base;
     int k = 0;
@@ -1197,6 +1274,7 @@ module eg_finder_tb;
       "core_reset": run_core_reset();
       "ctrl_reset": run_ctrl_reset();
       "resets": run_resets();
+      "ctrl_transfer": run_ctrl_transfer();
       "links": run_links();
       "control": run_control();
       default: fail($sformatf("unknown test %s", test_name));

@@ -49,7 +49,6 @@ top-floorplan: top-synth top-views
 top-place: top-floorplan
 	@$(stamp) $(top_stamp)-place $(top_results)/3_place.odb \
 	  $(top_stamp)-floorplan $(top_scripts) -- $(top_run) do-place
-	@openroad -python -exit $(PROJECT_ROOT)/scripts/top_utilization.py $(top_results)/3_place.odb | tail -1
 
 top-cts: top-place
 	@$(stamp) $(top_stamp)-cts $(top_results)/4_cts.odb \

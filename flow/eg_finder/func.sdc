@@ -86,8 +86,11 @@ set_max_delay 12.5 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # control to core crossings
-# The request bits enter two-stage synchronizers, and the committed set is held stable from
-# before the request until the acknowledge returns, at least two clk cycles after it is seen.
+# The request bits enter two-stage synchronizers. The committed set has no reset and changes
+# only at the ctrl_clk edge that raises the request, at least one clk cycle before the core
+# can see it, so it is stable while the core can capture it: the next change waits for the
+# acknowledge to rise and fall, and after a control reset for the reset's minimum length of
+# four ctrl_clk cycles, long after the core has seen the request fall (two clk cycles).
 # One clk period bounds both, and hold is not checked across the asynchronous clocks.
 set control_to_core [get_pins -hierarchical {
   u_config_sync/u_sync_request/stage1*/D
