@@ -317,10 +317,13 @@ Control reset alone
 
 The control port does not acknowledge while ctrl_rst_n is low or being released.
 Every register returns to its reset value, and after the release the control
-domain sends this default set to the core as if it had been committed. Until the
-set arrives the core keeps running with its old set. A request held during the
-reset is taken at the third ctrl_clk edge, counting the edge that first samples
-ctrl_rst_n high as the first.
+domain sends this default set to the core as if it had been committed. From the
+assertion until that set arrives the core runs with its old set, or with the set
+whose transfer the reset interrupted, which the core may still take in the first
+clk cycles of the reset; it never takes the reset values before the release, and
+never a mixture of two sets. A request held during the reset is taken at the
+third ctrl_clk edge, counting the edge that first samples ctrl_rst_n high as the
+first.
 
 Configuration
 -------------
@@ -665,4 +668,10 @@ fa7c80c  the alignment FIFO storage on a clock gate of its own, enabled while an
          129b94d after the global route of its rebuild read hold -3.93 ns, and applied
          again once the route stage repaired timing after the antenna diodes and the
          distribution strip was widened
+c9d84fc  the committed configuration set without its asynchronous reset, loaded with
+         the reset values by the first transfer after a control reset, because a
+         control reset during a transfer handed the core the reset values while
+         ctrl_rst_n was low (top testbench, test ctrl_transfer, which fails on the
+         RTL before it); the set after a control reset is as Control reset alone
+         states
 =======  ============================================================================
