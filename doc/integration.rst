@@ -153,7 +153,7 @@ Resets
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer on the ungated clock of their domain. They can come from
 any source and need no timing relation to the clocks. The clock of the domain
-must run while its reset is low.
+must run for at least the minimum length of its reset.
 
 ===========  ==========  ==================  ==================================
 reset        clock       minimum length      after the release

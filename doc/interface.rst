@@ -97,15 +97,21 @@ COMMIT reads zero.
 
 CONTROL_STATUS bit 0 is high from the edge at which a COMMIT is acknowledged
 until the core has taken the set and the handshake has ended, and while a
-transfer after a reset is in progress. Bit 1 is high while the core is out of
-reset and has taken its configuration after its last reset.
+transfer after a reset is in progress. With no transfer in progress, a read
+returns bit 0 low from the seventh ctrl_clk edge after the one at which ctrl_ack
+rises for the COMMIT. Bit 1 is high while the core is out of reset and has taken
+the set sent after the last reset of either domain. After a reset of one domain
+alone it reads high from the ninth ctrl_clk edge, counting the edge that first
+samples that reset high as the first.
 
 The registers from 0x10 are core status. The control domain holds a snapshot of
 them that is renewed at least every 12 ctrl_clk cycles through a four-phase
 handshake, so a read returns a value that the core held at most 12 ctrl_clk
-cycles earlier. ALIGN_ERRORS and EVENTS_WRITTEN are cleared only by rst_n. While
-the core is in reset, and until it has taken its configuration after the reset,
-these registers read zero.
+cycles earlier. After a control reset they read zero until the first snapshot,
+which a read returns from the ninth ctrl_clk edge, counting the edge that first
+samples ctrl_rst_n high as the first. ALIGN_ERRORS and EVENTS_WRITTEN are
+cleared only by rst_n. While the core is in reset, and until it has taken its
+configuration after the reset, these registers read zero.
 
 Where requests meet
 -------------------
@@ -115,7 +121,8 @@ case                                           outcome
 =============================================  ==============================================
 COMMIT while a transfer is in progress         held, carried out when the transfer ends, with
                                                the staged registers as they are then
-staged register written after COMMIT           not part of that set, part of the next
+staged register written after COMMIT           part of that set while the COMMIT is held,
+                                               otherwise part of the next
 COMMIT during a core reset                     held until the core is out of reset
 status read while the core updates it          the last snapshot, at most 12 ctrl_clk old
 set arriving during an event                   the event keeps its set, see the specification

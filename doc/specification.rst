@@ -303,14 +303,15 @@ Core reset alone
 
 Every event in the links, the buffer, the tiles and the merge is discarded, and
 cand_valid is low from the first clk edge of the reset on. The SRAM contents are
-kept but no slot is marked written. The control domain sees the core in reset
-within three ctrl_clk edges and reads every core status register as zero until
-the core is back. Control accesses complete as usual. When the core comes out of
-reset the control domain sends the committed configuration set again, and the
-core ignores the links until that set has arrived. The link port accepts events
-from clk cycle 40 after rst_n rises (the first edge at which rst_n is sampled high
-is cycle 0), provided ctrl_clk runs and ctrl_rst_n is high. Alignment then starts
-afresh, so the first event after a core reset must carry an orbit marker.
+kept but no slot is marked written. A read performed from the fourth ctrl_clk
+edge after rst_n falls returns zero for every core status register and for
+CONTROL_STATUS bit 1, until the core is back. Control accesses complete as
+usual. When the core comes out of reset the control domain sends the committed
+configuration set again, and the core ignores the links until that set has
+arrived. The link port accepts events from clk cycle 40 after rst_n rises (the
+first edge at which rst_n is sampled high is cycle 0), provided ctrl_clk runs
+and ctrl_rst_n is high. Alignment then starts afresh, so the first event after a
+core reset must carry an orbit marker.
 
 Control reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -348,13 +349,13 @@ A COMMIT written while a transfer is still in progress is held and carried out
 when that transfer ends, with the staged registers as they are then. Every event
 whose row 0 is written to the buffer before ctrl_ack rises for COMMIT sees the
 old set. Every event whose row 0 is written after CONTROL_STATUS bit 0 has been
-read low again sees the new set (with no transfer in progress this is at most 4
-ctrl_clk periods plus 6 clk cycles after ctrl_ack rises). An event written in
-between sees one of the two, never a mixture. While the aligner is searching, masking a link takes effect at once, so a dead
-link can be masked even when it has stopped alignment. While it is aligned, a
-newly masked link leaves between two events, so that no event loses part of a
-link. Unmasking a link restarts alignment at once, because the unmasked link has
-no known phase.
+read low again sees the new set (with no transfer in progress the core has the
+new set at most 4 ctrl_clk periods plus 6 clk cycles after ctrl_ack rises). An
+event written in between sees one of the two, never a mixture. While the aligner
+is searching, masking a link takes effect at once, so a dead link can be masked
+even when it has stopped alignment. While it is aligned, a newly masked link
+leaves between two events, so that no event loses part of a link. Unmasking a
+link restarts alignment at once, because the unmasked link has no known phase.
 
 Pipeline
 --------
@@ -467,9 +468,13 @@ aligner returns to searching with every FIFO flushed, when
 * an orbit-marked word is popped at a row other than 0, or
 * at row 0 the unmasked links disagree on the orbit marker.
 
+An event cut by an alignment error is dropped: it gives no candidate and does not
+count in EVENTS_WRITTEN.
+
 Masked links are ignored and their FIFOs are kept empty. With every link masked
-the aligner stays searching. The aligner does not run while the core waits for
-its configuration after a reset.
+the aligner is searching. A set that masks every link while it is aligned takes
+effect between two events, like any newly masked link. The aligner does not run
+while the core waits for its configuration after a reset.
 
 Event buffer
 ------------
