@@ -189,10 +189,14 @@ signoff-tile: tile-abstract
 signoff-top: signoff-tile top-final
 	signoff run signoff/eg_finder.toml --record
 
-# The frozen design first, with its scripts, then the ownership-rule ECO on its databases
-# and flat timing of the ECO top. Run it without -j: the scripts' targets (scan-shift-top,
+# Both levels of the frozen design and of the ownership-rule ECO with their sign-off runs,
+# then every script of the project, each run even when another misses; the target fails
+# when one of them misses or fails. Run it without -j: the scripts' targets (scan-shift-top,
 # flat-timing, idle-power) read the top's results but do not name its stages.
-signoff: signoff-top scan-shift reset-x top-utilization flat-timing idle-power eco-signoff flat-timing-eco
+signoff_scripts = scan-shift reset-x top-utilization flat-timing idle-power flat-timing-eco
+signoff: signoff-top eco-signoff
+	@$(MAKE) --no-print-directory -k $(signoff_scripts) ECO_SIGNOFF= || \
+	  { echo "signoff: a script of the project missed or failed (see above; standing misses are in signoff/pending)"; exit 1; }
 
 # flat timing of the top and its four tiles from both levels' sign-off outputs
 flat_timing_out = $(PROJECT_ROOT)/build/flat_timing
@@ -203,8 +207,10 @@ flat-timing: kit-views
 	python3 scripts/flat_timing.py --out $(flat_timing_out)
 
 # the same on the ECO top and tile, against the ECO tile's budgets
+# ECO_SIGNOFF= takes the ECO's sign-off outputs as they stand
+ECO_SIGNOFF ?= eco-signoff
 .PHONY: flat-timing-eco
-flat-timing-eco: kit-views eco-signoff
+flat-timing-eco: kit-views $(ECO_SIGNOFF)
 	python3 scripts/flat_timing.py --top $(PROJECT_ROOT)/build/signoff/eg_finder_eco --top-module eg_finder \
 	  --block eg_tile=$(PROJECT_ROOT)/build/signoff/eg_tile_eco --budgets eg_tile=$(PROJECT_ROOT)/signoff/eg_tile_eco.toml \
 	  --out $(flat_timing_out)_eco

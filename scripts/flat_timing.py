@@ -153,6 +153,7 @@ def report(results, out):
     lines += table(rows) + [""]
 
     # the instance with the least margin stands for each port group
+    misses = []
     rows = [("mode", "corner", "ports", "check", "at port", "budget", "margin", "instance", "path")]
     for figures in results:
         worst = {}
@@ -165,10 +166,12 @@ def report(results, out):
             check = f"{direction} {'latest' if side == 'max' else 'earliest'}"
             rows.append((figures["mode"], figures["corner"], pattern, check, at,
                          f"{'<=' if side == 'max' else '>='} {limit}", f"{margin:.3f}", block, f"{start} -> {end}"))
+            if margin < 0:
+                misses.append(f"{figures['mode']} {figures['corner']} budget {pattern} {check} margin {margin:.3f} ns "
+                              f"at {block}")
     if len(rows) > 1:
         lines += table(rows) + [""]
 
-    misses = []
     for figures in results:
         for check in ("setup", "hold"):
             if figures[f"{check}_wns"] not in ("none",) and float(figures[f"{check}_wns"]) < 0:
@@ -196,7 +199,7 @@ def report(results, out):
                 if title.startswith(f"block_to_block, {check},"):
                     excerpt += [f"{figures['mode']} {figures['corner']}, {title}", "", text.strip(), ""]
     (out / "excerpt.txt").write_text("\n".join(excerpt))
-    return lines
+    return lines, misses
 
 
 def main():
@@ -247,9 +250,14 @@ def main():
                     errors.append(str(error))
             if errors:
                 raise FlatError("; ".join(errors))
-        for line in report(results, arguments.out):
+        lines, misses = report(results, arguments.out)
+        for line in lines:
             print(line)
-        print(f"flat_timing: done, {len(results)} sessions, reports in {arguments.out}")
+        if misses:
+            count = f"{len(misses)} {'miss' if len(misses) == 1 else 'misses'}"
+            print(f"flat_timing: MISSED, {count} in {len(results)} sessions, reports in {arguments.out}")
+            return 1
+        print(f"flat_timing: done, {len(results)} sessions met, reports in {arguments.out}")
         return 0
     except FlatError as error:
         print(f"flat_timing: FAIL, {error}")

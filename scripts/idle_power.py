@@ -377,6 +377,10 @@ def main():
               f"workload {results['workload']['cells_w'] * 1e3:.3f} mW, ratio {100 * ratio:.1f}%, "
               f"{verdict} the {100 * arguments.limit:.0f}% limit")
         (work / "summary.json").write_text(json.dumps({"spans_ns": spans, "results": results, "ratio": ratio}, indent=1))
+        if ratio > arguments.limit:
+            print(f"idle_power: MISSED, ratio {100 * ratio:.1f}% above the {100 * arguments.limit:.0f}% limit, "
+                  f"in {time.monotonic() - started:.0f} s, reports in {work}")
+            return 1
         print(f"idle_power: done in {time.monotonic() - started:.0f} s, reports in {work}")
         return 0
 

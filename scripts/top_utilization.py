@@ -6,8 +6,9 @@ Run with OpenROAD's Python, on a placed database or on a DEF with its LEFs:
     openroad -python -exit scripts/top_utilization.py design.def --lef tech.lef --lef cells.lef
 
 The figure is the area of the placed standard cells, taps included, divided by the core
-area less the union of every macro outline grown by its halo. The script fails when the
-file, a macro or a placed standard cell is missing.
+area less the union of every macro outline grown by its halo. The script exits with 1
+when the figure is under the target (--target, 44% by default, the project's utilization
+target of the top), and when the file, a macro or a placed standard cell is missing.
 """
 
 import argparse
@@ -58,6 +59,7 @@ def main():
     parser = argparse.ArgumentParser(description="top utilization over the area left by macros and halos")
     parser.add_argument("design", type=Path, help="placed .odb, or a .def with --lef")
     parser.add_argument("--lef", action="append", default=[], help="LEF file, technology first")
+    parser.add_argument("--target", type=float, default=44.0, help="utilization target in percent")
     arguments = parser.parse_args()
 
     block = load(arguments.design, arguments.lef)
@@ -114,6 +116,10 @@ def main():
     print(f"standard cells     {cell_area / square / 1e6:10.4f} mm2 ({cells} cells)")
     print(f"taps               {tap_area / square / 1e6:10.4f} mm2")
     print(f"top utilization    {utilization:10.1f} %")
+    if round(utilization, 1) < arguments.target:
+        print(f"top_utilization: MISSED, {utilization:.1f}% under the {arguments.target:g}% target")
+        sys.exit(1)
+    print(f"top_utilization: met, {utilization:.1f}% against the {arguments.target:g}% target")
 
 
 if __name__ == "__main__":

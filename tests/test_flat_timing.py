@@ -8,9 +8,10 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 
 
-def flat_timing(tmp_path, *extra, top=CASES / "flat_top", block=CASES / "flat_block", sdc=CASES / "flat_func.sdc"):
+def flat_timing(tmp_path, *extra, top=CASES / "flat_top", block=CASES / "flat_block", sdc=CASES / "flat_func.sdc",
+                budgets=CASES / "flat_block.toml"):
     command = [sys.executable, str(ROOT / "scripts" / "flat_timing.py"), "--top", str(top),
-               "--block", f"flat_block={block}", "--budgets", f"flat_block={CASES / 'flat_block.toml'}",
+               "--block", f"flat_block={block}", "--budgets", f"flat_block={budgets}",
                "--mode", f"func={sdc}", "--macro-liberty", "--out", str(tmp_path / "out")] + [str(item) for item in extra]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
     print(result.stdout, result.stderr)
@@ -30,7 +31,8 @@ def block_copy(tmp_path, replace=None, remove=None):
 
 def test_two_blocks_time_flat(tmp_path):
     status, lines = flat_timing(tmp_path)
-    assert status == 0
+    # the slow corner misses hold, so the run fails after its reports
+    assert status == 1
     assert lines[0].split() == ["mode", "corner", "setup", "WNS", "setup", "TNS", "setup", "worst",
                                 "hold", "WNS", "hold", "TNS", "hold", "worst", "endpoints", "s"]
     assert [line.split()[:4] for line in lines[1:3]] == [["func", "ss_100C_1v60", "0.000", "0.000"],
@@ -43,10 +45,27 @@ def test_two_blocks_time_flat(tmp_path):
     assert ["func", "ss_100C_1v60", "xchg_in", "input", "latest", "1.252", "<=", "2.500"] in budgets
     assert ["func", "ff_n40C_1v95", "row_in", "input", "earliest", "0.266", ">=", "0.200"] in budgets
     assert ["func", "ff_n40C_1v95", "list_out", "output", "earliest", "0.286", ">=", "0.200"] in budgets
-    # negative slack is listed, not failed
     assert "flat_timing: missed, func ss_100C_1v60 hold WNS -0.053 ns, 1 failing endpoints" in lines
-    assert lines[-1].startswith("flat_timing: done, 2 sessions")
+    assert "flat_timing: missed, func ff_n40C_1v95 hold WNS -0.038 ns, 1 failing endpoints" in lines
+    assert lines[-1].startswith("flat_timing: MISSED, 2 misses in 2 sessions")
     assert (tmp_path / "out" / "excerpt.txt").is_file()
+
+
+def test_met_constraints_pass(tmp_path):
+    # flat_met.sdc: no hold uncertainty and data_in held 0.2 ns, so every check is met
+    status, lines = flat_timing(tmp_path, sdc=CASES / "flat_met.sdc")
+    assert status == 0
+    assert "flat_timing: setup and hold met in every session" in lines
+    assert not any(line.startswith("flat_timing: missed") for line in lines)
+    assert lines[-1].startswith("flat_timing: done, 2 sessions met")
+
+
+def test_negative_budget_margin_fails(tmp_path):
+    # the met constraints against a row_in hold budget of 0.3 ns, above the 0.266 ns found
+    status, lines = flat_timing(tmp_path, sdc=CASES / "flat_met.sdc", budgets=CASES / "flat_block_tight.toml")
+    assert status == 1
+    assert "flat_timing: missed, func ff_n40C_1v95 budget row_in input earliest margin -0.034 ns at u_block0" in lines
+    assert lines[-1].startswith("flat_timing: MISSED, ")
 
 
 def test_spef_for_another_instance_path_fails(tmp_path):

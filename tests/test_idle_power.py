@@ -43,14 +43,21 @@ def idle_power(tmp_path, vcds, *extra, block=CASES / "flat_block", scope="idle_b
 
 def test_idle_against_workload(tmp_path, vcds):
     status, lines = idle_power(tmp_path, vcds)
-    assert status == 0
+    # the fixture idles at 70.7% of its workload, above the limit, so the run fails after its figures
+    assert status == 1
     assert lines[0].split() == ["run", "window", "ns", "cycles", "annotated", "pins", "total", "mW", "macros", "mW",
                                 "cells", "mW"]
     assert lines[1].split()[:8] == ["workload", "0.0", "to", "500.0", "100", "56", "of", "56"]
     assert lines[2].split()[:8] == ["idle", "0.0", "to", "500.0", "100", "56", "of", "56"]
     assert lines[3].startswith("idle_power: standard-cell power idle 0.102 mW, workload 0.144 mW, ratio 70.7%, ")
-    # a ratio over the limit is printed, not failed
     assert lines[3].endswith("above the 15% limit")
+    assert lines[-1].startswith("idle_power: MISSED, ratio 70.7% above the 15% limit")
+
+
+def test_ratio_within_limit_passes(tmp_path, vcds):
+    status, lines = idle_power(tmp_path, vcds, "--limit", "0.75")
+    assert status == 0
+    assert lines[3].endswith("within the 75% limit")
     assert lines[-1].startswith("idle_power: done")
 
 
