@@ -667,10 +667,14 @@ proc eco_arrival {iterm} {
   }
   return [get_property $pin arrival_max_rise]
 }
-# registers reached from a port net through buffers and delay cells only
+# Registers reached from a port net through buffers and delay cells only. The depth only
+# guards against a loop: sign-off counts a port register behind any number of buffers, and
+# on rebuild 20 the end of scan chain 9 (write_data[61]) reached scan_out[9] through five,
+# one more than the first limit of four, so it was never seen here and sign-off read it
+# 0.888 ns after the mean of its clock's port registers at the slow corner, against 0.5.
 proc eco_port_registers {net direction depth} {
   set found {}
-  if {$net eq "NULL" || $depth > 4} {
+  if {$net eq "NULL" || $depth > 16} {
     return $found
   }
   foreach iterm [$net getITerms] {
