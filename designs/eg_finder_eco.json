@@ -73,6 +73,7 @@
       "+test=core_reset +rule=eco",
       "+test=ctrl_reset +rule=eco",
       "+test=resets +rule=eco",
+      "+test=ctrl_transfer +rule=eco",
       "+test=links +rule=eco",
       "+test=control +rule=eco",
       "+test=ownership +rule=eco"
