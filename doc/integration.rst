@@ -268,17 +268,18 @@ Open items
 
 The block is signed off when one ``make signoff`` run gives SIGNOFF PASS at both
 levels, for the frozen design and the ECO, and the project's own checks pass.
-summary.txt of the hand-off gives each verdict. In rebuild 17 (release 1.0, one
+summary.txt of the hand-off gives each verdict. In rebuild 21 (release 1.1, one
 ``make -k signoff`` in a fresh clone of its commit) the tile gives SIGNOFF PASS
 in both designs and the top SIGNOFF OPEN in both, open only on the die area of
 the locked outline (4,102,054 um2 against 3,370,000 um2), and flat timing holds
 every tile budget in both designs at both corners and in both modes, the least
-margin 0.066 ns (list_* earliest at the fast corner). signoff/pending lists the
-die area and top utilization (21.9% against 44%) with their figures and cause,
-so the block is not signed off at those two items. Under the ECO rule a cluster
-on the boundary between two cards can be kept by both or lost by both
-(specification, section Card edges; design review, case E8, open), which the
-downstream system must allow for.
+margin 0.059 ns (row_* earliest at the fast corner, ECO design). signoff/pending
+lists the die area and top utilization (21.8% against 44%, where the project's
+script fails and with it ``make signoff``) with their figures and cause, so the
+block is not signed off at those two items. Under the ECO rule a cluster on the
+boundary between two cards can be kept by both or lost by both (specification,
+section Card edges; design review, case E8, open), which the downstream system
+must allow for.
 
 The hand-off holds no abstract of the block itself and no file of the scan
 chain order. The chains are traced from the netlists by ``make scan-shift``.

@@ -108,13 +108,24 @@ tile rebuild 17             sign-off (PASS)     +0.326    0        +0.051   .   
 top rebuild 17              sign-off (OPEN)     +0.242    0        +0.057   0          0 (DRC)     335,262 um2
 tile ECO rebuild 17         sign-off (PASS)     +0.311    0        +0.050   .          0           142,433 um2
 top ECO rebuild 17          sign-off (OPEN)     +0.242    0        +0.057   .          0 (DRC)     335,262 um2
+tile rebuild 20             sign-off (PASS)     +0.326    0        +0.051   .          0           141,912 um2
+top rebuild 20              sign-off (FAIL)     +0.265    0        +0.055   0          0 (DRC)     334,220 um2
+top rebuild 20b             sign-off (OPEN)     +0.239    0        +0.047   0          0 (DRC)     335,504 um2
+tile ECO rebuild 20         sign-off (PASS)     +0.311    0        +0.050   .          0           142,433 um2
+top ECO rebuild 20b         sign-off (OPEN)     +0.239    0        +0.047   .          0 (DRC)     335,504 um2
+tile rebuild 21             sign-off (PASS)     +0.326    0        +0.051   .          0           141,912 um2
+top rebuild 21              sign-off (OPEN)     +0.239    0        +0.047   0          0 (DRC)     335,504 um2
+tile ECO rebuild 21         sign-off (PASS)     +0.311    0        +0.050   .          0           142,433 um2
+top ECO rebuild 21          sign-off (OPEN)     +0.239    0        +0.047   .          0 (DRC)     335,504 um2
 ==========================  ==================  ========  =======  =======  =========  ==========  ===========
+
+The rebuild 20 rows come from a fresh clone of commit 10ac3a5, whose top sign-off failed only the port skew of one scan-chain end (0.888 ns against 0.5), and the 20b rows from a second `make -k signoff` in that clone at commit f2818a6, which redid the top from its ECO stage on; rebuild 21 is one `make -k signoff` call in a fresh clone of f2818a6 (runs/release_2.rst).
 
 Records: tile_first_trials.rst, tile_eco_1.rst, tile_signoff_1.rst, tile_signoff_2.rst,
 top_first_trials.rst, top_trials_2.rst,
 top_trials_3.rst, top_route_1.rst, top_eco_1.rst, top_route_2.rst, top_eco_2.rst,
 top_route_3.rst, top_route_4.rst, top_eco_3.rst, top_route_5.rst, top_eco_4.rst, tile_mutants.rst,
-handoff_rebuild13.rst (the hand-off views of rebuild 13, no flow run), top_clock_1.rst, top_route_6.rst, top_outline_c.rst, top_outline_d.rst, top_outline_e.rst, top_outline_b.rst, tile_budgets_1.rst (tile sign-off 8), top_rebuild_15.rst, tile_eco_2.rst, release_1.rst. Rebuild 18 is one `make -k signoff` call in a fresh clone of commit 26f7ff0, with every sign-off figure of rebuild 17 (runs/release_1.rst), and rebuild 19 one of commit 1ecbca3, with the same figures but the bench's simulation time. Rebuild 16 is one `make signoff` call in a fresh clone of commit bdc5937, rebuild 17 (release 1.0) one `make -k signoff` call in a fresh clone of commit 7610396, which also built and signed off the ownership-rule ECO (runs/release_1.rst); the two agree on every frozen figure. The tile ECO 2 rows are the three runs of the tile ECO stage on the frozen tile of rebuild 15, each signed off with every check (runs/tile_eco_2.rst); run B was judged by the electrical check of sign-off alone, and its stage gave the same cells and nets as run A. Rebuild 14 is `make -k signoff` in a fresh clone of commit 09c2b35, rebuild 15 one of commit 8784081 followed by a second call in the same clone at commit b26ebd7 (the ECO stage and after), and rebuild 15b the first call with the tree builder's own clock tree (runs/top_rebuild_15.rst); the setup of rebuild 14 is flat timing's, and the open of the two failing calls is scan_en. The outline B rows give placed slack with ideal clocks (no hold before a clock tree) and the overflow of flow/eg_finder/placed_route.tcl (runs/top_outline_b.rst; the attempt's flow changes are runs/top_outline_b.patch, on commit 41730b8). The outline C rows give placed setup at the slow corner with ideal clocks and the overflow of the global route of the placed design (runs/top_outline_c.rst; the flow changes of the attempt are runs/top_outline_c.patch, on commit 41730b8). The outline D rows give the same figures for outline D (runs/top_outline_d.rst; its RTL and flow changes as trial 2 ran them are runs/top_outline_d.patch, on commit fa2c32c), at dies of 3,369,689 and 3,365,709 um2. The outline E budget row is the wire budget of
+handoff_rebuild13.rst (the hand-off views of rebuild 13, no flow run), top_clock_1.rst, top_route_6.rst, top_outline_c.rst, top_outline_d.rst, top_outline_e.rst, top_outline_b.rst, tile_budgets_1.rst (tile sign-off 8), top_rebuild_15.rst, tile_eco_2.rst, release_1.rst, release_2.rst, top_mutants.rst (the top mutation check on commits a977b64 and c9d84fc, no flow run). Rebuild 18 is one `make -k signoff` call in a fresh clone of commit 26f7ff0, with every sign-off figure of rebuild 17 (runs/release_1.rst), and rebuild 19 one of commit 1ecbca3, with the same figures but the bench's simulation time. Rebuild 16 is one `make signoff` call in a fresh clone of commit bdc5937, rebuild 17 (release 1.0) one `make -k signoff` call in a fresh clone of commit 7610396, which also built and signed off the ownership-rule ECO (runs/release_1.rst); the two agree on every frozen figure. The tile ECO 2 rows are the three runs of the tile ECO stage on the frozen tile of rebuild 15, each signed off with every check (runs/tile_eco_2.rst); run B was judged by the electrical check of sign-off alone, and its stage gave the same cells and nets as run A. Rebuild 14 is `make -k signoff` in a fresh clone of commit 09c2b35, rebuild 15 one of commit 8784081 followed by a second call in the same clone at commit b26ebd7 (the ECO stage and after), and rebuild 15b the first call with the tree builder's own clock tree (runs/top_rebuild_15.rst); the setup of rebuild 14 is flat timing's, and the open of the two failing calls is scan_en. The outline B rows give placed slack with ideal clocks (no hold before a clock tree) and the overflow of flow/eg_finder/placed_route.tcl (runs/top_outline_b.rst; the attempt's flow changes are runs/top_outline_b.patch, on commit 41730b8). The outline C rows give placed setup at the slow corner with ideal clocks and the overflow of the global route of the placed design (runs/top_outline_c.rst; the flow changes of the attempt are runs/top_outline_c.patch, on commit 41730b8). The outline D rows give the same figures for outline D (runs/top_outline_d.rst; its RTL and flow changes as trial 2 ran them are runs/top_outline_d.patch, on commit fa2c32c), at dies of 3,369,689 and 3,365,709 um2. The outline E budget row is the wire budget of
 its fenced floorplan, calibrated on outline C's trials 2 and 4, outline D's
 trials 1 and 2 and the signed-off floorplan. The outline E trial rows give the
 same figures as the outline D rows, at the die of outline D's trial 2; the first
