@@ -48,8 +48,8 @@ every sign-off figure but the bench's RTL simulation time (runs/release_2.rst). 
 runs/release_1.rst) repeated to the last digit on one machine and within a few
 ps and a few cells across machines; its RTL handed the core the reset values
 during a control reset, which commit c9d84fc mends. CI (`bash .ci/run`) passed
-in a clean clone with an empty HOME on commit 10ac3a5 (500 s), the last whose
-changes CI runs before the release commit.
+in a clean clone with an empty HOME on commit 10ac3a5 (500 s) and on commit
+81a256c (375 s), the release record.
 
 | target | limit | measured | run |
 |---|---|---|---|
