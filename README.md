@@ -55,7 +55,7 @@ in a clean clone with an empty HOME on commit 10ac3a5 (500 s) and on commit
 |---|---|---|---|
 | throughput | at most 18 cycles per event | 18 | bench workload (`make ci-function`) |
 | fixed latency, SRAM read of row 15 to first candidate | at most 14 cycles | 13 | bench workload |
-| bench runs | all pass | 11 of 11 top, 5 of 5 tile; from random starts 1 to 30 the top's 10 tests before ctrl_transfer (not rerun with it), and 1 to 300 (tile) | `make ci-function`, runs/tile_signoff_2.rst |
+| bench runs | all pass | 11 of 11 top, 5 of 5 tile; from random starts 1 to 30 (top; ctrl_transfer alone at Verilator seeds 1 to 30 with the bench's build options on commit 7fea1ef, outside sign-off, the other ten tests in earlier runs) and 1 to 300 (tile) | `make ci-function`, runs/tile_signoff_2.rst |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass at both levels; tile 27 of 30 and 19 of 20 | `make ci-function`, runs/tile_mutants.rst |
 | control reset during a configuration transfer | the core keeps its old set or the interrupted one, never the reset values, until the default set arrives | pass: a control reset at each of 30 clk cycles after the COMMIT's acknowledge, 300 streams, 38 events written while ctrl_rst_n was low; fails on the RTL before commit c9d84fc (2 mismatches) | top bench, test ctrl_transfer |
 | four-state reset simulation | no control output unknown after reset | pass, 1,079 clk and 269 ctrl_clk cycles checked | rebuild 21, `make reset-x` |
